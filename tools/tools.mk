@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Simulator, synthesis, layout and equivalence commands
+# ----------------------------------------------------------------------------
+
+SIM           := poppy
+SYNTH         := gatesyn
+PNR           := laypnr
+LEC           := eqcheck
+
+SYNTH_THREADS ?= 8
+PNR_THREADS   ?= 8
+LEC_THREADS   ?= 8
+LEC_WALL_S    ?= 1500
+
+# ----------------------------------------------------------------------------
+# Synthesis: $(call synth_run,OUT_DIR,SDC,RTL_FILES)
+# ----------------------------------------------------------------------------
+
+synth_run = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { tail -n 30 $(1)/synth.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout: $(call pnr_run,SCRIPT,LOG)
+# ----------------------------------------------------------------------------
+
+# The thread count is fixed, so that a stage repeats exactly.
+pnr_run = $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
+	|| { tail -n 30 $(2); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Simulation: $(call sim_run,FILE_LIST,TOP,SEED)
+# ----------------------------------------------------------------------------
+
+sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+
+# ----------------------------------------------------------------------------
+# Equivalence: $(call lec_run,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
+# ----------------------------------------------------------------------------
+
+# The reference leaves scan_out out, the netlist copy loses it too, and
+# scan_en is held low, so functional mode is compared. The reference has
+# an x (its findings say where), which golden_x: dont_care lets match either
+# value, as sign-off's own check does. eqcheck refuses
+# paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level down.
+lec_libs = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+define lec_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(lec_libs)) --remove-port scan_out \
+		--findings $(1)/in/findings.txt -o $(1)/in/ref.v $(4) > $(1)/ref.log 2>&1 \
+		|| { tail -n 30 $(1)/ref.log; exit 1; }
+	python3 tools/strip_ports.py scan_out < $(2) > $(1)/in/net.v
+	cp -r $(3) $(1)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(DESIGN)" \
+		"verilog_design2_top: $(DESIGN)" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(lec_libs)))]" \
+		"mode: replace" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: [clk, lite_clk]" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"threads: $(LEC_THREADS)" \
+		"budget_wall_s: $(LEC_WALL_S)" \
+		"report_json: report.json" \
+		> $(1)/job.yaml
+	cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1; status=$$?; \
+		tail -n 20 lec.log; \
+		if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ----------------------------------------------------------------------------
+# Presence of the tools
+# ----------------------------------------------------------------------------
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SIM) $(SYNTH) $(PNR) $(LEC) signoff; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+		echo "$$tool: $$($$tool --version 2>&1 | head -n 1)"; \
+	done
