@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------------------
+# Makefile  Duiker-LU synthesis, layout, views and checks
+# ----------------------------------------------------------------------------
+
+DESIGN       := duiker_lu
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        := build
+SYNTH_DIR    := $(BUILD)/synth
+LAYOUT_DIR   := $(BUILD)/layout
+VIEWS_DIR    := $(BUILD)/views
+STAMPS       := $(BUILD)/stamps
+SIGNOFF      := signoff/$(DESIGN).toml
+
+include tools/tools.mk
+
+RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC     := constraints/func.sdc
+SDC_SHIFT    := constraints/shift.sdc
+NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
+FLOW_COMMON  := flow/settings.tcl flow/open.tcl flow/checks.tcl tools/tools.mk $(SDC_FUNC)
+
+export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
+
+.DEFAULT_GOAL := all
+
+.PHONY: all synth floorplan place cts route final views signoff ci ci-flow ci-signoff \
+        lec early check-floorplan vt-census clean FORCE
+.DELETE_ON_ERROR:
+
+all: final views
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of its inputs and is rewritten only when that hash
+# changes, so a stage runs again when the content of an input changes, not
+# its date.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(NETLIST)
+
+$(STAMPS)/synth: $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk design.json FORCE
+	$(stamp)
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synth_run,$(SYNTH_DIR),$(SDC_FUNC),$(RTL))
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+# $(call layout_stage,NAME,INPUT): flow/NAME.tcl reads INPUT and saves
+# NAME.odb and NAME.def
+define layout_stage
+$(STAMPS)/$(1): $(2) flow/$(1).tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+
+$(LAYOUT_DIR)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$$(call pnr_run,flow/$(1).tcl,$(LAYOUT_DIR)/logs/$(1).log)
+
+$(LAYOUT_DIR)/$(1).def: $(LAYOUT_DIR)/$(1).odb ;
+endef
+
+$(eval $(call layout_stage,setup,$(NETLIST)))
+$(eval $(call layout_stage,floorplan,$(LAYOUT_DIR)/setup.odb))
+$(eval $(call layout_stage,power_grid,$(LAYOUT_DIR)/floorplan.odb))
+$(eval $(call layout_stage,scan_swap,$(LAYOUT_DIR)/power_grid.odb))
+$(eval $(call layout_stage,global_place,$(LAYOUT_DIR)/scan_swap.odb))
+$(eval $(call layout_stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb))
+$(eval $(call layout_stage,detail_place,$(LAYOUT_DIR)/scan_stitch.odb))
+$(eval $(call layout_stage,clock_tree,$(LAYOUT_DIR)/detail_place.odb))
+$(eval $(call layout_stage,route,$(LAYOUT_DIR)/clock_tree.odb))
+$(eval $(call layout_stage,finish,$(LAYOUT_DIR)/route.odb))
+
+$(LAYOUT_DIR)/scan_stitch.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_stitch.odb ;
+$(LAYOUT_DIR)/detail_place.v: $(LAYOUT_DIR)/detail_place.odb ;
+
+$(LAYOUT_DIR)/finish.v $(LAYOUT_DIR)/finish.sdc $(LAYOUT_DIR)/finish.spef: $(LAYOUT_DIR)/finish.odb ;
+
+floorplan: $(LAYOUT_DIR)/floorplan.odb
+place:     $(LAYOUT_DIR)/detail_place.odb
+cts:       $(LAYOUT_DIR)/clock_tree.odb
+route:     $(LAYOUT_DIR)/route.odb
+final:     $(LAYOUT_DIR)/finish.odb
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+CELL_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib \
+       $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN).png
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/finish.odb flow/merge_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_KLAYOUT) flow/merge_gds.py $(LAYOUT_DIR)/finish.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(CELL_LEFS) --gds $(CELL_GDS)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/finish.odb flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call pnr_run,flow/views.tcl,$(LAYOUT_DIR)/logs/views_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_SS.lib ;
+
+$(VIEWS_DIR)/$(DESIGN).%: $(LAYOUT_DIR)/finish.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).png: $(LAYOUT_DIR)/finish.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(LAYOUT_DIR)/finish.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+PLACED_DEF ?= $(LAYOUT_DIR)/scan_stitch.def
+
+check-floorplan: $(PLACED_DEF) $(LAYOUT_DIR)/scan_chains.txt
+	python3 scripts/check_floorplan $(PLACED_DEF) --chains $(LAYOUT_DIR)/scan_chains.txt
+
+vt-census: $(LAYOUT_DIR)/detail_place.def
+	python3 scripts/vt_census $<
+
+lec: $(LAYOUT_DIR)/scan_stitch.v $(NETLIST)
+	$(call lec_run,$(BUILD)/lec,$(LAYOUT_DIR)/scan_stitch.v,$(SYNTH_DIR)/stages,$(RTL))
+
+early: $(LAYOUT_DIR)/scan_stitch.def
+	signoff run $(SIGNOFF) --early $<
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# The flow runs through global placement and scan stitching; its last
+# netlist is proved against the RTL and its DEF is held to the constraints
+# and the floorplan.
+ci-flow: $(LAYOUT_DIR)/scan_stitch.odb
+
+ci-signoff:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants
+
+ci: ci-signoff ci-flow lec early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/lec $(BUILD)/stamps

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# checks.tcl  Stage checks that stop the flow
+# ----------------------------------------------------------------------------
+
+# check_constraints: no gap that check_setup finds (unclocked registers,
+# unconstrained endpoints, ports without delays, loops)
+proc check_constraints {} {
+    with_output_to_variable text { check_setup -verbose }
+    set gaps [regexp -all -line {^Warning: There (is|are) } $text]
+    if {$gaps} {
+        puts $text
+        error "check_setup finds $gaps kinds of gaps in the constraints"
+    }
+    puts "Check: constraints complete"
+}
+
+# check_macros: every macro placed and fixed inside the core, on the
+# manufacturing grid, in its planned orientation, and clear of the others
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid  [[ord::get_db_tech] getManufacturingGrid]
+    set core  [$block getCoreArea]
+    set faults {}
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus]"
+        }
+        if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {$x0 % $grid || $y0 % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        if {[$inst getOrient] ni {R0 MY}} {
+            lappend faults "$name is turned [$inst getOrient]"
+        }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                lappend faults "$name overlaps $other"
+            }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+    if {[llength $faults]} {
+        puts [join $faults "\n"]
+        error "[llength $faults] macro faults"
+    }
+    puts "Check: [expr {[llength $boxes] / 5}] macros placed legally"
+}
+
+# check_supplies LEGAL: every supply pin on its net, and each net in one
+# piece; cells count as joined to the rails only once LEGAL is set
+proc check_supplies {legal} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [$iterm getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set want [expr {$type eq "POWER" ? $::power_net : $::ground_net}]
+            if {$net eq "NULL" || [$net getName] ne $want} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        puts [join [lrange $open 0 19] "\n"]
+        error "[llength $open] supply pins are not on their nets"
+    }
+    foreach net [list $::power_net $::ground_net] {
+        check_power_grid -net $net {*}[expr {$legal ? "" : "-floorplanning"}]
+    }
+    puts "Check: every supply pin connected, grid in one piece"
+}

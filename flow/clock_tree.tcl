@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl  Clock trees, constraints again, setup and hold repair
+# ----------------------------------------------------------------------------
+
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/checks.tcl
+open_stage detail_place
+read_constraints
+wire_values
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well ahead of the registers. Their clock pins are taken off the bank gates
+# while the trees are built, so that each gate is a sink of the register
+# tree, and put back afterwards.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set iterm [$inst findITerm clk]
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+}
+
+# A bank gate of the smallest size drives the SRAM's clock pin with a slow
+# edge, which delays the SRAM clock and costs hold buffers on every SRAM
+# input. The bank gates are taken to a stronger size of the same flavour.
+foreach {iterm net} $sram_clocks {
+    foreach gate_pin [$net getITerms] {
+        set gate [$gate_pin getInst]
+        if {[regexp {^ICGx\d+_ASAP7_75t_(\w+)$} [[$gate getMaster] getName] -> flavour]} {
+            $gate swapMaster [[ord::get_db] findMaster ${sram_gate_size}_ASAP7_75t_$flavour]
+        }
+    }
+}
+
+# Copies of the lane clock gates sit nearer their registers, so that less of
+# the tree lies behind each gate and its enable has more time.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffer -max_skew $cts_max_skew \
+    -clone_clock_gates
+
+# Each bank gate then moves one level up its branch of the tree, so that
+# the SRAM clock, which passes the gate, arrives with the registers.
+foreach {iterm net} $sram_clocks {
+    $iterm connect $net
+    foreach gate_pin [$net getITerms] {
+        set gate [$gate_pin getInst]
+        if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+        set clock_pin [$gate findITerm CLK]
+        set leaf_net  [$clock_pin getNet]
+        set leaf      [[$leaf_net getFirstOutput] getInst]
+        if {![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+        $clock_pin disconnect
+        $clock_pin connect [[$leaf findITerm A] getNet]
+    }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Balance of the two trees
+# ----------------------------------------------------------------------------
+
+# clk and lite_clk are timed together, but lite_clk reaches far fewer
+# registers and its tree is much shorter. Delay buffers at its root bring
+# its mean arrival to that of clk, so that paths between the two need no
+# hold padding. The arrivals are measured before the constraints are read
+# again, since their port budgets refer to the registers nearest the mean.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set root [get_nets -of_objects [get_ports lite_clk]]
+for {set count 0} {$count < $balance_limit} {incr count} {
+    set gap [expr {[mean_clock_arrival clk $setup_corner] - [mean_clock_arrival lite_clk $setup_corner]}]
+    puts [format "Balance: lite_clk arrives %.1f ps before clk after %d buffers" $gap $count]
+    if {$gap < $balance_tolerance} break
+    insert_buffer -buffer_cell $balance_buffer -net $root -buffer_name lite_clk_balance -net_name lite_clk_balance
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Constraints again, against the built trees
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the mean arrival at the registers.
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# ----------------------------------------------------------------------------
+# Repair: setup at SS, hold at FF
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+check_constraints
+check_macros
+check_supplies 1
+
+estimate_parasitics -placement
+foreach corner $corners {
+    puts "Corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_tns -max
+report_tns -min
+report_design_area
+report_checks -path_delay max -scenes $setup_corner -group_path_count 40 -format end \
+    > $report_dir/clock_tree_setup_ends.rpt
+report_checks -path_delay min -scenes $hold_corner -group_path_count 40 -format end \
+    > $report_dir/clock_tree_hold_ends.rpt
+
+save_stage clock_tree
+write_verilog $layout_dir/clock_tree.v

@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Layout settings by stage
+# ----------------------------------------------------------------------------
+
+# Paths come from make, everything else is set here.
+set design        $::env(DESIGN)
+set platform      $::env(PLATFORM_DIR)
+set layout_dir    $::env(LAYOUT_DIR)
+set report_dir    $layout_dir/reports
+set netlist       $::env(NETLIST)
+set sdc_func      $::env(SDC_FUNC)
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+set vt_flavours    {R L SL}
+set cell_families  {AO INVBUF OA SEQ SIMPLE}
+set tech_lef       $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs      [lmap vt $vt_flavours { string cat $platform/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
+set sram_master    fakeram_256x128
+set sram_lef       $platform/lef/$sram_master.lef
+set sram_lib       $platform/lib/NLDM/$sram_master.lib
+
+# Corner names as the kit's Liberty files end
+set corners       {SS FF}
+set setup_corner  SS
+set hold_corner   FF
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site              asap7sc7p5t
+set lanes             4
+set utilization       0.53
+set aspect_ratio      2.0
+set plan_core         {270.0 135.0}
+set core_margin       2.16
+
+# SRAM keep-outs, in um
+set sram_halo_x       2.16
+set sram_halo_y       2.16
+
+# Pins: edge ranges open above the macro row, layers M4 (horizontal) and M5
+set pin_layer_h       M4
+set pin_layer_v       M5
+set pin_spacing       0.192
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set power_net         VDD
+set ground_net        VSS
+set rail_width        0.018
+set rail_pitch        0.54
+set m5_width          0.12
+set m5_pitch          5.4
+set m6_width          0.288
+set m6_pitch          5.4
+set m7_width          0.544
+set m7_pitch          10.8
+set mesh_width        1.6
+set mesh_pitch        25.0
+set sram_m5_width     0.12
+set sram_m5_pitch     2.16
+set m8_resistance     8.4e-3
+set m9_resistance     8.9e-3
+
+# Via arrays that pdngen would pack too tightly for the deck
+set cut_pitch_m6_m7   0.078
+set cut_pitch_m8_m9   0.114
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains_core  7
+set scan_chains_lite  1
+set scan_band         5.4
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density     0.62
+set dont_use_cells    {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*
+                       DFFASRHQN*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*}
+set tie_high          {TIEHIx1_ASAP7_75t_R H}
+set tie_low           {TIELOx1_ASAP7_75t_R L}
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+set setup_margin      0
+set hold_margin       10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_buffer        BUFx12_ASAP7_75t_R
+set cts_root_buffer   BUFx24_ASAP7_75t_R
+set cts_max_skew      30
+set cts_wire_layer    M5
+set sram_gate_size    ICGx4
+set balance_buffer    BUFx4_ASAP7_75t_R
+set balance_tolerance 25
+set balance_limit     30
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers     M2-M7
+set clock_layers      M4-M7
+set layer_adjustment  0.25
+set fill_cells        {}
+foreach vt $vt_flavours {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${base}_ASAP7_75t_$vt
+    }
+}
