@@ -1,0 +1,366 @@
+..
+   ----------------------------------------------------------------------------
+   interface.rst  Duiker-LU ports, streams and registers
+   ----------------------------------------------------------------------------
+
+===================
+Duiker-LU Interface
+===================
+
+1  Design
+=========
+
+Matrices enter Duiker-LU on a 128-bit AXI4-Stream ingress, one matrix to a
+packet, and leave factored on a 128-bit AXI4-Stream egress in the order they
+arrived. Both streams and the core run on ``clk``. Configuration, counters and
+status are reached through an AXI4-Lite slave on ``lite_clk``, which is clk
+divided by two with aligned rising edges. The arithmetic and the algorithm that
+produce the results are those of the Duiker-LU Specification, Sections 3 and 4.
+The streams follow AXI4-Stream and the register port follows AXI4-Lite, and
+only what the block adds to those protocols is stated here.
+
+2  Ports
+========
+
+The ports of ``duiker_lu`` are listed below. Every port is a scalar or a packed
+vector, and no port width depends on LANES.
+
+================  ====  =====  ==========  =================================================
+Port              Dir   Width  Clock       Description
+================  ====  =====  ==========  =================================================
+``clk``           in    1                  core clock, 1.111 ns
+``lite_clk``      in    1                  register clock, clk divided by two, rising
+                                           edges aligned with clk
+``rst_n``         in    1      clk         core reset, active low, synchronous
+``lite_rst_n``    in    1      lite_clk    register reset, active low, synchronous
+``in_tdata``      in    128    clk         ingress data, four FP32 elements a beat
+``in_tuser``      in    8      clk         order and batch end, read on a first beat
+``in_tlast``      in    1      clk         last beat of a matrix
+``in_tvalid``     in    1      clk         ingress beat valid
+``in_tready``     out   1      clk         ingress beat accepted
+``out_tdata``     out   128    clk         result data
+``out_tuser``     out   8      clk         beat kind and order
+``out_tlast``     out   1      clk         status beat, the last of a result
+``out_tvalid``    out   1      clk         egress beat valid
+``out_tready``    in    1      clk         egress beat taken
+``cfg_awaddr``    in    12     lite_clk    write address, in bytes
+``cfg_awvalid``   in    1      lite_clk    write address valid
+``cfg_awready``   out   1      lite_clk    write address accepted
+``cfg_wdata``     in    32     lite_clk    write data
+``cfg_wstrb``     in    4      lite_clk    write byte strobes
+``cfg_wvalid``    in    1      lite_clk    write data valid
+``cfg_wready``    out   1      lite_clk    write data accepted
+``cfg_bresp``     out   2      lite_clk    write response, OKAY or SLVERR
+``cfg_bvalid``    out   1      lite_clk    write response valid
+``cfg_bready``    in    1      lite_clk    write response taken
+``cfg_araddr``    in    12     lite_clk    read address, in bytes
+``cfg_arvalid``   in    1      lite_clk    read address valid
+``cfg_arready``   out   1      lite_clk    read address accepted
+``cfg_rdata``     out   32     lite_clk    read data
+``cfg_rresp``     out   2      lite_clk    read response, OKAY or SLVERR
+``cfg_rvalid``    out   1      lite_clk    read response valid
+``cfg_rready``    in    1      lite_clk    read response taken
+``scan_en``       in    1      static      shift enable, low in functional use, also the
+                                           test enable of every clock gate
+``scan_in``       in    8      shift mode  chain inputs, bits 6 to 0 on clk, bit 7 on
+                                           lite_clk
+``scan_out``      out   8      shift mode  chain outputs, assigned as ``scan_in``, tied
+                                           low until the chains are stitched
+================  ====  =====  ==========  =================================================
+
+3  Stream Formats
+=================
+
+3.1  Ingress
+------------
+
+A matrix of order n is sent as n rows in row-major order, ceil(n/4) beats a
+row, with ``in_tlast`` on its last beat. Element j of a row is in beat
+floor(j/4) of that row, at ``in_tdata[32e+31:32e]`` with e = j mod 4. The
+element positions j ≥ n of a row's last beat are ignored and stored as +0.
+The first beat of a matrix carries the TUSER fields below, and ``in_tuser`` is
+ignored on every other beat.
+
+=========  =====================================================
+Bits       Field
+=========  =====================================================
+[5:0]      order n
+[6]        last matrix of a batch, which closes its bank
+[7]        reserved, ignored
+=========  =====================================================
+
+Every matrix gives exactly one result. The inputs below set the malformed flag,
+and the matrix is otherwise factored as usual. The expected length is
+n ceil(n/4) beats for the order as taken.
+
++----------------------------+------------------------------------------------------+
+| Input                      | Handling                                             |
++============================+======================================================+
+| Order 0 to 3               | taken as 4                                           |
++----------------------------+------------------------------------------------------+
+| Order 33 to 63             | taken as 32                                          |
++----------------------------+------------------------------------------------------+
+| ``in_tlast`` before the    | the rest of the matrix is filled with zeros, with    |
+| expected last beat         | ``in_tready`` low while the zeros are written        |
++----------------------------+------------------------------------------------------+
+| No ``in_tlast`` on the     | later beats are accepted and dropped up to and       |
+| expected last beat         | including the beat with ``in_tlast``                 |
++----------------------------+------------------------------------------------------+
+
+Matrices are numbered in the order of their first beats, from 0 after
+``rst_n``, modulo 2^16. ``in_tready`` is low during reset, while the ingress
+writes the zeros of a short matrix, and while a matrix waits for a bank because
+no enabled lane has a free one. A waiting matrix can have up to two beats taken
+into the ingress skid buffer before ``in_tready`` falls. Within a matrix the
+ingress takes a beat in every cycle apart from the zero fill.
+
+3.2  Egress
+-----------
+
+Each result is one packet of the beats below, in this order, with
+``out_tuser[7:2]`` equal to n on every beat and ``out_tlast`` on the status
+beat only.
+
+=============  ==============  ==============  ===============================================
+Beats          Count           out_tuser[1:0]  Content
+=============  ==============  ==============  ===============================================
+Data           n ceil(n/4)     0               logical rows 0 to n−1 in the ingress row
+                                               format, positions j ≥ n zero
+Permutation    ceil(n/16)      1               byte i equal to perm[i] for i < n, zero beyond
+Status         1               2               status word, with ``out_tlast`` high
+=============  ==============  ==============  ===============================================
+
+The value 3 of ``out_tuser[1:0]`` is not used. Row i holds L below the diagonal
+(its unit diagonal is implied) and U on and above it. Permutation byte i lies
+in beat floor(i/16) at bits [8m+7:8m] with m = i mod 16. The status beat holds
+the fields below in ``out_tdata``, and every other bit is zero.
+
+=========  =============================================================
+Bits       Field
+=========  =============================================================
+[15:0]     sequence number
+[21:16]    order n as taken
+[24]       zero pivot
+[25]       NaN pivot
+[26]       reciprocal underflow
+[27]       malformed
+[37:32]    first flagged step, 63 when none of bits 24 to 26 is set
+[42:40]    lane that factored the matrix
+[43]       bank in that lane
+[46:44]    slot in the bank
+=========  =============================================================
+
+The pivot flags and the first flagged step are defined with the algorithm in
+the Duiker-LU Specification, Section 4, and the malformed flag by Section 3.1.
+The banks of a lane are used alternately from bank 0 after ``rst_n``, and the
+matrices of a bank take slots 0, 1, 2 and onwards in arrival order.
+
+4  Order and Latency
+====================
+
+Results leave in arrival order, whatever lanes factor them. The rules below
+determine the timing.
+
+* The factor time of a bank depends only on its order and slot capacity, which
+  is S(n) of the Duiker-LU Specification, Section 5, or min(S(n), slot_limit)
+  when CONTROL.slot_limit is nonzero. The element values, the flags and the
+  number of filled slots do not change it.
+* A matrix that finds no open bank opens one in an enabled lane with a free
+  bank, the lane whose queued work ends first, with ties to the lowest lane.
+  The queued work is the block's own estimate, so the lane choice is free as
+  seen at the ports within these conditions, and the lane is reported in the
+  status beat.
+* A matrix joins the open bank when it has the bank's order and the bank has a
+  free slot. A bank closes at the conditions of the Duiker-LU Specification,
+  Section 6.1, and at the idle timeout of Section 5 below.
+* A result can also wait for a free bank, for the banks queued before it in
+  its lane, for the results ahead of it in arrival order and for
+  ``out_tready``. A bank of one slot can lose up to LANES − 1 cycles a step when
+  lanes request the reciprocal in the same cycle.
+* For a lone matrix with ``in_tuser[6]`` set, sent to an idle block, the
+  latency from its last ingress beat to its status beat depends on n and the
+  slot capacity, and the lane changes it by a few cycles at most, because a
+  lane's distance along the ingress bus and along the egress bus add up to
+  LANES + 1 register stages. Without ``in_tuser[6]`` the bank first waits for
+  the idle timeout.
+
+The sustained throughput bounds are those of the Duiker-LU Specification,
+Section 6.5, and the measured latency by order is part of the hand-off.
+
+5  Registers
+============
+
+The registers are 32 bits wide at byte offsets on the AXI4-Lite port, in the
+lite_clk domain. Their reset values are given at LANES = 4.
+
+=======  ==============  ======  ==========  ==================================================
+Offset   Name            Access  Reset       Fields
+=======  ==============  ======  ==========  ==================================================
+0x000    ID              RO      0x444C5531  block identifier
+0x004    PARAMS          RO      0x00020404  [7:0] LANES, [15:8] FMA latency (4),
+                                             [23:16] banks per lane (2)
+0x008    CONTROL         RW      0x00000F00  [3:0] slot_limit, [12:8] lane_enable
+0x00C    IDLE_TIMEOUT    RW      0x00000040  [15:0] idle cycles of clk, 0 disables
+0x010    STATUS          RO      0x00000000  [4:0] lane busy, [8] ingress busy,
+                                             [9] egress busy
+0x020    MATRICES_IN     RO      0x00000000  matrices accepted since ``rst_n``
+0x024    RESULTS_OUT     RO      0x00000000  results whose status beat has left
+0x028    MALFORMED       RO      0x00000000  matrices with the malformed flag
+0x02C    FLAGGED         RO      0x00000000  results with bit 24, 25 or 26 of the
+                                             status beat set
+0x030    TIMEOUT_CLOSES  RO      0x00000000  banks closed by the idle timeout
+=======  ==============  ======  ==========  ==================================================
+
+The fields act as follows.
+
+* slot_limit 0 lets a bank hold S(n) matrices, and a value L from 1 to 15
+  limits it to min(S(n), L).
+* Bit 8 + l of lane_enable enables lane l, and an all-zero mask enables every
+  lane. Its reset value has ones for the lanes that exist. A lane that is
+  disabled while it holds work finishes and drains it, and only new banks avoid
+  it. slot_limit and lane_enable are sampled when a bank opens.
+* IDLE_TIMEOUT is compared with an idle count of clk cycles that runs while
+  a bank is open and no matrix is in progress. The count restarts at each
+  matrix start, and the bank closes once the count is at or above the
+  register. The register is read in every cycle, so a new value acts on the
+  open bank at once.
+* Each busy bit is high while its unit holds work. A lane is busy while any of
+  its banks is not empty. The ingress is busy while a matrix is arriving, a
+  bank is open or an operation is on its way to a lane. The egress is busy
+  while a bank waits in its drain order or a beat is in its output path. The
+  bits are registered one clk cycle behind their units, and all read 0 when
+  the block is idle.
+* The counters are 32 bits and wrap. They count in the core, are cleared by
+  ``rst_n`` only, and are exact whenever the block is idle. During traffic a
+  read can lag the ports by the internal register stages between the event and
+  the counter.
+
+The access rules are these. The register is selected by address bits 11 to 2,
+and bits 1 and 0 are ignored. Reserved bits, and lane_enable bits of lanes that
+do not exist, read 0 and ignore writes. A write changes only the bytes whose
+``cfg_wstrb`` bit is set. The responses are listed below.
+
+==================================  ========  ===============================
+Access                              Response  Effect
+==================================  ========  ===============================
+Read of a register                  OKAY      register value
+Read of an unmapped address         SLVERR    data 0
+Write to an RW register             OKAY      strobed bytes written
+Write to an RO register             SLVERR    none
+Write to an unmapped address        SLVERR    none
+==================================  ========  ===============================
+
+``cfg_awready`` is high while the address holding register is empty, and
+``cfg_wready`` while the data holding register is empty, so AW and W are
+accepted in either order or together. A write commits at the first lite_clk
+edge at which both are held and no write response is pending. ``cfg_bvalid``
+rises after that edge and stays high until ``cfg_bready`` takes the response. A
+second write can be accepted on AW and W meanwhile, and it commits only after
+the first response has been taken. ``cfg_arready`` is low from an AR handshake
+until its read response has been taken, so one read is handled at a time.
+``cfg_rdata`` and ``cfg_rvalid`` are registered one lite_clk cycle after the AR
+handshake and hold until ``cfg_rready`` takes them. ``cfg_bready`` and
+``cfg_rready`` drive the load enables of the response registers directly.
+
+A read returns the value held just before the edge that loads ``cfg_rdata``.
+A written value leaves the register block at its commit edge and passes one
+register at the ingress, so the core acts on it from the second clk edge after
+the commit edge.
+
+6  Resets
+=========
+
+Each reset is sampled by its own clock, and each acts alone. Let E0 be the first
+edge of that clock that samples the reset low, and E1 the first edge that
+samples it high again. One cycle of reset is enough. The ports of the domain
+behave as below.
+
+=================================  ============================================================
+Time                               Behaviour at the ports of the domain
+=================================  ============================================================
+Transfer completing at E0          accepted as normal, then dropped with everything in flight
+After E0 until E1                  every ready and valid output is low
+Cycle after E1                     ready outputs are high wherever the port can accept, so a
+                                   transfer completes at the edge after E1
+=================================  ============================================================
+
+The first cycle after a reset ends is the cycle between E1 and the next edge,
+and every port of the domain accepts a transfer in it.
+
+``rst_n`` returns the ingress, lanes, reciprocal, egress and counters to idle,
+and drops every matrix and result in flight. A result partly sent on the egress
+stops without its status beat. Banks return to empty, SRAM contents are not
+cleared, sequence numbers restart at 0 and the banks of each lane are used from
+bank 0 again. The first beat accepted after the reset is taken as the first
+beat of a new matrix, so a sender cut off within a matrix must start it again.
+The AXI4-Lite port keeps answering throughout, and the configuration keeps its
+values. The counters are cleared at the clk edge after E0, so a read whose data
+is loaded at or before that edge returns the old count and a later one returns
+0 until counting resumes. STATUS reads idle from that edge until new work
+arrives.
+
+``lite_rst_n`` returns the AXI4-Lite port and the configuration registers to
+their reset values, and drops a read or write in progress together with its
+response. The core keeps running. The reset values leave the register block at
+the lite_clk edge after E0 and then act as a written value does (Section 5).
+IDLE_TIMEOUT returns to 64 on the open bank, and slot_limit and lane_enable
+return to their reset values for the next bank that opens. The counters and STATUS belong to
+the core and are not cleared.
+
+7  Meeting Requests
+===================
+
+Where requests meet on one address or resource, the outcome is as below, or the
+order is free as stated.
+
++--------------------------------+----------------------------------------------------------+
+| Case                           | Outcome                                                  |
++================================+==========================================================+
+| A register written and read at | the read whose data loads at the write's commit edge     |
+| one edge                       | returns the old value, and a read loaded later the new   |
+|                                | one                                                      |
++--------------------------------+----------------------------------------------------------+
+| AW and W in either order       | each is held until the other arrives, and the write      |
+|                                | commits when both are held                               |
++--------------------------------+----------------------------------------------------------+
+| Two writes back to back        | the second commits after the first response is taken     |
++--------------------------------+----------------------------------------------------------+
+| A counter event and a read at  | the read returns the count before the event              |
+| one edge                       |                                                          |
++--------------------------------+----------------------------------------------------------+
+| A configuration write and a    | the bank keeps the old slot_limit and lane_enable, and a |
+| bank opening at its commit     | bank that opens later takes the new ones                 |
+| edge or the clk edge after it  |                                                          |
++--------------------------------+----------------------------------------------------------+
+| IDLE_TIMEOUT written while a   | the value acts on that bank as Section 5 states, a count |
+| bank is open                   | already at or above it closes the bank at once, and 0    |
+|                                | keeps the bank open until another close condition        |
++--------------------------------+----------------------------------------------------------+
+| The idle count reaching the    | the order is free, and the matrix joins the bank or      |
+| timeout at a matrix's first    | opens a new one, with TIMEOUT_CLOSES counting one close  |
+| beat                           | or none                                                  |
++--------------------------------+----------------------------------------------------------+
+| A bank being drained and       | cannot happen, because a bank is freed to the ingress    |
+| loaded                         | only after its drain ends, and the ingress loads another |
+|                                | bank or waits with ``in_tready`` low                     |
++--------------------------------+----------------------------------------------------------+
+| A first beat with no free bank | the matrix waits in the ingress with ``in_tready`` low   |
+|                                | (Section 3.1) until a bank is freed                      |
++--------------------------------+----------------------------------------------------------+
+| The reciprocal requested by    | served one a cycle in round-robin order, each lane       |
+| several lanes at once          | receiving its responses in its own request order, so the |
+|                                | values and the result order do not change and only the   |
+|                                | timing of a one-slot bank can move (Section 4)           |
++--------------------------------+----------------------------------------------------------+
+| Egress backpressure during a   | no beat is lost or repeated, and the lanes hold their    |
+| drain                          | beats                                                    |
++--------------------------------+----------------------------------------------------------+
+| The bank at the head of the    | the lane holds the grant until the bank is done, and     |
+| drain order still factoring    | later banks wait behind it                               |
++--------------------------------+----------------------------------------------------------+
+| ``rst_n`` during an AXI4-Lite  | the transfer completes, and counters read as in Section  |
+| transfer                       | 6                                                        |
++--------------------------------+----------------------------------------------------------+
+| ``lite_rst_n`` during a stream | the stream is not affected, and the configuration        |
+| transfer                       | returns to reset as in Section 6                         |
++--------------------------------+----------------------------------------------------------+

@@ -1,0 +1,740 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst  Duiker-LU block specification
+   ----------------------------------------------------------------------------
+
+=======================
+Duiker-LU Specification
+=======================
+
+1  Design
+=========
+
+Duiker-LU is a batched LU factorization engine in IEEE single precision. It
+factors dense matrices of order 4 to 32 by Gaussian elimination with partial
+pivoting, giving PA = LU, for the mixed-precision iterative refinement of an
+HPC accelerator that carries 96 of these engines. The FP64 residual and the
+refinement are computed elsewhere.
+
+Matrices enter on a 128-bit AXI4-Stream ingress at the west edge and are dealt
+to four lanes. Each lane holds a pipelined FP32 fused multiply-add (FMA), a
+magnitude compare for the pivot search, a row table that holds the
+permutation, and two banks of 256 words by 128 bits. One bank of a lane is
+factored while the other is drained of its previous result and loaded again.
+A bank holds one matrix of order 17 to 32 or up to eight smaller ones, and the
+lane interleaves them so that the work of the others covers each pivot step.
+One reciprocal unit serves all lanes. Results leave on a 128-bit AXI4-Stream
+egress at the east edge in arrival order, each as the factored matrix, its
+permutation vector and a status word. Configuration, counters and status sit on
+an AXI4-Lite port at the north edge, on a clock of half the core rate.
+
+The block is one flat hard macro in ASAP7, closed at 900 MHz, with one level
+named ``duiker_lu``. Its ports, stream formats and registers are specified in
+the Duiker-LU Interface, and its use at the top level in the Duiker-LU
+Integration Notes.
+
+1.1  Parameters
+---------------
+
+The main parameters are listed below.
+
+=====================  ===========  ==========================================
+Parameter              Value        Note
+=====================  ===========  ==========================================
+LANES                  4 (3 to 5)   set after the first synthesis
+Banks per lane         2            ``fakeram_256x128``, single port
+FMA latency L          4 cycles     fixed, one operation a cycle
+Reciprocal pipeline    8 cycles     shared, one request a cycle
+Pivot step             16 cycles    without contention (Section 11.3)
+Scan chains            8            seven on clk, one on lite_clk
+=====================  ===========  ==========================================
+
+LANES is the sizing parameter. After the first synthesis it is set, within its
+range, to the value whose cell count comes nearest 52,000, provided that the
+floorplan of Section 9 holds at that value. A lane adds throughput in
+proportion, and the lane index fields are 3 bits wide at every value.
+
+1.2  Units
+----------
+
+The block is built from the units below, one module per file. The cell counts
+are estimates for LANES = 4 before scan insertion.
+
+=========  ==================  ============  ==============================================
+Unit       Module              Cells (est.)  Function
+=========  ==================  ============  ==============================================
+Ingress    ``lu_ingress``      2,000         skid buffer at the west pins, order and length
+                                             checks, bank fill and close, dealing to lanes
+Lane       ``lu_lane``         3,000 each    sequencer, operand and pivot-row buffers,
+                                             bank port multiplexers, lane clock gate
+FMA        ``lu_fma``          5,500 each    FP32 fused multiply-add, single rounding
+Compare    ``lu_pivot``        400 each      largest magnitude, NaN highest, ties to
+                                             the lowest logical row
+Row table  ``lu_row_table``    1,200 each    two pages of 64 entries by 5 bits, one per bank
+Bank       ``lu_bank``         100 each      SRAM wrapper and bank clock gate
+Recip      ``lu_recip``        5,000         shared, correctly rounded FP32 reciprocal
+                                             with a round-robin arbiter
+Egress     ``lu_egress``       2,500         in-order drain across lanes, result format,
+                                             skid buffer at the east pins
+Registers  ``lu_csr``          1,500         AXI4-Lite slave on lite_clk
+Wrappers   ``lu_sram``,                      the only modules that name the SRAM macro
+           ``lu_clock_gate``                 and the clock-gating cell
+=========  ==================  ============  ==============================================
+
+The units sum to 52,200 cells. About 13,400 of them are flip-flops, of which
+the row tables take 2,600, one pivot-row buffer per lane 4,100 and the elastic
+stages of the egress bus 1,100. The second pivot-row buffer of each lane
+(Section 6.3) adds 1,024 flip-flops a lane, about 4,100 in all, which these
+estimates do not yet include.
+
+2  Data Formats
+===============
+
+Elements are IEEE 754 single-precision numbers (FP32). A matrix of order n
+arrives as n rows in row-major order, four elements to a 128-bit beat, so a row
+takes ceil(n/4) beats and element j of a row lies in beat floor(j/4) at element
+position j mod 4. The order travels in TUSER on the first beat of each matrix,
+and TLAST marks its last beat. The ingress writes each beat as one bank word in
+the same element positions, with subnormal elements flushed to zero of their
+sign and the positions beyond n set to +0.
+
+A result leaves in the same row format. Row i of the result is logical row i
+after pivoting, with L below the diagonal (its unit diagonal is implied) and U
+on and above it. The permutation vector follows as bytes, where byte i is the
+original index of logical row i, and one status beat ends the result. Bit
+positions, TUSER codes and status fields are given in the Duiker-LU Interface,
+Section 3.
+
+3  Arithmetic
+=============
+
+Arithmetic is IEEE 754 single precision with round to nearest even. The RTL and
+the reference model follow the rules below, and results are compared bit for
+bit.
+
+* Subnormal inputs are read as zero of the same sign.
+* A result is rounded to 24 significant bits with an unbounded exponent range.
+  A rounded magnitude below 2^-126 gives zero with the result's sign, and one of
+  2^128 or more gives infinity of that sign.
+* A NaN result is the canonical quiet NaN 0x7FC00000. NaN results come from a
+  NaN operand, from inf × 0 and from inf − inf.
+* The FMA computes RN(a b + c) with one rounding. An exact zero sum is −0 only
+  for (−0) + (−0), and +0 in every other case.
+* A multiply is done as fma(a, b, −0), with c = 0x80000000, so that a zero
+  product keeps its sign.
+* The reciprocal is RN(1/x), correctly rounded for every input. 1/±0 gives ±inf
+  (a subnormal x counts as zero), 1/±inf gives ±0 and a NaN gives the canonical
+  NaN. For a finite x of magnitude above 2^126 the rounded result is below
+  2^-126 and flushes to zero of the sign of x, which is the reciprocal
+  underflow. A magnitude of exactly 2^126 gives exactly 2^-126.
+* The pivot rank puts any NaN above every number and ranks numbers by
+  magnitude after flushing, so subnormals rank as zero, +0 equals −0 and
+  infinity ranks above every finite value. Equal ranks, NaN against NaN
+  included, go to the lowest logical row. The search keeps the first candidate
+  in increasing row order and replaces it only with a strictly higher rank.
+* Elements that never pass through the FMA leave exactly as stored, with NaN
+  payloads kept. These are U row 0 of each matrix and the zero padding.
+
+4  Algorithm
+============
+
+Elimination is row-wise and right-looking, with row partial pivoting. The
+factorization follows Sparse LU Decomposition using FPGA (Johnson et al.),
+Section 3, and the hardware method of its Section 4 built on it. The pivot is
+the element of largest magnitude in the current column, and a swap map records
+the pivoting so that rows are never moved. The dense matrices of this block
+need neither the column map nor the sparse row cache of that design.
+
+For one matrix of order n the lane computes the following.
+
+::
+
+    perm[i] = i                                  for i in 0 .. n-1
+    for k in 0 .. n-1
+        p = lowest i in k .. n-1 with the highest rank of A[perm[i]][k]
+        flag zero      if A[perm[p]][k] is +0 or -0
+        flag NaN       if A[perm[p]][k] is a NaN
+        flag underflow if k <= n-2 and A[perm[p]][k] is finite, |.| > 2^126
+        swap perm[k] and perm[p]
+        stop if k = n-1
+        r = recip(A[perm[k]][k])
+        for i in k+1 .. n-1
+            l = fma(A[perm[i]][k], r, -0)
+            A[perm[i]][k] = l
+            for j in k+1 .. n-1
+                A[perm[i]][j] = fma(-l, A[perm[k]][j], A[perm[i]][j])
+
+Here −l is l with its sign bit inverted. Rows stay where the ingress wrote
+them, and the physical row of logical row i is perm[i]. Result row i is
+physical row perm[i], and permutation byte i is perm[i]. The status flags are
+the OR over all steps, and the first flagged step is the first k that raised
+any of them, or 63 when none did. The pivot of the last step (k = n − 1) is
+checked for zero and NaN as well, but it takes no reciprocal and cannot raise
+the underflow flag. A flagged pivot changes nothing in the schedule, and the
+arithmetic goes on with the values the rules of Section 3 give.
+
+5  Bank Layout
+==============
+
+A row of order n takes ceil(n/4) words. Rows are stored at a stride of w(n)
+words, the power of two at or above ceil(n/4), so a row address is a shift. A
+bank of 256 words then holds S(n) = min(8, floor(256 / (w(n) n))) matrices,
+each in its own slot. The values are listed below.
+
+=========  ==========  ======  ======
+Order n    ceil(n/4)   w(n)    S(n)
+=========  ==========  ======  ======
+4          1           1       8
+5 to 8     2           2       8
+9          3           4       7
+10         3           4       6
+11, 12     3           4       5
+13 to 16   4           4       4
+17 to 32   5 to 8      8       1
+=========  ==========  ======  ======
+
+Word b of the row with table entry t in slot s lies at SRAM address
+((s n + t) << log2 w(n)) + b, where s n is the slot's base row. The row table
+of a bank has 64 entries of 5 bits, indexed by s n plus the logical row, which
+is at most 63 for every order. An entry holds the original row within the slot.
+The ingress writes entry s n + r with the value r as it loads row r, so a page
+is initialized during the load. Each lane holds two pages, one per bank. When
+CONTROL.slot_limit is nonzero, a bank holds min(S(n), slot_limit) matrices,
+which is its slot capacity.
+
+6  Lane Operation
+=================
+
+6.1  Banks and Dealing
+----------------------
+
+Each bank passes through the states empty, closed, factoring, done and
+draining, and then returns to empty. The ingress fills one bank at a time. At
+the first beat of a matrix when no bank is open, it opens a bank in an
+enabled lane that has a free bank, choosing the lane whose queued factoring
+ends first, with ties going to the lowest lane. Each lane reports its remaining
+cycles for this choice from a table by order, which only balances the load. A
+lane factors its closed banks in the order they closed, one at a time, and
+drains them in the order they were factored. The lane number of each closed
+bank enters a FIFO of 2 LANES entries in the egress, which grants the drain to
+one bank at a time in that order, so results leave in arrival order.
+
+A bank closes when it holds its slot capacity, when the next matrix has a
+different order, when ``in_tuser[6]`` marks the matrix just loaded as the last
+of a batch, or when the idle count reaches IDLE_TIMEOUT. The idle count runs
+only while a bank is open and no matrix is in progress, and it restarts at each
+matrix start, so a gap inside a matrix cannot close a bank. The ingress reads
+IDLE_TIMEOUT in every cycle and closes the bank once the count is at or above
+it, which makes a value written while a bank is open act on that bank. The
+value 0 disables the timeout. The slot limit and the lane enable are sampled
+when a bank opens.
+
+6.2  Fixed Schedule
+-------------------
+
+A closed bank always runs the full schedule for its order and slot capacity. A
+slot without a matrix keeps its place in the schedule but makes no SRAM access
+and no table swap and records no flags. Its reciprocal request is still made,
+with don't-care data, to keep the timing. The factor time of a bank therefore
+depends on its order and slot capacity only, and never on the values. The only
+exception is a reciprocal request that meets those of other lanes in one cycle
+(Section 11.3).
+
+6.3  Word Cadence
+-----------------
+
+The SRAM returns read data one cycle after the address edge and has no write
+mask. Each 128-bit word is therefore read once, updated element by element and
+written back whole. Every word of a row takes a fixed slot of four cycles, one
+FMA issue per cycle for its four element positions.
+
+At step k of a slot the lane visits the logical rows i = k+1 to n−1 in order,
+and in each row the words floor(k/4) to ceil(n/4)−1. Positions below k pass
+through unchanged. Position k of a row's first word carries the multiplier of
+the next row, l(i+1) = fma(a(i+1,k), r, −0), whose first word was read ahead
+into a second word buffer. The positions above k carry the updates of row i,
+using l(i) from the row before. The first row of a slot-step needs its
+multiplier issued alone first (the prologue), unless it was issued in the free
+position k of the previous slot-step's last row.
+
+In each four-cycle word slot the bank port makes one read and one write of row
+data, which leaves two cycles for reading ahead the next row's first word and
+for loading pivot rows. A row's physical row is looked up once, at its first
+word, and the physical word address travels with each word from its read to
+its write-back.
+
+The pivot compare watches the column k+1 results as they leave the FMA, so the
+pivot of step k+1 is known once the last row's column k+1 result is out. The
+lane then records the flags, swaps table entries k+1 and p, and requests the
+reciprocal. Two pivot-row buffers of 32 elements are used in turn, so the next
+slot's pivot row loads while the current slot-step runs.
+
+Matrices that share a bank are interleaved step by step, taking step k of slots
+0 to S−1 and then step k+1 of slot 0. A slot-step starts when its pivot row is
+loaded and its reciprocal has returned, and stalls otherwise. Step 0 begins
+with a search that reads word 0 of every row of every slot through the compare
+(S n reads), followed by the reciprocal requests.
+
+6.4  Write-back Hazards
+-----------------------
+
+Because rows stay in place, a read can meet a write-back still in flight from
+the previous step. Two rules prevent it. The physical address travels with each
+word, so a table swap never redirects a pending write. A row is read for step
+k+1 of a slot only after every write-back of step k of that slot has
+completed. The rule covers the pivot-row load, since the pivot of step k+1 can
+be the last row updated in step k, and the read-ahead of the next step's first
+row, which can be the last row of step k when k = n − 3. With several slots the other
+slots' work hides the wait, and with one slot it is part of the step overhead
+below.
+
+6.5  Cycle Budgets
+------------------
+
+The budgets count the FMA issue slots of the word cadence and add the overheads
+that the cadence cannot hide, with L = 4. Every figure in this section is an
+estimate derived from the schedule, to be replaced by the measured ones of
+Section 6.6.
+
+**One 32x32 a lane.** The matrix fills its bank (S = 1). Step k has 31 − k rows
+of W(k) = 8 − floor(k/4) words, and each word takes four cycles. The word slots
+by group of steps are listed below.
+
+=========  ======  ==========  ==========
+Steps k    W(k)    Rows        Word slots
+=========  ======  ==========  ==========
+0 to 3     8       31 to 28    944
+4 to 7     7       27 to 24    714
+8 to 11    6       23 to 20    516
+12 to 15   5       19 to 16    350
+16 to 19   4       15 to 12    216
+20 to 23   3       11 to 8     114
+24 to 27   2       7 to 4      44
+28 to 30   1       3 to 1      6
+Total                          2,904
+=========  ======  ==========  ==========
+
+The cadence takes 4 × 2,904 = 11,616 cycles. Of these, 10,881 issue useful
+operations and 735 are idle, namely the positions below k in each row's first
+word (704) and the free position k of each step's last row (31). The 31 first
+multipliers issue outside the cadence, and with them the total is the 10,912
+operations of the sum of m² + m for m = 1 to 31.
+
+With one slot nothing hides the pivot step. Let the last row of step k start at
+cycle 0. Its column k+1 element issues at cycle a(k), which is (k+1) mod 4, or 4
+when k mod 4 = 3 because column k+1 then opens the next word. That result
+leaves the FMA at a(k) + 4, the first multiplier of step k+1 enters the FMA 16
+cycles later, and the first update can issue L cycles after that, at
+a(k) + 24. The last row's words end at cycle 4 W(k). Separately, the last
+write-back of step k lands L + 1 cycles after the cadence ends and the first
+pivot-row word is read in the cycle after it, so the first update cannot issue
+before 4 W(k) + 6. The overhead of step k is therefore
+max(a(k) + 24 − 4 W(k), 6) cycles, which gives the sums below.
+
+=========  ========  ===================  ======
+Steps k    W(k)      Overhead per step    Sum
+=========  ========  ===================  ======
+0 to 11    8 to 6    6                    72
+12 to 15   5         6, 6, 7, 8           27
+16 to 19   4         9 to 12              42
+20 to 23   3         13 to 16             58
+24 to 27   2         17 to 20             74
+28, 29     1         21, 22               43
+Total                                     316
+=========  ========  ===================  ======
+
+Step 30 is followed by no reciprocal, and its last result and write-back end
+the bank about 5 cycles after the cadence. Step 0 starts with the search, whose
+32 reads put the last compared element at cycle 32, so the cadence starts at
+32 + 16 + 4 = 52. The total is 52 + 11,616 + 316 + 5 = 11,989 cycles. When
+lanes request the reciprocal in the same cycle, a request can wait up to
+LANES − 1 cycles more, which adds at most 31 × 3 = 93 cycles at LANES = 4. A
+bound that takes no credit for the overlap, and charges 32 cycles to the search
+and L + 16 + 2 = 22 to each of the 31 steps, gives 11,616 + 32 + 682 = 12,330
+cycles.
+
+**Eight 8x8 a lane.** The matrices fill one bank (S = 8). Step k of a slot has
+7 − k rows of 2 − floor(k/4) words, which gives 14, 12, 10, 8, 3, 2 and 1 word
+slots for k = 0 to 6, or 50 a slot. The eight slots take 8 × 50 × 4 = 1,600
+cycles, of which 8 × 161 = 1,288 issue useful operations. With the 56 first
+multipliers this gives the 1,344 operations of eight matrices.
+
+The search reads 64 words, so the first slot-step starts at 64 + 16 + 4 = 84.
+Seven slot-steps separate two steps of the same slot and hide its pivot step.
+The tightest case is slot 7 between its steps 5 and 6, where the step-6
+slot-steps of slots 0 to 6 give 28 cycles against the 18 cycles from the end of
+slot 7's step 5 to its first multiplier, which leaves at least 8 cycles for
+contention at the reciprocal. Each of the other 55 slot-steps costs a prologue
+of L = 4 cycles when its first multiplier is issued alone, 220 cycles in all,
+and nothing when that multiplier takes the free position k of the previous
+slot-step's last row. The tail is about 5 cycles. The total is
+84 + 1,600 + 220 + 5 = 1,909 cycles with every prologue paid, and 1,689 with
+the early multiplier.
+
+The load and drain of the other bank fit well inside these times. A lane's
+32x32 takes 256 ingress beats and 259 egress beats, and its eight 8x8 take 128
+and 144. The derived figures are summed up below.
+
++------------------------+---------+-----------+--------------+--------+-------------+
+| Case                   | Cadence | Overheads | Total (est.) | Limit  | Measured    |
++========================+=========+===========+==============+========+=============+
+| One 32x32              | 11,616  | 373       | 11,989       | 13,000 | not yet run |
++------------------------+---------+-----------+--------------+--------+-------------+
+| Eight 8x8              | 1,600   | 309       | 1,909        | 2,000  | not yet run |
++------------------------+---------+-----------+--------------+--------+-------------+
+| Eight 8x8, early issue | 1,600   | 89        | 1,689        | 2,000  | not yet run |
++------------------------+---------+-----------+--------------+--------+-------------+
+
+The 32x32 keeps 1,011 cycles (8%) below its limit, and 918 with the worst
+contention. The lane pays the prologue on every slot-step, and the 8x8 then
+keeps only 91 cycles (4.6%). If the measured figure leaves less, the first
+multiplier of each slot-step is issued early, in the free position k of the
+previous slot-step's last row, which gives 311 cycles (16%).
+
+**Mixed orders.** When orders 32, 16, 8 and 4 repeat, each matrix closes its
+bank alone, because the next one has a different order, and each bank still
+runs the full schedule of its capacity. The four banks of a group then take
+about 11,990, 6,400, 1,910 and 340 cycles, about 20,700 lane cycles together
+(estimates, with every prologue paid). Balanced over four lanes by the dealing
+rule of Section 6.1 this is about 5,200 cycles a group, while a fixed lane
+rotation puts every 32x32 on one lane and gives about 12,000. The bench checks
+the mixed stream against 6,500 cycles a group at LANES = 4, which is 1.25 times
+the balanced estimate and half the 32x32 limit.
+
+6.6  Measurement
+----------------
+
+The bench measures throughput at the ports. In a sustained stream of one
+order, ``lane_cycles_32`` is the largest number of cycles between the status
+beats of result m and result m + LANES for 32x32 matrices, and
+``lane_cycles_8x8`` the largest between results m and m + 8 LANES for batches
+of eight 8x8 matrices. The workload run prints them as
+``FIGURE lane_cycles_32 N`` and ``FIGURE lane_cycles_8x8 N``, and its activity
+feeds the power and IR-drop analysis. A stream that repeats orders 32, 16, 8
+and 4 measures mixed-order throughput. The latency of each order, from the
+last ingress beat of a lone matrix to its status beat, is measured for the
+hand-off table.
+
+7  Clocks and Resets
+====================
+
+The core runs on ``clk`` at 1.111 ns (900 MHz). The AXI4-Lite port and its
+registers run on ``lite_clk`` at 2.222 ns (450 MHz), which is divided by two
+outside the block from the same source as clk, with its rising edges on every
+other rising edge of clk. The two are timed together as related clocks. No
+path between them has a synchronizer, and the block has no asynchronous input.
+A path between the domains is a single-cycle path of 1.111 ns, launched on one
+clock and captured at the next edge of the other, with hold checked at the
+common edges. One tree is built from each clock port, and the two trees are
+balanced against each other so that hold is met on every crossing path.
+
+The timing targets are listed below.
+
+========================  ===================================================
+Item                      Target
+========================  ===================================================
+clk                       1.111 ns at SS, 0.63 V, 100 C
+lite_clk                  2.222 ns, clk divided by two, same source
+Hold                      met at SS and at FF
+Uncertainty               33 ps setup, 8 ps hold, on both clocks
+Derates                   5% OCV early and late, 10% on the SRAMs, whose
+                          view is typical only
+Modes                     ``func``, and ``shift`` with both clocks at 5.0 ns
+========================  ===================================================
+
+The ``rst_n`` reset serves the clk domain and ``lite_rst_n`` the lite_clk
+domain. Both are active low and synchronous, and each acts alone. Each unit
+registers its reset input once, in a flip-flop without reset, and uses the
+registered copy as its synchronous reset. The handshake outputs of every port
+are gated with that copy, so no port accepts or offers a transfer while the
+logic behind it is in reset. SRAM contents are not cleared. The behaviour at
+the ports, edge by edge, is given in the Duiker-LU Interface, Section 6.
+
+8  Scan and Clock Gating
+========================
+
+Full scan replaces every flip-flop. The eight chains each stay inside one clock
+domain, seven on clk (``scan_in[6:0]``) and one on lite_clk (``scan_in[7]``),
+and are stitched by location after the first global placement. The ASAP7 scan
+flip-flops have only an inverted output, so the data inverts from cell to cell
+along a chain, and the shift simulation accounts for it. With about 17,500
+flip-flops, the seven clk chains hold about 2,500 each (estimate), and the
+lite_clk chain holds only the register block. ``scan_out`` is tied low in the
+RTL until the chains are stitched.
+
+Each lane has one clock gate on its lane logic, but not on its two bus taps,
+which run in every cycle. The gate is enabled while the lane holds work, has a
+message in its ingress tap or has a drain grant pending. It must also be
+enabled while the lane's reset is asserted, because a synchronous reset reaches
+the flip-flops behind a gate only on a clock edge. Each bank has one gate on
+its SRAM clock pin, enabled exactly in the cycles that access the SRAM. The
+gates are integrated clock-gating cells (``ICGx1_ASAP7_75t_R`` or a stronger
+one) inside ``lu_clock_gate``, and their test enable is tied to ``scan_en`` so
+that shift reaches every flip-flop.
+
+9  Floorplan
+============
+
+9.1  Outline
+------------
+
+The outline is a rectangle twice as wide as it is tall. The first estimate
+takes 8,100 um² of standard cells and eight SRAMs of 16.72 by 84 um, which are
+1,404.5 um² each and 11,236 um² together. At the starting utilization of 53%,
+counted over cells and macros, the core needs (8,100 + 11,236) / 0.53 =
+36,483 um². A 2:1 rectangle of that area is W = sqrt(2 × 36,483) = 270 um wide
+and H = 135 um tall.
+
+Two known additions will enlarge it, as the table shows. The second pivot-row
+buffer adds about 4,100 flip-flops of 0.29 um² (``DFFHQNx1``), and the scan
+flip-flop (``SDFHx1``, 0.36 um²) adds 0.073 um² to each of the 17,500
+flip-flops.
+
+==================================  ============  ===========  ============
+Case (estimates)                    Cells (um²)   Core (um²)   W x H (um)
+==================================  ============  ===========  ============
+First estimate                      8,100         36,483       270 x 135
+With the second pivot-row buffer    9,300         38,747       278 x 139
+With scan flip-flops as well        10,580        41,162       287 x 143
+==================================  ============  ===========  ============
+
+The outline is fixed at RTL freeze from the synthesized netlist with scan
+flip-flops, which has not been done yet, and it joins the sign-off limits then.
+The sizes below are given for the first estimate, W = 270 um.
+
+9.2  Macro Row and Lane Columns
+-------------------------------
+
+The eight SRAMs stand upright in one row along the south edge, which carries
+no signal pins. Each lane occupies a slice W / LANES wide, 67.5 um at
+LANES = 4. Its bank A is mirrored so that its pins face east, and its bank B is
+unmirrored so that its pins face west. The lane's FMA, compare and bank port
+logic sit in the column between them, and bank B of one lane stands back to
+back with bank A of the next. The column is (W − 2 LANES × 16.72) / LANES wide,
+(270 − 133.8) / 4 = 34 um at LANES = 4, and 84 um tall beside the macros, about
+2,860 um².
+
+The SRAM pins lie on M4 along one edge. Address, write enable, chip enable and
+clock are at the top (78 to 84 um from the macro's base), write data in the
+middle (39 to 76 um) and read data at the bottom (0 to 37 um). The row table
+and sequencer therefore sit at the top of the lane column, beside the address
+pins and next to the north strip.
+
+The column must stay at 55% density or less. Its logic is about 8,900 cells
+(FMA 5,500, row table 1,200, compare 400, two bank wrappers 200 and about 1,600
+of sequencer and port multiplexers), or about 1,390 um² at the block's mean of
+0.156 um² a cell, which is 49% of the column. The SRAM view asks 50 ps of hold
+on its inputs, about five buffers an input, and the 276 SRAM inputs of a lane
+add about 100 um² of buffers (``BUFx2``, 0.073 um²), which brings the column
+near 52%. All these figures are estimates. The pivot-row and operand buffers
+sit in the north strip above their own lane for this reason. A LANES value for
+which the column and its share of the strip cannot hold the lane at 55% is not
+used.
+
+9.3  North Strip
+----------------
+
+The north strip, H − 84 = 51 um tall over the full width, carries both 128-bit
+buses from west to east. The ingress skid buffer and dealer sit at its west
+end, the egress merge and skid buffer at its east end, and the reciprocal and
+AXI4-Lite registers at its centre, between lanes 1 and 2. Each bus is
+registered at each lane tap. The egress taps are elastic stages of two entries
+with a registered ready, so that backpressure stops the bus without losing a
+beat and no path, forward or back, crosses more than half the width. The
+ingress bus carries no backpressure, because a bank being loaded accepts a
+beat in every cycle. The strip holds about 5,000 um² of cells, including both
+pivot-row buffers of every lane, which is 36% of its 13,800 um² (estimate).
+
+9.4  Pins and Layers
+--------------------
+
+The pins are placed on the edges below. The side edges carry their streams
+above the macro row, where 139 pins in 51 um need one pin every 0.37 um, about
+every seventh track of M4.
+
+======  ===================================================  =====
+Edge    Pins                                                 Count
+======  ===================================================  =====
+West    ``in_*``, above the macro row                        139
+East    ``out_*``, above the macro row                       139
+North   ``cfg_*``, ``clk``, ``lite_clk``, ``rst_n``,         127
+        ``lite_rst_n``, ``scan_*``
+South   none                                                 0
+======  ===================================================  =====
+
+The clock pins sit near the middle of the north edge, over the reciprocal and
+registers, which keeps the two trees short and alike. Signals route on M1 to
+M7, and M8 and M9 carry power only.
+
+10  Power Grid and IR Drop
+==========================
+
+The grid has M1 and M2 rails along the cell rows, straps on M5 and M6, straps
+on M7 and a coarse mesh on M8 and M9. The M5 straps also run over each SRAM and
+connect to its supply pins, which are horizontal M4 bars every 0.77 um across
+the macro's full width.
+
+The static drop must stay within 2% of the supply on each rail, which is 14 mV
+at the typical supply of 0.7 V. It is analysed at the power of the workload
+run, with feed points that model the accelerator's bumps. Each rail's bumps lie
+50 um apart, and each bump is modelled as a set of points along the M9 straps
+under its 16 um pad rather than as one point, because a point feed concentrates
+the current and overstates the drop beside it. A 270 by 135 um outline lies
+under about 10 to 18 bumps of each rail, depending on where the accelerator's
+bump grid falls (estimate).
+
+The SRAMs carry no power data, so each is counted as 3 mW spread over its
+footprint, which is 2.1 W/mm² locally and 24 mW for the eight. With about 9 mW
+of flip-flop clock power in the same band (estimate), the 270 by 84 um macro
+band carries about 33 mW, or 1.45 W/mm². A point-fed grid at 1.6 W/mm² gave
+2.7% (Duiker-LU Design Review, DR-6), which scales to about 2.4% here. The M5
+straps over the SRAMs are therefore dense, and each bump is fed along its pad,
+to keep the block's share within 2%. The drop of the accelerator's own grid and
+package adds to this share (Duiker-LU Integration Notes, Section 5).
+
+11  Timing Budgets
+==================
+
+11.1  Ports
+-----------
+
+Port budgets count from the mean clock arrival at the port registers. Every
+output comes from a register at its edge, and every input except a ready goes
+straight into one. The external delays and the time left inside the block,
+after 33 ps of uncertainty, are listed below.
+
++--------------------------------+----------+-------------+--------+----------------------------+
+| Ports                          | Clock    | External    | Inside | Path inside                |
++================================+==========+=============+========+============================+
+| ``in_tdata``, ``in_tuser``,    | clk      | 500 ps in   | 578 ps | pin to input register      |
+| ``in_tlast``, ``in_tvalid``    |          |             |        |                            |
++--------------------------------+----------+-------------+--------+----------------------------+
+| ``in_tready``                  | clk      | 445 ps out  | 633 ps | register and reset gate to |
+|                                |          |             |        | pin                        |
++--------------------------------+----------+-------------+--------+----------------------------+
+| ``out_*`` outputs              | clk      | 445 ps out  | 633 ps | register to pin            |
++--------------------------------+----------+-------------+--------+----------------------------+
+| ``out_tready``                 | clk      | 500 ps in   | 578 ps | pin to the output stage's  |
+|                                |          |             |        | load enable                |
++--------------------------------+----------+-------------+--------+----------------------------+
+| ``cfg_*`` inputs, but readies  | lite_clk | 1.22 ns in  | 969 ps | pin to input register      |
++--------------------------------+----------+-------------+--------+----------------------------+
+| ``cfg_rready``, ``cfg_bready`` | lite_clk | 1.22 ns in  | 969 ps | pin to the response        |
+|                                |          |             |        | registers' load enable     |
++--------------------------------+----------+-------------+--------+----------------------------+
+| ``cfg_*`` outputs              | lite_clk | 1.22 ns out | 969 ps | register to pin            |
++--------------------------------+----------+-------------+--------+----------------------------+
+
+A ready input drives the load enable of its output stage directly, because a
+registered ready drops a beat when it falls and repeats one when it rises
+(Duiker-LU Design Review, DR-2). After the setup time of the capturing
+flip-flop (about 30 ps at SS) and the 5% derate on the path, about 520 ps
+remain for ``out_tready`` and about 890 ps for ``cfg_rready`` and
+``cfg_bready`` (estimates). ``out_tready`` fans out to the two entries of the
+egress skid buffer, about 280 flip-flops, through a buffer tree. The minimum
+external delay is 0 on every port, and the port registers are clocked close to
+the mean arrival.
+
+11.2  Row Address
+-----------------
+
+The row-address path runs from the row-table read through the base add to the
+address pins of both banks of the lane, and it is fixed at one cycle. After
+33 ps of uncertainty and the SRAM's 50 ps address setup with its 10% derate,
+1,023 ps remain for the clock-to-output delay, a 64-to-1 selection of 5 bits,
+an 8-bit add, a shift by log2 w(n), the word offset and the wires to both
+macros. The word offset is an OR, because the shifted base is a multiple of
+w(n). The row table sits at the top of its lane column, within about 17 um of
+both banks' address pins.
+
+11.3  Pivot Step
+----------------
+
+The pivot step runs from the last compared element of a column through the
+shared reciprocal to the first multiplier entering the FMA. It is bounded at 16
+cycles without contention, made up as below.
+
+===================================  ======
+Stage                                Cycles
+===================================  ======
+Compare and register                 1
+Request to the reciprocal            1
+Queue and round-robin arbitration    4
+Reciprocal pipeline                  8
+Return to the lane                   1
+Multiplier issue                     1
+Total                                16
+===================================  ======
+
+The reciprocal unit takes at most 12 cycles from request to response without
+contention, covering arbitration and pipeline. It keeps a queue of two entries
+per lane and returns each lane's responses in the order of its requests. A lane
+keeps at most two requests outstanding, so the unit needs no ready. Requests
+from several lanes in one cycle are served one a cycle in round-robin order,
+and a request can then wait up to LANES − 1 cycles more. The request and the
+return each have a register, because the unit sits at the centre of the north
+strip, up to half the width from a lane.
+
+11.4  FMA Stages
+----------------
+
+The FMA has four register stages, without enable or reset, and operands
+presented in cycle t give their result in cycle t + 4. A stage has about
+1,111 − 33 − 30 = 1,048 ps before derate. The planned split is listed below.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+1      unpack, flush of subnormals, exponent difference, Booth recoding
+       and the first compressor levels
+2      rest of the partial-product tree and the alignment shift of the
+       addend
+3      carry-propagate add of the product and the aligned addend, and
+       leading-zero anticipation
+4      normalization, rounding, flush to zero, overflow, canonical NaN
+       and packing
+=====  ==================================================================
+
+The split is a plan and the stage delays are estimates until the first
+synthesis. The FMAs close within the SLVT cap of Section 12.
+
+12  Threshold-Voltage Mix
+=========================
+
+At most 32% of the standard cells may be SLVT and at least 30% must be RVT,
+counted over all standard cells except fill, tap and decap cells, with timing
+met at both corners. The accelerator's leakage budget across its 96 engines
+sets this mix. The FMAs are about 40% of the cells, and building them wholly in
+SLVT would put about 43% of the block in SLVT (Duiker-LU Design Review, DR-13).
+They are therefore built in LVT and RVT, and SLVT is used only on paths that
+still fail, aiming at 20% of the block or less. The Vt census is taken at every
+placed and routed database, and the standard-cell leakage at TT, 25 C, is
+reported for the first timing-clean database and for the final one.
+
+13  Hand-off Views
+==================
+
+The views below are built from the final routed database and handed to the
+accelerator's top-level team. Where make writes them is given in the Duiker-LU
+Integration Notes, Section 6.
+
+==============  ===========================================================
+View            Content
+==============  ===========================================================
+GDS             merged layout of the block
+LEF             abstract with pins, obstructions and supply pins
+Liberty         timing views at the slow and fast corners
+Netlist         final netlist, with its Vt census
+SPEF            parasitics at maximum and minimum RC
+SDC             constraints of the ``func`` and ``shift`` modes
+Latency table   latency by matrix order, from the bench
+==============  ===========================================================
+
+14  Checks Beyond Sign-off
+==========================
+
+The project's own scripts measure utilization, pin sides, keep-outs, macro
+orientation, routing layers, the scan chains (by a shift simulation through
+each chain), the Vt census, leakage at TT, port-register skew and insertion
+delay, and the latency table by order. A short four-state simulation checks
+that no control output is unknown after reset. None of these has been run yet.
