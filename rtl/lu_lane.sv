@@ -161,36 +161,36 @@ module lu_lane #(
   // testbench, plus the two cycles from close to start.
   always_comb begin
     case (tap_data[5:0])
-      6'd4:    close_expected = 16'd256;
-      6'd5:    close_expected = 16'd708;
-      6'd6:    close_expected = 16'd1004;
-      6'd7:    close_expected = 16'd1332;
-      6'd8:    close_expected = 16'd1696;
+      6'd4:    close_expected = 16'd253;
+      6'd5:    close_expected = 16'd705;
+      6'd6:    close_expected = 16'd1001;
+      6'd7:    close_expected = 16'd1329;
+      6'd8:    close_expected = 16'd1693;
       6'd9:    close_expected = 16'd2832;
-      6'd10:   close_expected = 16'd2948;
+      6'd10:   close_expected = 16'd2945;
       6'd11:   close_expected = 16'd2912;
-      6'd12:   close_expected = 16'd3384;
-      6'd13:   close_expected = 16'd4340;
-      6'd14:   close_expected = 16'd4944;
-      6'd15:   close_expected = 16'd5560;
-      6'd16:   close_expected = 16'd6192;
-      6'd17:   close_expected = 16'd2532;
-      6'd18:   close_expected = 16'd2788;
-      6'd19:   close_expected = 16'd3044;
-      6'd20:   close_expected = 16'd3308;
-      6'd21:   close_expected = 16'd4360;
-      6'd22:   close_expected = 16'd4712;
-      6'd23:   close_expected = 16'd5064;
-      6'd24:   close_expected = 16'd5424;
-      6'd25:   close_expected = 16'd6932;
-      6'd26:   close_expected = 16'd7396;
-      6'd27:   close_expected = 16'd7860;
-      6'd28:   close_expected = 16'd8332;
-      6'd29:   close_expected = 16'd10376;
-      6'd30:   close_expected = 16'd10968;
-      6'd31:   close_expected = 16'd11560;
-      6'd32:   close_expected = 16'd12160;
-      default: close_expected = 16'd12160;
+      6'd12:   close_expected = 16'd3381;
+      6'd13:   close_expected = 16'd4337;
+      6'd14:   close_expected = 16'd4941;
+      6'd15:   close_expected = 16'd5557;
+      6'd16:   close_expected = 16'd6189;
+      6'd17:   close_expected = 16'd2521;
+      6'd18:   close_expected = 16'd2773;
+      6'd19:   close_expected = 16'd3030;
+      6'd20:   close_expected = 16'd3292;
+      6'd21:   close_expected = 16'd4349;
+      6'd22:   close_expected = 16'd4697;
+      6'd23:   close_expected = 16'd5050;
+      6'd24:   close_expected = 16'd5408;
+      6'd25:   close_expected = 16'd6921;
+      6'd26:   close_expected = 16'd7381;
+      6'd27:   close_expected = 16'd7846;
+      6'd28:   close_expected = 16'd8316;
+      6'd29:   close_expected = 16'd10365;
+      6'd30:   close_expected = 16'd10953;
+      6'd31:   close_expected = 16'd11546;
+      6'd32:   close_expected = 16'd12144;
+      default: close_expected = 16'd12144;
     endcase
   end
 

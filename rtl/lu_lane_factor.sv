@@ -199,13 +199,19 @@ module lu_lane_factor (
 
   // Every word takes four cycles. Phase 1 writes back, phase 2 reads the
   // next row word, phases 3 and 0 load pivot rows.
+  //
+  // The phase starts at a boundary with each bank and stays there while the
+  // read stage waits with nothing in flight. A free-running phase would start
+  // each bank at a point left by earlier work, and the factoring time would
+  // then vary by up to three cycles.
   logic [1:0] phase;
   logic       boundary;
+  logic       idle_wait;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      phase <= 2'd0;
-    end else begin
+    if (!reset_n || start) begin
+      phase <= 2'd3;
+    end else if (!idle_wait) begin
       phase <= phase + 2'd1;
     end
   end
@@ -596,6 +602,12 @@ module lu_lane_factor (
       r_cur <= fifo_value[head_ptr[2:0]];
     end
   end
+
+  // no write-back pending and no word to issue at this boundary
+  assign idle_wait = boundary && ld_desc.kind == KindNone && hist1.kind == KindNone
+                  && hist2.kind == KindNone
+                  && ((rd_desc.kind == KindWait && !pro_ok)
+                   || ((rd_desc.kind == KindRow || rd_desc.kind == KindPro) && hold));
 
   // ==========================================================================
   // Pivot-row loader

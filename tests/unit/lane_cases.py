@@ -137,8 +137,19 @@ class Writer:
         self.out.write("%d\n" % len(beats))
         for data, user, last, bank_last in beats:
             self.out.write("%032x %02x %d %d\n" % (data, user, last, bank_last))
-        self.summary.append((n, capacity, len(matrices), last_row_pivots))
+        self.summary.append(("bank", n, capacity, len(matrices), last_row_pivots, self.bank))
         self.bank ^= 1
+
+    def idle(self, cycles):
+        """Next bank waits for an idle lane with its clock stopped, then CYCLES more."""
+        self.out.write("254 %d 0\n" % cycles)
+        self.summary.append(("idle", cycles))
+
+    def reset(self, mode, delay, hold):
+        """Pulse rst_n for HOLD cycles, DELAY cycles after the lane reaches MODE."""
+        self.out.write("255 %d %d %d\n" % (mode, delay, hold))
+        self.summary.append(("reset", mode, delay, hold))
+        self.bank = 0
 
     def close(self):
         self.out.write("0 0 0\n")
@@ -195,6 +206,89 @@ def suite_orders(writer, rng):
             writer.bank_load(n, [random_matrix(rng, n) for _ in range(lu_model.slots(n))])
 
 
+def lone(writer, rng, n, count=1):
+    """COUNT matrices in a bank of full capacity, the other slots empty."""
+    writer.bank_load(n, [random_matrix(rng, n) for _ in range(count)])
+
+
+def suite_schedule(writer, rng):
+    # a lone order-4 bank straight after reset, then behind a 32x32
+    lone(writer, rng, 4)
+    lone(writer, rng, 32)
+    lone(writer, rng, 4)
+
+    # orders 4, 8, 16 and 32 in both banks, behind other orders, during drains
+    # and loads of the other bank, and after the lane clock has stopped
+    lone(writer, rng, 8, 8)
+    lone(writer, rng, 4, 8)
+    lone(writer, rng, 16)
+    lone(writer, rng, 8, 3)
+    lone(writer, rng, 32)
+    lone(writer, rng, 16, 4)
+    writer.idle(0)
+    lone(writer, rng, 4)
+    lone(writer, rng, 8)
+    writer.idle(1)
+    lone(writer, rng, 16, 2)
+    lone(writer, rng, 32)
+    lone(writer, rng, 4, 5)
+    writer.idle(2)
+    lone(writer, rng, 32)
+    lone(writer, rng, 8, 8)
+    lone(writer, rng, 16, 3)
+    writer.idle(3)
+    lone(writer, rng, 8)
+    lone(writer, rng, 4)
+    lone(writer, rng, 16)
+    lone(writer, rng, 32)
+    lone(writer, rng, 8, 8)
+    lone(writer, rng, 4)
+    lone(writer, rng, 16, 4)
+    lone(writer, rng, 4, 8)
+
+    # every order in both banks
+    seen = set((entry[1], entry[5]) for entry in writer.summary if entry[0] == "bank")
+    for n in (4, 8, 16, 32):
+        assert (n, 0) in seen and (n, 1) in seen, "order %d not in both banks" % n
+
+
+def suite_reset(writer, rng):
+    # factoring one bank while the other drains
+    writer.bank_load(32, [last_row_first(rng, 32)])
+    lone(writer, rng, 8, 8)
+    lone(writer, rng, 4)
+    writer.reset(mode=1, delay=37, hold=3)
+
+    # loading one bank while the other factors, one-cycle reset
+    lone(writer, rng, 8, 8)
+    lone(writer, rng, 16, 4)
+    lone(writer, rng, 32)
+    writer.reset(mode=2, delay=5, hold=1)
+
+    # reciprocal requests outstanding during a drain
+    lone(writer, rng, 16)
+    lone(writer, rng, 4, 8)
+    lone(writer, rng, 8, 2)
+    writer.reset(mode=3, delay=0, hold=2)
+
+    # idle lane with its clock stopped
+    lone(writer, rng, 4)
+    lone(writer, rng, 8)
+    writer.reset(mode=4, delay=5, hold=2)
+
+    # normal work afterwards
+    lone(writer, rng, 4)
+    lone(writer, rng, 32)
+    lone(writer, rng, 8, 8)
+    lone(writer, rng, 16, 4)
+    lone(writer, rng, 16)
+    batch = [random_matrix(rng, 8) for _ in range(8)]
+    batch[5] = last_row_first(rng, 8)
+    writer.bank_load(8, batch)
+    lone(writer, rng, 32)
+    lone(writer, rng, 4, 8)
+
+
 def suite_smoke(writer, rng):
     writer.bank_load(4, [integer_matrix(rng, 4, [1, 2, 3, 4])])
     writer.bank_load(8, [random_matrix(rng, 8) for _ in range(8)])
@@ -206,6 +300,8 @@ SUITES = {
     "function": suite_function,
     "throughput": suite_throughput,
     "orders": suite_orders,
+    "schedule": suite_schedule,
+    "reset": suite_reset,
 }
 
 
@@ -219,9 +315,14 @@ def main():
     writer = Writer(args.output)
     SUITES[args.suite](writer, rng)
     writer.close()
-    for n, capacity, count, last_row in writer.summary:
-        print("bank order %2d capacity %d matrices %d last-row pivots %d"
-              % (n, capacity, count, last_row))
+    for entry in writer.summary:
+        if entry[0] == "bank":
+            print("bank %d order %2d capacity %d matrices %d last-row pivots %d"
+                  % (entry[5], entry[1], entry[2], entry[3], entry[4]))
+        elif entry[0] == "idle":
+            print("idle lane, then %d cycles" % entry[1])
+        else:
+            print("reset mode %d after %d cycles, held %d cycles" % entry[1:])
 
 
 if __name__ == "__main__":

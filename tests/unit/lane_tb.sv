@@ -117,6 +117,10 @@ module lane_tb;
   int          bank_beats [MaxBanks];
   int          matrix_sequence [MaxBanks][8];
   int          matrix_malformed [MaxBanks][8];
+  int          idle_before [MaxBanks];
+  int          reset_mode [MaxBanks];
+  int          reset_delay [MaxBanks];
+  int          reset_hold [MaxBanks];
   logic [31:0] values [$];
   logic [127:0] beat_data [$];
   logic [7:0]  beat_user [$];
@@ -137,6 +141,11 @@ module lane_tb;
     int user;
     int last;
     int bank_last;
+    int hold;
+    for (int bank = 0; bank < MaxBanks; bank++) begin
+      idle_before[bank] = -1;
+      reset_mode[bank]  = 0;
+    end
     file = $fopen(path, "r");
     if (file == 0) begin
       $fatal(1, "cannot open %s", path);
@@ -146,6 +155,20 @@ module lane_tb;
       if (code != 3 || n == 0) begin
         break;
       end
+
+      // markers before the next bank: idle lane, reset
+      if (n == 254) begin
+        idle_before[bank_count] = capacity;
+        continue;
+      end
+      if (n == 255) begin
+        code = $fscanf(file, "%d", hold);
+        reset_mode[bank_count]  = capacity;
+        reset_delay[bank_count] = count;
+        reset_hold[bank_count]  = hold;
+        continue;
+      end
+
       bank_order[bank_count]      = n;
       bank_capacity[bank_count]   = capacity;
       bank_matrices[bank_count]   = count;
@@ -228,10 +251,17 @@ module lane_tb;
   longint      recip_due [$];
   longint      last_due = 0;
 
+  // The shared unit registers rst_n like the lane, so it drops its queue in
+  // the same cycles.
   always @(posedge clk) begin
     longint due;
     rcp_resp_valid <= 1'b0;
-    if (rst_n && rcp_req_valid) begin
+    if (!u_lane.reset_q) begin
+      recip_queue.delete();
+      recip_due.delete();
+      outstanding = 0;
+      last_due    = 0;
+    end else if (rcp_req_valid) begin
       due = cycle + recip_latency + $urandom_range(recip_jitter, 0);
       if (due <= last_due) begin
         due = last_due + 1;
@@ -245,7 +275,7 @@ module lane_tb;
         $display("ERROR cycle %0d: %0d reciprocal requests outstanding", cycle, outstanding);
       end
     end
-    if (recip_due.size() != 0 && recip_due[0] <= cycle + 1) begin
+    if (u_lane.reset_q && recip_due.size() != 0 && recip_due[0] <= cycle + 1) begin
       rcp_resp_valid <= 1'b1;
       rcp_resp_value <= recip_queue.pop_front();
       void'(recip_due.pop_front());
@@ -262,25 +292,38 @@ module lane_tb;
   int grant_queue [$];
   longint close_cycle [MaxBanks];
 
+  // Set from a reset until the sequence reaches the next segment, so that
+  // the rest of the interrupted segment is never sent.
+  bit dropping = 0;
+
+  // +inject_unknown sends the 30th message with an unknown valid
+  bit inject_unknown = 0;
+  int sends = 0;
+
   always @(posedge clk) begin
-    if (freed) begin
+    if (freed && u_lane.reset_q) begin
       free_banks++;
     end
   end
 
+  // The sequence drives the bus and rst_n on falling edges only, so that
+  // every simulator samples them at the next rising edge.
   task automatic send(input logic [1:0] op, input logic [7:0] addr, input logic [10:0] aux,
                       input logic [127:0] data);
-    while ($urandom_range(99, 0) < gap_percent) begin
-      ibus_valid <= 1'b0;
-      @(posedge clk);
+    while ($urandom_range(99, 0) < gap_percent && !dropping) begin
+      @(negedge clk);
     end
-    ibus_valid <= 1'b1;
+    if (dropping) begin
+      return;
+    end
+    sends++;
+    ibus_valid <= inject_unknown && sends == 30 ? 1'bx : 1'b1;
     ibus_lane  <= 3'(LANE);
     ibus_op    <= op;
     ibus_addr  <= addr;
     ibus_aux   <= aux;
     ibus_data  <= data;
-    @(posedge clk);
+    @(negedge clk);
     ibus_valid <= 1'b0;
   endtask
 
@@ -292,7 +335,7 @@ module lane_tb;
     ibus_addr  <= 8'h00;
     ibus_aux   <= '0;
     ibus_data  <= {4{32'hDEAD_BEEF}};
-    @(posedge clk);
+    @(negedge clk);
     ibus_valid <= 1'b0;
   endtask
 
@@ -336,7 +379,7 @@ module lane_tb;
 
   always @(posedge clk) begin
     drain_grant <= 1'b0;
-    if (rst_n && drain_open == 0 && grant_queue.size() != 0) begin
+    if (u_lane.reset_q && drain_open == 0 && grant_queue.size() != 0) begin
       void'(grant_queue.pop_front());
       drain_grant <= 1'b1;
       drain_open = 1;
@@ -379,9 +422,12 @@ module lane_tb;
   int beat_errors = 0;
   int banks_done = 0;
   longint bank_last_cycle [MaxBanks];
+  bit in_reset = 0;
 
   always @(posedge clk) begin
-    if (ebus_out_valid && ebus_out_ready && ebus_out_user == 8'hFF) begin
+    if (in_reset) begin
+      // beats of dropped banks are not checked
+    end else if (ebus_out_valid && ebus_out_ready && ebus_out_user == 8'hFF) begin
       if (ebus_out_data != 128'(upstream_seen)) begin
         beat_errors++;
         $display("ERROR cycle %0d: upstream beat %0d, expected %0d", cycle, ebus_out_data,
@@ -418,18 +464,67 @@ module lane_tb;
   // Factoring time per bank
   // --------------------------------------------------------------------------
 
+  // The schedule depends only on the order and the slot capacity, so every
+  // bank of one order and capacity must take the same time, whatever ran
+  // before it. The lane's load table holds that time plus two for a full
+  // bank at the default reciprocal latency.
   int     factor_index = 0;
   longint factor_begin = 0;
+  int     factor_order = 0;
+  int     factor_capacity = 0;
+  int     factor_expected = 0;
   longint factor_cycles [MaxBanks];
-  int     busy_errors = 0;
+  int     schedule_time [int];
+  int     schedule_bank [int];
+  int     schedule_count [int];
+  int     schedule_errors = 0;
   int     busy_peak = 0;
 
-  always @(posedge clk) begin
-    if (u_lane.factor_start) begin
-      factor_begin = cycle;
+  function automatic int full_slots(input int n);
+    int words;
+    int stride;
+    words  = (n + 3) / 4;
+    stride = 1;
+    while (stride < words) begin
+      stride = stride * 2;
     end
-    if (u_lane.factor_done) begin
-      factor_cycles[factor_index] = cycle - factor_begin;
+    return 256 / (stride * n) < 8 ? 256 / (stride * n) : 8;
+  endfunction
+
+  always @(posedge clk) begin
+    int key;
+    int taken;
+    if (u_lane.reset_q && u_lane.factor_start) begin
+      factor_begin    = cycle;
+      factor_order    = int'(u_lane.bank_order[u_lane.factor_bank]);
+      factor_capacity = int'(u_lane.bank_capacity[u_lane.factor_bank]);
+      factor_expected = int'(u_lane.bank_expected[u_lane.factor_bank]);
+    end
+    if (u_lane.reset_q && u_lane.factor_done) begin
+      taken = int'(cycle - factor_begin);
+      factor_cycles[factor_index] = taken;
+      key = factor_order * 16 + factor_capacity;
+      if (recip_jitter == 0) begin
+        if (!schedule_time.exists(key)) begin
+          schedule_time[key]  = taken;
+          schedule_bank[key]  = factor_index;
+          schedule_count[key] = 1;
+        end else begin
+          schedule_count[key]++;
+          if (schedule_time[key] != taken) begin
+            schedule_errors++;
+            $display("ERROR cycle %0d: bank %0d order %0d capacity %0d factored in %0d cycles, bank %0d in %0d",
+                     cycle, factor_index, factor_order, factor_capacity, taken, schedule_bank[key],
+                     schedule_time[key]);
+          end
+        end
+        if (recip_latency == 12 && factor_capacity == full_slots(factor_order)
+            && taken + 2 != factor_expected) begin
+          schedule_errors++;
+          $display("ERROR cycle %0d: bank %0d order %0d factored in %0d cycles, load table %0d",
+                   cycle, factor_index, factor_order, taken, factor_expected);
+        end
+      end
       factor_index++;
     end
     if (rst_n && int'(busy_cycles) > busy_peak) begin
@@ -465,6 +560,95 @@ module lane_tb;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Lane reset in mid-traffic
+  // --------------------------------------------------------------------------
+
+  // While reset_q is low the tap neither accepts nor offers a beat, and from
+  // the next cycle on the lane makes no request and frees no bank.
+  int  reset_errors = 0;
+  int  resets_done = 0;
+  logic reset_q_last = 1'b0;
+  realtime reset_end_time = 0;
+  int  watch_bank = 0;
+
+  always @(posedge clk) begin
+    reset_q_last <= u_lane.reset_q;
+    if (!u_lane.reset_q && (ebus_out_valid || ebus_in_ready)) begin
+      reset_errors++;
+      $display("ERROR cycle %0d: egress tap active during reset", cycle);
+    end
+    if (!u_lane.reset_q && !reset_q_last && (rcp_req_valid || freed || busy)) begin
+      reset_errors++;
+      $display("ERROR cycle %0d: lane active during reset", cycle);
+    end
+  end
+
+  task automatic check_clean(input int first_bank);
+    if (u_lane.bank_state[0] != 3'd0 || u_lane.bank_state[1] != 3'd0 || u_lane.load_bank
+        || u_lane.factor_bank || u_lane.drain_bank || u_lane.grant_pending || u_lane.tap_valid
+        || u_lane.record_present[0] != 8'd0 || u_lane.record_present[1] != 8'd0
+        || u_lane.factor_active || u_lane.drain_active || u_lane.u_factor.searching
+        || u_lane.u_factor.rd_desc.kind != 2'd0 || u_lane.u_factor.pv_waiting
+        || u_lane.u_factor.pv_loading || u_lane.u_drain.gen_active || u_lane.own_valid
+        || freed || busy || busy_cycles != 16'd0 || rcp_req_valid || ebus_out_valid
+        || !ebus_in_ready) begin
+      reset_errors++;
+      $display("ERROR cycle %0d: lane not clean after reset, before bank %0d", cycle, first_bank);
+      $display("  banks %0d %0d, load %0d factor %0d drain %0d, grant %0d tap %0d present %h %h",
+               u_lane.bank_state[0], u_lane.bank_state[1], u_lane.load_bank, u_lane.factor_bank,
+               u_lane.drain_bank, u_lane.grant_pending, u_lane.tap_valid, u_lane.record_present[0],
+               u_lane.record_present[1]);
+      $display("  factor %0d drain %0d search %0d rd %0d pivot %0d %0d gen %0d own %0d",
+               u_lane.factor_active, u_lane.drain_active, u_lane.u_factor.searching,
+               u_lane.u_factor.rd_desc.kind, u_lane.u_factor.pv_waiting,
+               u_lane.u_factor.pv_loading, u_lane.u_drain.gen_active, u_lane.own_valid);
+      $display("  freed %0d busy %0d busy_cycles %0d request %0d out %0d in_ready %0d", freed, busy,
+               busy_cycles, rcp_req_valid, ebus_out_valid, ebus_in_ready);
+    end
+  endtask
+
+  // Waits for the lane state of MODE, then holds rst_n low for HOLD edges.
+  // Work resumes at FIRST_BANK.
+  task automatic reset_lane(input int first_bank, input int mode, input int delay, input int hold);
+    bit hit;
+    hit = 0;
+    while (!hit) begin
+      @(posedge clk);
+      case (mode)
+        1: hit = u_lane.factor_active && u_lane.drain_active;
+        2: hit = u_lane.tap_write && u_lane.factor_active;
+        3: hit = outstanding != 0 && u_lane.drain_active;
+        default: hit = banks_done == first_bank && !busy
+                       && !(u_lane.wake || u_lane.wake_q1 || u_lane.wake_q2);
+      endcase
+    end
+    repeat (delay) @(posedge clk);
+    @(negedge clk);
+    $display("RESET cycle %0d: mode %0d, banks %b, factoring %0d, draining %0d, %0d reciprocals out",
+             cycle, mode, {u_lane.bank_state[1], u_lane.bank_state[0]}, u_lane.factor_active,
+             u_lane.drain_active, outstanding);
+    dropping = 1;
+    in_reset = 1;
+    grant_queue.delete();
+    drain_open = 0;
+    rst_n <= 1'b0;
+    repeat (hold) @(negedge clk);
+    rst_n <= 1'b1;
+
+    // first cycle after the reset ends
+    @(negedge clk);
+    check_clean(first_bank);
+    free_banks     = 2;
+    beat_index     = bank_beat_base[first_bank];
+    banks_done     = first_bank;
+    factor_index   = first_bank;
+    upstream_seen  = upstream_sent;
+    in_reset       = 0;
+    reset_end_time = $realtime;
+    resets_done++;
+  endtask
 
   // --------------------------------------------------------------------------
   // Watchdog
@@ -549,32 +733,69 @@ module lane_tb;
     ok = $value$plusargs("recip_jitter=%d", recip_jitter);
     ok = $value$plusargs("upstream=%d", upstream_percent);
     trace = $test$plusargs("trace");
-    if ($test$plusargs("inject_unknown")) begin
-      fork
-        begin
-          repeat (30) @(posedge clk);
-          ibus_valid <= 1'bx;
-          @(posedge clk);
-          ibus_valid <= 1'b0;
-        end
-      join_none
-    end
+    inject_unknown = $test$plusargs("inject_unknown");
     read_cases(path);
     $display("cases %s: %0d banks, %0d beats", path, bank_count, beat_data.size());
 
-    repeat (4) @(posedge clk);
+    for (int bank = 0; bank < MaxBanks; bank++) begin
+      factor_cycles[bank]   = -1;
+      bank_last_cycle[bank] = -1;
+    end
+
+    repeat (4) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
 
     for (int bank = 0; bank < bank_count; bank++) begin
-      while (free_banks == 0) begin
-        @(posedge clk);
+      // The first write after a reset goes out in the first cycle after
+      // the reset ends.
+      if (reset_mode[bank] != 0) begin
+        wait (reset_end_time != 0);
+        if ($realtime != reset_end_time) begin
+          reset_errors++;
+          $display("ERROR: bank %0d not sent in the first cycle after the reset", bank);
+        end
+        reset_end_time = 0;
+        dropping       = 0;
+      end
+      if (dropping) begin
+        continue;
+      end
+
+      // segment start: arm the reset that ends it
+      if (bank == 0 || reset_mode[bank] != 0) begin
+        for (int next = bank + 1; next < bank_count; next++) begin
+          if (reset_mode[next] != 0) begin
+            watch_bank = next;
+            fork
+              reset_lane(watch_bank, reset_mode[watch_bank], reset_delay[watch_bank],
+                         reset_hold[watch_bank]);
+            join_none
+            break;
+          end
+        end
+      end
+
+      if (idle_before[bank] >= 0) begin
+        while (banks_done != bank || busy || u_lane.wake || u_lane.wake_q1 || u_lane.wake_q2) begin
+          @(negedge clk);
+        end
+        repeat (idle_before[bank]) @(negedge clk);
+      end
+
+      while (free_banks == 0 && !dropping) begin
+        @(negedge clk);
+      end
+      if (dropping) begin
+        continue;
       end
       free_banks--;
       load_bank(bank);
-      close_cycle[bank] = cycle;
-      grant_queue.push_back(bank);
-      send_other();
+      if (!dropping) begin
+        close_cycle[bank] = cycle;
+        grant_queue.push_back(bank);
+        send_other();
+      end
     end
 
     timeout = 0;
@@ -585,10 +806,23 @@ module lane_tb;
     repeat (20) @(posedge clk);
 
     for (int bank = 0; bank < bank_count; bank++) begin
-      interval = bank == 0 ? 0 : bank_last_cycle[bank] - bank_last_cycle[bank - 1];
-      $display("BANK %0d order %0d capacity %0d matrices %0d factor %0d drained_after %0d",
-               bank, bank_order[bank], bank_capacity[bank], bank_matrices[bank],
-               factor_cycles[bank], interval);
+      if (bank == 0 || bank_last_cycle[bank] < 0 || bank_last_cycle[bank - 1] < 0) begin
+        interval = 0;
+      end else begin
+        interval = bank_last_cycle[bank] - bank_last_cycle[bank - 1];
+      end
+      if (factor_cycles[bank] < 0) begin
+        $display("BANK %0d order %0d capacity %0d matrices %0d dropped by reset", bank,
+                 bank_order[bank], bank_capacity[bank], bank_matrices[bank]);
+      end else begin
+        $display("BANK %0d order %0d capacity %0d matrices %0d factor %0d drained_after %0d",
+                 bank, bank_order[bank], bank_capacity[bank], bank_matrices[bank],
+                 factor_cycles[bank], interval);
+      end
+    end
+    foreach (schedule_time[key]) begin
+      $display("SCHEDULE order %0d capacity %0d factor %0d in %0d banks", key / 16, key % 16,
+               schedule_time[key], schedule_count[key]);
     end
     $display("busy_cycles peak %0d", busy_peak);
     upstream_percent = 0;
@@ -611,13 +845,13 @@ module lane_tb;
       $display("ERROR: lane not idle at the end");
       beat_errors++;
     end
-    if (beat_errors == 0 && recip_errors == 0 && unknown_errors == 0 && banks_done == bank_count
-        && beat_index == beat_data.size()) begin
-      $display("PASS %0d banks, %0d beats, %0d upstream beats", bank_count, beat_index,
-               upstream_seen);
+    if (beat_errors == 0 && recip_errors == 0 && unknown_errors == 0 && schedule_errors == 0
+        && reset_errors == 0 && banks_done == bank_count && beat_index == beat_data.size()) begin
+      $display("PASS %0d banks, %0d beats, %0d upstream beats, %0d resets", bank_count, beat_index,
+               upstream_seen, resets_done);
     end else begin
-      $error("FAIL %0d beat errors, %0d reciprocal errors, %0d unknown", beat_errors,
-             recip_errors, unknown_errors);
+      $error("FAIL %0d beat errors, %0d reciprocal errors, %0d unknown, %0d schedule, %0d reset",
+             beat_errors, recip_errors, unknown_errors, schedule_errors, reset_errors);
     end
     $finish;
   end
