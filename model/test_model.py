@@ -10,6 +10,7 @@ from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import dealing  # noqa: E402
 import fp32  # noqa: E402
 import lu_model  # noqa: E402
 
@@ -392,6 +393,24 @@ class LuModel(unittest.TestCase):
         self.assertTrue(m.malformed)
         self.assertEqual(m.values, values)
         self.assertEqual(lu_model.parse_stream(lu_model.matrix_beats(values, 8, False, 63))[0].order, 32)
+
+
+class Dealing(unittest.TestCase):
+    def test_lower_bounds_hold(self):
+        work = sum(dealing.ESTIMATES.values())
+        stay = 256 + dealing.ESTIMATES[32] + 259
+        for lanes in (3, 4, 5):
+            cycles = dealing.group_cycles(lanes, dealing.ESTIMATES)
+            self.assertGreaterEqual(cycles, work / lanes)
+            self.assertGreaterEqual(cycles, stay / ((lanes + 1) // 2))
+
+    def test_single_lane_is_serial(self):
+        cycles = dealing.group_cycles(1, dealing.ESTIMATES)
+        self.assertGreaterEqual(cycles, sum(dealing.ESTIMATES.values()))
+
+    def test_arrival_order(self):
+        ends = dealing.mixed_stream(3, dealing.ESTIMATES, 20)
+        self.assertEqual(ends, sorted(ends))
 
 
 if __name__ == "__main__":
