@@ -1,0 +1,6 @@
+// ----------------------------------------------------------------------------
+// ingress.f  Unit testbench files of the stream ingress
+// ----------------------------------------------------------------------------
+
+rtl/lu_ingress.sv
+tests/unit/ingress_tb.sv
