@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module duiker_lu #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,0 +1,65 @@
+..
+   ----------------------------------------------------------------------------
+   runs.rst  Table of implementation runs
+   ----------------------------------------------------------------------------
+
+==================
+Duiker-LU run log
+==================
+
+1 Runs
+======
+
+Each row is one run of the flow that decided something. Slack is in ps at
+the slow corner (setup) and the fast corner (hold), in func mode, with ideal
+clocks before the clock tree and propagated clocks after it. Area is the
+standard-cell area without taps and fill. A dash means the stage did not
+produce that figure. Each run has a record of its own beside this file.
+
+.. list-table:: Implementation runs
+   :header-rows: 1
+
+   * - Run
+     - LANES
+     - Stage reached
+     - Cells
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - 4
+     - synthesis
+     - 121,879
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17,682
+     - r01_first_synthesis.rst
+   * - R02
+     - 4
+     - detailed placement
+     - 129,300
+     - +54
+     - 0
+     - -
+     - -
+     - -
+     - 20,400
+     - r02_first_placement.rst
+   * - R03
+     - 4
+     - clock tree
+     - 135,000 (est.)
+     - +7.8
+     - 0
+     - +10.1
+     - -
+     - -
+     - -
+     - r03_first_clock_tree.rst
