@@ -382,11 +382,13 @@ module lu_ingress #(
     end
   end
 
-  // A lane closed in the last few cycles goes after the others until its
-  // estimate has reached the pairwise order, so that a bank opened at once
-  // after a close goes elsewhere.
+  // A lane closed in the last few cycles is held until its estimate has
+  // reached the pairwise order. No bank opens while any lane is held, so
+  // that the choice always sees the work just given to each lane.
   logic [LANES-1:0] closed;
   logic [LANES-1:0] held;
+  logic             any_held_q;
+  logic             settled;
   logic [LANES-1:0] enable_effective;
   logic [LANES-1:0] eligible;
   logic [LANES-1:0] winner;
@@ -421,11 +423,15 @@ module lu_ingress #(
     if (!reset_q) begin
       candidate_q       <= '0;
       candidate_valid_q <= 1'b0;
+      any_held_q        <= 1'b0;
     end else begin
       candidate_q       <= winner;
       candidate_valid_q <= |eligible;
+      any_held_q        <= |held;
     end
   end
+
+  assign settled = (held == '0) && !any_held_q;
 
   // ---------------------------------------------------------------------------
   // Decisions
@@ -456,7 +462,7 @@ module lu_ingress #(
     end
   end
 
-  assign can_open      = candidate_valid_q && ((candidate_q & free_now) != '0);
+  assign can_open      = candidate_valid_q && settled && ((candidate_q & free_now) != '0);
   assign between       = state_q == BETWEEN;
   assign first_beat    = between && head_valid && !dropping_q;
   assign start_same    = first_beat && bank_open_q && (head_order == bank_order_q);
@@ -651,7 +657,7 @@ module lu_ingress #(
       ready_next = (entry_valid_next == '0)
                 && (state_next == BETWEEN || state_next == SENDING_META || state_next == CLOSING)
                 && !dropping_next
-                && (bank_kept || (eligible != '0));
+                && (bank_kept || ((eligible != '0) && settled && (state_next == BETWEEN)));
     end else begin
       ready_next = (entry_valid_next != '1) && !bank_wait;
     end

@@ -944,8 +944,12 @@ module lu_lane_factor (
     if (out_tag.mult) begin
       l_reg[!out_tag.par] <= fma_result;
     end
-    if (out_tag.valid) begin
-      write_word[32*out_tag.elem +: 32] <= out_tag.lpos ? l_reg[out_tag.par] : fma_result;
+
+    // one enable per element, so that no write uses a variable part-select
+    for (int element = 0; element < 4; element++) begin
+      if (out_tag.valid && out_tag.elem == 2'(element)) begin
+        write_word[32*element +: 32] <= out_tag.lpos ? l_reg[out_tag.par] : fma_result;
+      end
     end
   end
 
