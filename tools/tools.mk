@@ -24,8 +24,10 @@ synth_run = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_
 # Layout: $(call pnr_run,SCRIPT,LOG)
 # ----------------------------------------------------------------------------
 
-# The thread count is fixed, so that a stage repeats exactly.
-pnr_run = $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
+# The thread count is fixed, so that a stage repeats exactly. The hook file
+# holds the steps that use laypnr's own commands.
+LAYOUT_HOOKS  ?= tools/layout_hooks.tcl
+pnr_run = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(2) $(1) > /dev/null \
 	|| { tail -n 30 $(2); exit 1; }
 
 # ----------------------------------------------------------------------------
