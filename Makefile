@@ -24,11 +24,11 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place cts route final views signoff ci ci-flow ci-signoff \
-        lec early check-floorplan vt-census clean FORCE
+.PHONY: all synth floorplan place cts global-route route final views picture signoff ci ci-flow \
+        ci-signoff lec early check-floorplan vt-census clock-report leakage bump-sources clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views
+all: final views picture
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -82,7 +82,8 @@ $(eval $(call layout_stage,global_place,$(LAYOUT_DIR)/scan_swap.odb))
 $(eval $(call layout_stage,scan_stitch,$(LAYOUT_DIR)/global_place.odb))
 $(eval $(call layout_stage,detail_place,$(LAYOUT_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,clock_tree,$(LAYOUT_DIR)/detail_place.odb))
-$(eval $(call layout_stage,route,$(LAYOUT_DIR)/clock_tree.odb))
+$(eval $(call layout_stage,global_route,$(LAYOUT_DIR)/clock_tree.odb))
+$(eval $(call layout_stage,route,$(LAYOUT_DIR)/global_route.odb))
 $(eval $(call layout_stage,finish,$(LAYOUT_DIR)/route.odb))
 
 $(LAYOUT_DIR)/scan_stitch.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_stitch.odb ;
@@ -93,6 +94,7 @@ $(LAYOUT_DIR)/finish.v $(LAYOUT_DIR)/finish.sdc $(LAYOUT_DIR)/finish.spef: $(LAY
 floorplan: $(LAYOUT_DIR)/floorplan.odb
 place:     $(LAYOUT_DIR)/detail_place.odb
 cts:       $(LAYOUT_DIR)/clock_tree.odb
+global-route: $(LAYOUT_DIR)/global_route.odb
 route:     $(LAYOUT_DIR)/route.odb
 final:     $(LAYOUT_DIR)/finish.odb
 
@@ -106,16 +108,20 @@ CELL_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 CELL_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/$(DESIGN)_FF.lib \
-       $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN).png
+VIEW_CORNERS   := SS TT FF
+
+views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+       $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).sdc
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/finish.odb flow/merge_gds.py
 	@mkdir -p $(@D)
 	$(PYTHON_KLAYOUT) flow/merge_gds.py $(LAYOUT_DIR)/finish.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--lef $(CELL_LEFS) --gds $(CELL_GDS)
+		--lef $(CELL_LEFS) --gds $(CELL_GDS) > $(LAYOUT_DIR)/logs/merge_gds.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/logs/merge_gds.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/finish.odb flow/views.tcl
-	@mkdir -p $(@D)
+# Each corner's view is written in a session of its own.
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(LAYOUT_DIR)/finish.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D) $(LAYOUT_DIR)/logs
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call pnr_run,flow/views.tcl,$(LAYOUT_DIR)/logs/views_$*.log)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_SS.lib ;
@@ -124,10 +130,20 @@ $(VIEWS_DIR)/$(DESIGN).%: $(LAYOUT_DIR)/finish.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(DESIGN).png: $(LAYOUT_DIR)/finish.odb flow/picture.tcl
-	@mkdir -p $(@D)
-	PICTURE_DEF=$(LAYOUT_DIR)/finish.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -gui -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+PICTURE       := doc/layout.png
+PICTURE_WIDTH ?= 700
+
+picture: $(PICTURE)
+
+$(PICTURE): $(LAYOUT_DIR)/finish.odb flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/finish.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl \
+		> $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+	@test -s $@ || { echo "picture: $@ not written"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -140,6 +156,34 @@ check-floorplan: $(PLACED_DEF) $(LAYOUT_DIR)/scan_chains.txt
 
 vt-census: $(LAYOUT_DIR)/detail_place.def
 	python3 scripts/vt_census $<
+
+# Insertion delay and skew at the port and crossing registers, and leakage
+# at TT, 25 C, of the final database or of REPORT_STAGE
+REPORT_STAGE ?= finish
+REPORT_DB    := $(LAYOUT_DIR)/$(REPORT_STAGE).odb
+REPORT_SPEF  := $(LAYOUT_DIR)/$(REPORT_STAGE).spef
+
+clock-report: $(REPORT_DB) scripts/clock_report.tcl
+	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_FILE=$(LAYOUT_DIR)/reports/clock_report_$(REPORT_STAGE).rpt \
+		$(call pnr_run,scripts/clock_report.tcl,$(LAYOUT_DIR)/logs/clock_report_$(REPORT_STAGE).log)
+	@cat $(LAYOUT_DIR)/reports/clock_report_$(REPORT_STAGE).rpt
+
+leakage: $(REPORT_DB) scripts/leakage.tcl
+	REPORT_DB=$(REPORT_DB) REPORT_FILE=$(LAYOUT_DIR)/reports/leakage_$(REPORT_STAGE).rpt \
+		$(call pnr_run,scripts/leakage.tcl,$(LAYOUT_DIR)/logs/leakage_$(REPORT_STAGE).log)
+	@cat $(LAYOUT_DIR)/reports/leakage_$(REPORT_STAGE).rpt
+
+# Sign-off of the final layout, then the project's own reports on it
+signoff: final views bump-sources
+	status=0; \
+	signoff run $(SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory leakage || status=1; \
+	exit $$status
+
+# The bump feed points of the IR-drop analysis follow the power grid.
+bump-sources: $(LAYOUT_DIR)/power_grid.def
+	python3 scripts/bump_sources $< --update $(SIGNOFF)
 
 lec: $(LAYOUT_DIR)/scan_stitch.v $(NETLIST)
 	$(call lec_run,$(BUILD)/lec,$(LAYOUT_DIR)/scan_stitch.v,$(SYNTH_DIR)/stages,$(RTL))

@@ -78,3 +78,67 @@ proc check_supplies {legal} {
     }
     puts "Check: every supply pin connected, grid in one piece"
 }
+
+# check_router_markers REPORT: no violation left in the router's report
+proc check_router_markers {report} {
+    if {![file exists $report]} {
+        error "$report: no report from the router"
+    }
+    set handle [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    if {$markers} {
+        error "$markers router violations left, see $report"
+    }
+    puts "Check: no router violations"
+}
+
+# check_antenna_rules REPORT: no net breaks the antenna rules of the
+# technology LEF
+proc check_antenna_rules {report} {
+    set count [check_antennas -report_file $report]
+    if {$count} {
+        error "$count antenna violations, see $report"
+    }
+    puts "Check: no antenna violations"
+}
+
+# check_fill: the cells in every row, fill included, cover the row
+proc check_fill {} {
+    set block [ord::get_db_block]
+    set row_width [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict incr row_width [$box yMin] [expr {[$box xMax] - [$box xMin]}]
+    }
+    set covered [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        if {[dict exists $row_width [$box yMin]]} {
+            dict incr covered [$box yMin] [$master getWidth]
+        }
+    }
+    set gaps 0
+    dict for {y width} $row_width {
+        if {![dict exists $covered $y] || [dict get $covered $y] < $width} {
+            incr gaps
+        }
+    }
+    if {$gaps} {
+        error "$gaps of [dict size $row_width] row lines are not filled"
+    }
+    puts "Check: all [dict size $row_width] row lines filled"
+}
+
+# check_slack SETUP_FLOOR HOLD_FLOOR: setup at the setup corner and hold at
+# the hold corner no worse than these slacks, so that later stages can close
+proc check_slack {setup_floor hold_floor} {
+    set setup [worst_slack -max -scene $::setup_corner]
+    set hold  [worst_slack -min -scene $::hold_corner]
+    puts [format "Check: setup %.1f ps at %s, hold %.1f ps at %s" $setup $::setup_corner $hold $::hold_corner]
+    if {$setup < $setup_floor || $hold < $hold_floor} {
+        error "slack below the floors of $setup_floor ps for setup and $hold_floor ps for hold"
+    }
+}

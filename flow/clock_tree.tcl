@@ -67,16 +67,24 @@ detailed_placement
 
 # clk and lite_clk are timed together, but lite_clk reaches far fewer
 # registers and its tree is much shorter. Delay buffers at its root bring
-# its mean arrival to that of clk, so that paths between the two need no
-# hold padding. The arrivals are measured before the constraints are read
-# again, since their port budgets refer to the registers nearest the mean.
+# its arrival at the registers of the crossing to that of clk, so that paths
+# between the two need no hold padding. Later repairs speed up the clk tree
+# by about 30 ps, and placement estimates put it about 35 ps later than
+# extraction, while the short lite_clk tree keeps its delay. lite_clk is
+# therefore left balance_lead ahead here, and the clock report checks the
+# balance on the extracted layout. The arrivals are measured before
+# the constraints are read again, since their port budgets refer to the
+# registers nearest the mean.
 set ::clock_tree_built 1
 estimate_parasitics -placement
-set root [get_nets -of_objects [get_ports lite_clk]]
+set flops    [flip_flops]
+set crossing [crossing_registers $flops]
+set root     [get_nets -of_objects [get_ports lite_clk]]
 for {set count 0} {$count < $balance_limit} {incr count} {
-    set gap [expr {[mean_clock_arrival clk $setup_corner] - [mean_clock_arrival lite_clk $setup_corner]}]
-    puts [format "Balance: lite_clk arrives %.1f ps before clk after %d buffers" $gap $count]
-    if {$gap < $balance_tolerance} break
+    set gap [expr {[mean_arrival $flops [dict get $crossing clk] $setup_corner]
+                   - [mean_arrival $flops [dict get $crossing lite_clk] $setup_corner]}]
+    puts [format "Balance: at the crossing lite_clk arrives %.1f ps before clk after %d buffers" $gap $count]
+    if {$gap < $balance_lead + $balance_tolerance / 2.0} break
     insert_buffer -buffer_cell $balance_buffer -net $root -buffer_name lite_clk_balance -net_name lite_clk_balance
     detailed_placement
     estimate_parasitics -placement

@@ -53,3 +53,112 @@ proc wire_values {} {
     set_layer_rc -layer M8 -resistance $::m8_resistance
     set_layer_rc -layer M9 -resistance $::m9_resistance
 }
+
+# report_corners TITLE: setup and hold slack of each corner, then TNS
+proc report_corners {title} {
+    foreach corner $::corners {
+        puts "Corner $corner, $title"
+        report_checks -path_delay max -scenes $corner -format slack_only
+        report_checks -path_delay min -scenes $corner -format slack_only
+    }
+    report_tns -max
+    report_tns -min
+}
+
+# run_hook NAME: the tool's own step of that name, where its hook file
+# defines one
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+proc run_hook {name} {
+    if {[llength [info procs ::hook_$name]]} {
+        ::hook_$name
+    } else {
+        puts "Hook: no step of the tool's own after $name"
+    }
+}
+
+# flip_flops: every edge-triggered register but the clock gates, by name
+proc flip_flops {} {
+    set flops [dict create]
+    foreach cell [all_registers -cells -edge_triggered] {
+        if {[string match ICG* [get_property [get_property $cell liberty_cell] name]]} continue
+        dict set flops [get_full_name $cell] $cell
+    }
+    return $flops
+}
+
+# capturing FLOPS PINS: names of the registers whose data pins PINS reach
+proc capturing {flops pins} {
+    set found [dict create]
+    foreach pin [get_fanout -from $pins -endpoints_only] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $flops $cell]} {
+            dict set found $cell 1
+        }
+    }
+    dict keys $found
+}
+
+# launching FLOPS PINS: names of the registers whose outputs reach PINS
+proc launching {flops pins} {
+    set found [dict create]
+    foreach pin [get_fanin -to $pins -startpoints_only] {
+        if {[get_property $pin is_port]} continue
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $flops $cell]} {
+            dict set found $cell 1
+        }
+    }
+    dict keys $found
+}
+
+# crossing_registers FLOPS: the lite_clk and clk registers at either end of
+# a path between the two clocks, as {lite_clk names clk names}
+proc crossing_registers {flops} {
+    set lite {}
+    foreach cell [all_registers -cells -edge_triggered -clock lite_clk] {
+        set name [get_full_name $cell]
+        if {[dict exists $flops $name]} {
+            lappend lite $name
+        }
+    }
+    set core [dict create]
+    set lite_side {}
+    foreach name $lite {
+        set cell [dict get $flops $name]
+        set reached [concat [capturing $flops [get_pins -of_objects $cell -filter "direction == output"]] \
+                            [launching $flops [get_pins -of_objects $cell -filter "direction == input"]]]
+        set crossed 0
+        foreach other $reached {
+            if {$other ni $lite} {
+                dict set core $other 1
+                set crossed 1
+            }
+        }
+        if {$crossed} {
+            lappend lite_side $name
+        }
+    }
+    list lite_clk $lite_side clk [dict keys $core]
+}
+
+# register_arrival CELL CORNER: clock and late rising arrival at the
+# register's clock pin
+proc register_arrival {cell corner} {
+    set pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} {
+        error "no rising clock arrival at [get_full_name $pin]"
+    }
+    list $clock $late
+}
+
+# mean_arrival FLOPS NAMES CORNER: mean late arrival at these registers
+proc mean_arrival {flops names corner} {
+    set sum 0.0
+    foreach name $names {
+        set sum [expr {$sum + [lindex [register_arrival [dict get $flops $name] $corner] 1]}]
+    }
+    expr {$sum / [llength $names]}
+}

@@ -10,7 +10,15 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(PICTURE_DEF)
 
+# Without an area the offscreen window has no size yet and no image is
+# written, so the die is named.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set area  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
+
 gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+if {![file exists $::env(PICTURE_PNG)]} {
+    error "no picture written to $::env(PICTURE_PNG)"
+}

@@ -1,47 +1,44 @@
 # ----------------------------------------------------------------------------
-# route.tcl  Global and detailed routing on M1 to M7
+# route.tcl  Fill, detailed routing on M2 to M7, antenna check
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/checks.tcl
-open_stage clock_tree
+open_stage global_route
 set ::clock_tree_built 1
 read_constraints
 wire_values
-set_dont_use $dont_use_cells
-
-# Signals stay on M7 and below, since M8 and M9 carry the supply mesh.
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # ----------------------------------------------------------------------------
-# Global routing and repair on its wires
+# Fill
 # ----------------------------------------------------------------------------
 
-global_route -guide_file $layout_dir/route.guide -congestion_report_file $report_dir/congestion.rpt
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
-foreach corner $corners {
-    puts "Corner $corner at global route"
-    report_checks -path_delay max -scenes $corner -format slack_only
-    report_checks -path_delay min -scenes $corner -format slack_only
-}
+# Decaps carry M1 shapes of their own, so every row is filled before the
+# router runs and the wires keep clear of them.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies 1
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-check_wiring
+lassign [split $signal_layers -] bottom_layer top_layer
+file delete -force $report_dir/route_drc.rpt
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $report_dir/route_drc.rpt -verbose 1
+run_hook routed
 
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+check_router_markers $report_dir/route_drc.rpt
+check_antenna_rules $report_dir/route_antenna.rpt
 check_constraints
 check_macros
 check_supplies 1
+report_design_area
 
 save_stage route

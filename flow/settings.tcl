@@ -33,7 +33,7 @@ set hold_corner   FF
 # ----------------------------------------------------------------------------
 
 set site              asap7sc7p5t
-set lanes             4
+set lanes             3
 set utilization       0.53
 set aspect_ratio      2.0
 set plan_core         {270.0 135.0}
@@ -106,6 +106,7 @@ set cts_wire_layer    M5
 set sram_gate_size    ICGx4
 set balance_buffer    BUFx4_ASAP7_75t_R
 set balance_tolerance 25
+set balance_lead      65
 set balance_limit     30
 
 # ----------------------------------------------------------------------------
@@ -115,6 +116,14 @@ set balance_limit     30
 set signal_layers     M2-M7
 set clock_layers      M4-M7
 set layer_adjustment  0.25
+
+# Worst slacks, in ps, with which global routing may go on to detailed
+# routing. Setup may miss by 2% of the period, which extraction has so far
+# given back, and hold must be met.
+set route_setup_floor -22
+set route_hold_floor  0
+
+# Fill and decap cells of every flavour, placed before detailed routing
 set fill_cells        {}
 foreach vt $vt_flavours {
     foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
