@@ -190,17 +190,20 @@ module lu_ingress #(
   logic [LANES-1:0]       freed_q;
   logic [LANES-1:0][15:0] busy_cycles_q;
 
+  // The configuration registers keep their values through rst_n, so their
+  // copies follow them in reset too. A bank opened in the first cycle after
+  // rst_n then already sees the lane enables that software wrote.
+  always_ff @(posedge clk) begin
+    timeout_q     <= cfg_idle_timeout;
+    slot_limit_q  <= cfg_slot_limit;
+    lane_enable_q <= cfg_lane_enable;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      timeout_q     <= 16'd0;
-      slot_limit_q  <= 4'd0;
-      lane_enable_q <= '0;
       freed_q       <= '0;
       busy_cycles_q <= '0;
     end else begin
-      timeout_q     <= cfg_idle_timeout;
-      slot_limit_q  <= cfg_slot_limit;
-      lane_enable_q <= cfg_lane_enable;
       freed_q       <= lane_freed;
       busy_cycles_q <= lane_busy_cycles;
     end
