@@ -34,7 +34,9 @@ pnr_run = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -threads $(PNR_THREADS) -no_init -
 # Simulation: $(call sim_run,FILE_LIST,TOP,SEED)
 # ----------------------------------------------------------------------------
 
-sim_run = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+SIM_THREADS   ?= 4
+
+sim_run = $(SIM) sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 
 # ----------------------------------------------------------------------------
 # Equivalence: $(call lec_run,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
