@@ -25,7 +25,8 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
 .DEFAULT_GOAL := all
 
 .PHONY: all synth floorplan place cts global-route route final views picture signoff ci ci-flow \
-        ci-signoff lec early check-floorplan vt-census clock-report leakage bump-sources clean FORCE
+        ci-signoff lec early check-floorplan vt-census clock-report leakage bump-sources scan-shift xcheck \
+        clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -179,6 +180,9 @@ signoff: final views bump-sources
 	signoff run $(SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory leakage || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	python3 scripts/vt_census $(LAYOUT_DIR)/finish.def || status=1; \
 	exit $$status
 
 # The bump feed points of the IR-drop analysis follow the power grid.
@@ -207,3 +211,30 @@ ci: ci-signoff ci-flow lec early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/lec $(BUILD)/stamps
+
+# ----------------------------------------------------------------------------
+# Scan shift and four-state reset simulations
+# ----------------------------------------------------------------------------
+
+CELL_MODELS  := $(PLATFORM_DIR)/verilog/stdcell
+SCAN_DIR     := $(BUILD)/scan
+SCAN_NETLIST ?= $(LAYOUT_DIR)/finish.v
+SCAN_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
+XCHECK_DIR   := $(BUILD)/xcheck
+
+# Every chain of the routed netlist shifts a known pattern in shift mode.
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py tests/scan/scan_shift_tb.sv tb/fakeram_256x128.v
+	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--cells $(CELL_MODELS) --out $(SCAN_DIR)
+	$(call sim_run,$(SCAN_DIR)/files.f,scan_shift_tb,1) > $(SCAN_DIR)/sim.log 2>&1; \
+		python3 scripts/scan_shift.py report --out $(SCAN_DIR) --status $$?
+
+# No control output is unknown after reset, from an all-X start. The clock
+# gate's cell model takes its primitives from the INVBUF file.
+xcheck: $(RTL) tests/xcheck/xcheck_tb.sv tb/fakeram_256x128.v
+	@mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		tb/fakeram_256x128.v $(RTL) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	$(call sim_run,$(XCHECK_DIR)/files.f,xcheck_tb,1) > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
+		grep -v 'after reset' $(XCHECK_DIR)/sim.log | grep '^XCHECK\|ERROR'; \
+		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
