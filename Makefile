@@ -183,6 +183,7 @@ signoff: final views bump-sources
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	python3 scripts/vt_census $(LAYOUT_DIR)/finish.def || status=1; \
+	python3 scripts/check_floorplan $(LAYOUT_DIR)/finish.def --chains $(LAYOUT_DIR)/scan_chains.txt || status=1; \
 	exit $$status
 
 # The bump feed points of the IR-drop analysis follow the power grid.

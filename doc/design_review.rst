@@ -12,117 +12,219 @@ Duiker-LU Design Review
 
 The plan of the Duiker-LU Specification was reviewed once before design work,
 by reviewers who saw only the block's requirements and the plan. Each finding
-was shown as a concrete failing case, and the plan was changed as stated. The
-findings, their fixes and the bench run or flow run that covers each are listed
-below. Bench runs are named by their ``+test`` argument.
+was shown as a concrete failing case, and the plan was changed as stated.
 
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| ID    | Severity | Failing case                       | Fix                            | Covered by               |
-+=======+==========+====================================+================================+==========================+
-| DR-1  | serious  | A 32x32 whose step-0 pivot is row  | Each word carries its physical | |special| with the pivot |
-|       |          | 31, the last row updated. The      | address from read to           | in the last row updated, |
-|       |          | pivot is known at t+5 but the row  | write-back, and a row is read  | in a 32x32 and inside an |
-|       |          | is written back until t+35, so the | for step k+1 only after every  | 8x8 batch, bit for bit   |
-|       |          | table swap sends the later         | write-back of step k of its    | against the model        |
-|       |          | write-backs of logical row 31 to   | slot (Duiker-LU Specification, |                          |
-|       |          | physical row 1 and the pivot-row   | Section 6.4).                  |                          |
-|       |          | load reads words not yet written.  |                                |                          |
-|       |          | An 8x8 batch with row 7 as pivot   |                                |                          |
-|       |          | fails alike.                       |                                |                          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-2  | serious  | A registered out_tready loses the  | Readies drive the load enable  | |backpressure| with      |
-|       |          | beat shown when ready goes 1, 1, 0 | of their output stage          | random out_tready        |
-|       |          | and sends one beat twice when it   | directly, which leaves about   | including both patterns, |
-|       |          | goes 0, 1, 1. cfg_rready and       | 520 ps on clk and 890 ps on    | |registers| with random  |
-|       |          | cfg_bready fail alike.             | lite_clk (Duiker-LU            | cfg_rready and           |
-|       |          |                                    | Specification, Section 11.1).  | cfg_bready, and the port |
-|       |          |                                    | All other ports stay           | budgets in sign-off      |
-|       |          |                                    | registered at the edge.        | timing                   |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-3  | serious  | With the timeout at 0 and three    | The ingress reads the timeout  | |timeout| with a partial |
-|       |          | 8x8 waiting in an open bank, a     | in every cycle and closes at   | batch closed by the      |
-|       |          | timeout written later applied only | or above it, the reset value   | timeout, a timeout       |
-|       |          | at the next close, which never     | is 64, and the idle count runs | written while a bank is  |
-|       |          | came. A gap inside a matrix longer | only between matrices.         | open, and a gap inside a |
-|       |          | than the timeout also closed a     |                                | matrix longer than the   |
-|       |          | bank mid-matrix.                   |                                | timeout                  |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-4  | serious  | Orders 32, 16, 8 and 4 repeating   | A bank opens in the lane whose | |mixed| printing its     |
-|       |          | with a fixed lane rotation put     | queued work ends first, ties   | cycles per group,        |
-|       |          | every 32x32 on lane 0, so four     | to the lowest lane, and a FIFO | checked against the      |
-|       |          | lanes ran 1.8 times slower than    | of 2 LANES lane numbers keeps  | bound of the Duiker-LU   |
-|       |          | three.                             | results in arrival order.      | Specification, Section   |
-|       |          |                                    |                                | 6.5                      |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-5  | serious  | With registered lane taps, egress  | Each egress tap is an elastic  | |backpressure| draining  |
-|       |          | backpressure reaches lane 0 two to | stage of two entries with a    | full 8x8 batches from    |
-|       |          | three cycles late, about nine      | registered ready. The ingress  | all lanes, and           |
-|       |          | beats in flight against a          | bus has no backpressure.       | lane_cycles_8x8 in       |
-|       |          | two-entry skid buffer. Credits     |                                | |workload| at full       |
-|       |          | instead cut the egress to a third  |                                | egress rate              |
-|       |          | of a beat a cycle, which breaks    |                                |                          |
-|       |          | the 8x8 budget.                    |                                |                          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-6  | serious  | Point feeds at 50 um bumps read    | Each bump is modelled as       | sign-off ir check with   |
-|       |          | 2.7% drop at 1.6 W/mm² in ASAP7.   | points along the M9 straps     | those feed points, per   |
-|       |          | The macro band carries 24 mW of    | under its 16 um pad, 50 um     | rail, against 2%         |
-|       |          | SRAM and about 9 mW of flip-flop   | apart per rail, with dense M5  |                          |
-|       |          | clock power, 1.44 W/mm², which     | straps over the SRAMs          |                          |
-|       |          | scales to 2.4%.                    | (Duiker-LU Specification,      |                          |
-|       |          |                                    | Section 10).                   |                          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-7  | serious  | At LANES = 5, ten macros and five  | The column width follows the   | first placement run,     |
-|       |          | 32 um columns need 327 um against  | frozen outline, the pivot-row  | with the floorplan check |
-|       |          | a 290 um core, and at LANES = 4    | and operand buffers move to    | and the density map of   |
-|       |          | the row has only 8 um to spare.    | the north strip, and a LANES   | each lane column         |
-|       |          |                                    | value whose lane cannot be     |                          |
-|       |          |                                    | held at 55% density is not     |                          |
-|       |          |                                    | used.                          |                          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-8  | serious  | If each row issues its multiplier  | The next row's first word is   | lane_cycles_32 and       |
-|       |          | and waits the FMA latency before   | read and its multiplier issued | lane_cycles_8x8 in       |
-|       |          | its updates, eight 8x8 take about  | at least L cycles ahead, with  | |workload|, against the  |
-|       |          | 2,040 cycles (limit 2,000) and a   | two word buffers and two       | limits                   |
-|       |          | 32x32 about 12,600.                | multiplier registers.          |                          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-9  | serious  | A finite pivot above 2^126 (1e38,  | A reciprocal-underflow flag in | |special| with pivots    |
-|       |          | for example) has a reciprocal      | the status beat, raised like   | above 2^126              |
-|       |          | below 2^-126, which flushes to     | the zero-pivot flag with the   |                          |
-|       |          | zero. Every multiplier of that     | schedule unchanged, and in the |                          |
-|       |          | column becomes zero, the factors   | model too.                     |                          |
-|       |          | are wrong, and nothing is flagged. |                                |                          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-10 | minor    | Column 0 never passes through the  | Step 0 reads word 0 of every   | |orders| and |random|,   |
-|       |          | FMA, so the compare that watches   | row of each slot through the   | whose first pivots are   |
-|       |          | column k+1 has nothing to find the | compare, and the budgets count | mostly not in row 0      |
-|       |          | first pivot from.                  | it.                            |                          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-11 | minor    | Orders 0, 3, 33 and 63 gave a slot | Orders below 4 are taken as 4  | |errors| with orders 0,  |
-|       |          | count of zero or a division by     | and above 32 as 32, an early   | 3, 33 and 63 and with    |
-|       |          | zero, so no bank could take the    | or late TLAST is padded or     | early and late TLAST     |
-|       |          | matrix.                            | cut, each sets the malformed   |                          |
-|       |          |                                    | flag, and every matrix gives   |                          |
-|       |          |                                    | one result.                    |                          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-12 | minor    | The kit's model of fakeram_256x128 | The project keeps its own      | all bench runs on RTL    |
-|       |          | ORs each write into the old word,  | plain-write model of the SRAM  | with that model, and the |
-|       |          | so an in-place update of 3.0 to    | and names it as the macro's    | sign-off gatesim check   |
-|       |          | 2.5 stores 3.5.                    | model.                         | on the netlists          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-13 | minor    | Building the whole FMA in SLVT     | FMAs in LVT and RVT, with SLVT | Vt census at every       |
-|       |          | puts 43% of the cells in SLVT,     | only on paths that still fail, | placed and routed        |
-|       |          | above the 32% cap.                 | aiming at 20% of the block or  | database                 |
-|       |          |                                    | less.                          |                          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
-| DR-14 | minor    | The unit table summed to 52,200    | Figures corrected.             | cell count by unit in    |
-|       |          | cells, not 51,000, and eight 8x8   |                                | the first synthesis run  |
-|       |          | have 56 slot-steps, not 64.        |                                |                          |
-+-------+----------+------------------------------------+--------------------------------+--------------------------+
+The covering runs are bench runs and flow runs. Bench runs are named by their
+``+test`` argument: |workload|, |orders|, |special|, |errors|,
+|backpressure|, |mixed|, |reset|, |timeout|, |config|, |registers|, and
+|random| with seeds 1 and 2. All twelve pass at commit 6e2244c, which gave
+the figures below. The one RTL change since then (commit 60c9582) keeps the
+ingress's copies of the configuration through ``rst_n`` and leaves the
+schedule alone. Flow runs are named as in the table of runs in ``runs/``,
+where run R04 is the routed run of the frozen RTL at three lanes.
 
-None of the covering runs has been made yet. Each is entered in the table of
-runs in ``runs/`` when it is made, with its result.
+The findings, their fixes, the runs that cover them and the results are
+listed below.
 
-2  Finding Not Taken
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| ID    | Severity | Failing case                 | Fix                          | Covered by                 | Result                     |
++=======+==========+==============================+==============================+============================+============================+
+| DR-1  | serious  | A 32x32 whose step-0 pivot   | Each word carries its        | |special| with the pivot   | passes, bit for bit        |
+|       |          | is row 31, the last row      | physical address from read   | in the last row updated,   |                            |
+|       |          | updated. The pivot is known  | to write-back, and a row is  | in a 32x32 and inside an   |                            |
+|       |          | at t+5 but the row is        | read for step k+1 only after | 8x8 batch, bit for bit     |                            |
+|       |          | written back until t+35, so  | every write-back of step k   | against the model          |                            |
+|       |          | the table swap sends the     | of its slot (Duiker-LU       |                            |                            |
+|       |          | later write-backs of logical | Specification, Section 6.4). |                            |                            |
+|       |          | row 31 to physical row 1 and |                              |                            |                            |
+|       |          | the pivot-row load reads     |                              |                            |                            |
+|       |          | words not yet written. An    |                              |                            |                            |
+|       |          | 8x8 batch with row 7 as      |                              |                            |                            |
+|       |          | pivot fails alike.           |                              |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-2  | serious  | A registered out_tready      | Readies drive the load       | |backpressure| with random | both bench runs pass.      |
+|       |          | loses the beat shown when    | enable of their output stage | out_tready including both  | Sign-off timing of run R04 |
+|       |          | ready goes 1, 1, 0 and sends | directly, which leaves about | patterns, |registers| with | has not yet been made      |
+|       |          | one beat twice when it goes  | 520 ps on clk and 890 ps on  | random cfg_rready and      |                            |
+|       |          | 0, 1, 1. cfg_rready and      | lite_clk (Duiker-LU          | cfg_bready, and the port   |                            |
+|       |          | cfg_bready fail alike.       | Specification, Section       | budgets in sign-off timing |                            |
+|       |          |                              | 11.1). All other ports stay  |                            |                            |
+|       |          |                              | registered at the edge.      |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-3  | serious  | With the timeout at 0 and    | The ingress reads the        | |timeout| with a partial   | passes                     |
+|       |          | three 8x8 waiting in an open | timeout in every cycle and   | batch closed by the        |                            |
+|       |          | bank, a timeout written      | closes at or above it, the   | timeout, a timeout written |                            |
+|       |          | later applied only at the    | reset value is 64, and the   | while a bank is open, and  |                            |
+|       |          | next close, which never      | idle count runs only between | a gap inside a matrix      |                            |
+|       |          | came. A gap inside a matrix  | matrices.                    | longer than the timeout    |                            |
+|       |          | longer than the timeout also |                              |                            |                            |
+|       |          | closed a bank mid-matrix.    |                              |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-4  | serious  | Orders 32, 16, 8 and 4       | A bank opens in the lane     | |mixed| printing its       | 7,359 cycles a group       |
+|       |          | repeating with a fixed lane  | whose queued work ends       | cycles per group, checked  | against the bound of 8,600 |
+|       |          | rotation put every 32x32 on  | first, ties to the lowest    | against the bound of the   | at three lanes             |
+|       |          | lane 0, so four lanes ran    | lane, and a FIFO of 2 LANES  | Duiker-LU Specification,   |                            |
+|       |          | 1.8 times slower than three. | lane numbers keeps results   | Section 6.5                |                            |
+|       |          |                              | in arrival order.            |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-5  | serious  | With registered lane taps,   | Each egress tap is an        | |backpressure| draining    | |backpressure| passes, and |
+|       |          | egress backpressure reaches  | elastic stage of two entries | full 8x8 batches from all  | lane_cycles_8x8 is 1,689   |
+|       |          | lane 0 two to three cycles   | with a registered ready. The | lanes, and lane_cycles_8x8 | against 2,000              |
+|       |          | late, about nine beats in    | ingress bus has no           | in |workload| at full      |                            |
+|       |          | flight against a two-entry   | backpressure.                | egress rate                |                            |
+|       |          | skid buffer. Credits instead |                              |                            |                            |
+|       |          | cut the egress to a third of |                              |                            |                            |
+|       |          | a beat a cycle, which breaks |                              |                            |                            |
+|       |          | the 8x8 budget.              |                              |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-6  | serious  | Point feeds at 50 um bumps   | Each bump is modelled as     | sign-off ir check with     | open. Not yet measured by  |
+|       |          | read 2.7% drop at 1.6 W/mm²  | points along the M9 straps   | those feed points, per     | sign-off. A vectorless     |
+|       |          | in ASAP7. The macro band     | under its 16 um pad, 50 um   | rail, against 2%           | estimate on the routed     |
+|       |          | carries 24 mW of SRAM and    | apart per rail, with dense   |                            | database before run R04    |
+|       |          | about 9 mW of flip-flop      | M5 straps over the SRAMs     |                            | gave 12% at the worst cell |
+|       |          | clock power, 1.44 W/mm²,     | (Duiker-LU Specification,    |                            | and 2.1% on average on VDD |
+|       |          | which scales to 2.4%.        | Section 10).                 |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-7  | serious  | At LANES = 5, ten macros and | The column width follows the | floorplan check and the    | run R04 at three lanes:    |
+|       |          | five 32 um columns need 327  | frozen outline, the          | density of each lane       | core 289.0 x 144.5 um,     |
+|       |          | um against a 290 um core,    | pivot-row and operand        | column at every placement, | columns 62.9 um wide at    |
+|       |          | and at LANES = 4 the row has | buffers move to the north    | runs R02 (four lanes) and  | 45%, 52% and 44% after     |
+|       |          | only 8 um to spare.          | strip, and a LANES value     | R04 (three lanes)          | placement, and all 8       |
+|       |          |                              | whose lane cannot be held at |                            | checks pass. After routing |
+|       |          |                              | 55% density is not used.     |                            | the middle column is at    |
+|       |          |                              |                              |                            | 56%                        |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-8  | serious  | If each row issues its       | The next row's first word is | lane_cycles_32 and         | lane_cycles_32 is 12,117   |
+|       |          | multiplier and waits the FMA | read and its multiplier      | lane_cycles_8x8 in         | against 13,000, and        |
+|       |          | latency before its updates,  | issued at least L cycles     | |workload|, against the    | lane_cycles_8x8 is 1,689   |
+|       |          | eight 8x8 take about 2,040   | ahead, with two word buffers | limits                     | against 2,000              |
+|       |          | cycles (limit 2,000) and a   | and two multiplier           |                            |                            |
+|       |          | 32x32 about 12,600.          | registers.                   |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-9  | serious  | A finite pivot above 2^126   | A reciprocal-underflow flag  | |special| with pivots      | passes                     |
+|       |          | (1e38, for example) has a    | in the status beat, raised   | above 2^126                |                            |
+|       |          | reciprocal below 2^-126,     | like the zero-pivot flag     |                            |                            |
+|       |          | which flushes to zero. Every | with the schedule unchanged, |                            |                            |
+|       |          | multiplier of that column    | and in the model too.        |                            |                            |
+|       |          | becomes zero, the factors    |                              |                            |                            |
+|       |          | are wrong, and nothing is    |                              |                            |                            |
+|       |          | flagged.                     |                              |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-10 | minor    | Column 0 never passes        | Step 0 reads word 0 of every | |orders| and |random|      | all three runs pass        |
+|       |          | through the FMA, so the      | row of each slot through the | (seeds 1 and 2), whose     |                            |
+|       |          | compare that watches column  | compare, and the budgets     | first pivots are mostly    |                            |
+|       |          | k+1 has nothing to find the  | count it.                    | not in row 0               |                            |
+|       |          | first pivot from.            |                              |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-11 | minor    | Orders 0, 3, 33 and 63 gave  | Orders below 4 are taken as  | |errors| with orders 0, 3, | passes                     |
+|       |          | a slot count of zero or a    | 4 and above 32 as 32, an     | 33 and 63 and with early   |                            |
+|       |          | division by zero, so no bank | early or late TLAST is       | and late TLAST             |                            |
+|       |          | could take the matrix.       | padded or cut, each sets the |                            |                            |
+|       |          |                              | malformed flag, and every    |                            |                            |
+|       |          |                              | matrix gives one result.     |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-12 | minor    | The kit's model of           | The project keeps its own    | all bench runs on RTL with | every bench run passes on  |
+|       |          | fakeram_256x128 ORs each     | plain-write model of the     | that model, and the        | RTL. Gate simulation of    |
+|       |          | write into the old word, so  | SRAM and names it as the     | sign-off gatesim check on  | the frozen design in       |
+|       |          | an in-place update of 3.0 to | macro's model.               | the netlists               | sign-off has not yet been  |
+|       |          | 2.5 stores 3.5.              |                              |                            | made                       |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-13 | minor    | Building the whole FMA in    | FMAs in LVT and RVT, with    | Vt census at every placed  | run R04 after routing:     |
+|       |          | SLVT puts 43% of the cells   | SLVT only on paths that      | and routed database        | 92.2% RVT, 5.4% LVT and    |
+|       |          | in SLVT, above the 32% cap.  | still fail, aiming at 20% of |                            | 2.4% SLVT. Run R02 at four |
+|       |          |                              | the block or less.           |                            | lanes: 90.8% RVT, 6.5% LVT |
+|       |          |                              |                              |                            | and 2.7% SLVT              |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| DR-14 | minor    | The unit table summed to     | Figures corrected.           | cell count by unit in the  | run R01: 121,879 cells and |
+|       |          | 52,200 cells, not 51,000,    |                              | first synthesis run        | 28,358 registers at four   |
+|       |          | and eight 8x8 have 56        |                              |                            | lanes, registers by group. |
+|       |          | slot-steps, not 64.          |                              |                            | Run R04: 83,366 cells at   |
+|       |          |                              |                              |                            | three lanes, registers by  |
+|       |          |                              |                              |                            | unit (Duiker-LU            |
+|       |          |                              |                              |                            | Specification, Section     |
+|       |          |                              |                              |                            | 1.2)                       |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+
+DR-6 stays open, because it has no sign-off measurement and the estimate
+that exists is far above 2%. DR-2 and DR-12 wait for the sign-off timing and
+the gate simulations of run R04. The fixes are stated as reviewed, and the
+Duiker-LU Specification gives the design as built.
+
+2  Changes After the Review
+===========================
+
+Four changes made during design alter the architecture that was reviewed. They
+are listed below with the runs that cover them.
+
++--------------------------------+------------------------------------+------------------------------+--------------------+
+| Change                         | Plan as reviewed, and reason       | Covered by                   | Review             |
++================================+====================================+==============================+====================+
+| Fixed four-cycle word cadence. | The plan fixed no slot per word.   | |workload|, and |orders|     | second round       |
+| Every word of a row takes four | The fixed slot gives a schedule    | with every order identical   |                    |
+| cycles, with one read and one  | that depends only on order and     | on repeat                    |                    |
+| write of the bank port, and    | capacity, and leaves two port      |                              |                    |
+| the phase restarts with each   | cycles a word for read-ahead and   |                              |                    |
+| bank.                          | pivot-row loads.                   |                              |                    |
++--------------------------------+------------------------------------+------------------------------+--------------------+
+| Pivot-row store split into     | Two buffers of 32 elements a lane, | |special| with the pivot in  | second round       |
+| halves. One buffer of eight    | which run R01 found at 8,192       | the last row updated,        |                    |
+| words a lane holds two pivot   | registers for four lanes. A row    | |orders| and |workload|      |                    |
+| rows of up to four words, one  | longer than four words occurs only |                              |                    |
+| in each half, or one longer    | in a one-slot bank, whose next     |                              |                    |
+| row in the whole buffer.       | pivot row loads after the last use |                              |                    |
+|                                | of the current one.                |                              |                    |
++--------------------------------+------------------------------------+------------------------------+--------------------+
+| Three lanes.                   | The plan started from four, and    | runs R01 and R04, and        | second round       |
+|                                | its own rule set three from the    | |mixed| against 8,600 cycles |                    |
+|                                | first synthesis (run R01).         | a group                      |                    |
++--------------------------------+------------------------------------+------------------------------+--------------------+
+| Ingress skid buffer of three   | The plan's ingress took a beat in  | every bench run, which       | second round       |
+| entries and a settle wait. No  | every cycle within a matrix.       | counts the matrices inside   |                    |
+| bank opens until every lane's  | Without the wait a bank opened     | which in_tready fell and     |                    |
+| rank includes the work just    | just after a close was dealt to    | holds each to at most three  |                    |
+| given, and in_tready can fall  | the closing lane, and |mixed|      | beats before the fall        |                    |
+| after the first three beats of | measured 9,204 cycles a group      |                              |                    |
+| a matrix of a new order        | against 8,600.                     |                              |                    |
+| (Duiker-LU Interface, Section  |                                    |                              |                    |
+| 3.1).                          |                                    |                              |                    |
++--------------------------------+------------------------------------+------------------------------+--------------------+
+
+These changes had a second review, by reviewers with no part in them, who
+worked cases through the RTL by hand (cycle budgets at three lanes with the
+worst reciprocal contention, the write-back and read-ahead hazards at orders 16
+and 17, the half switch of the pivot-row store, the in-order window with six
+banks, ingress order changes and timeouts, and the floorplan at three lanes).
+They found no fault in the cycle budgets or in the data path. Their findings
+are listed below.
+
++------+----------+------------------------------------+------------------------------------+------------------------------+
+| ID   | Severity | Failing case                       | Fix                                | Covered by                   |
++======+==========+====================================+====================================+==============================+
+| R2-1 | minor    | Lane 0 disabled in CONTROL, then   | The ingress's copies of the        | |reset|, with lane 0         |
+|      |          | rst_n alone. The ingress reset its | configuration follow the registers | disabled and a first beat in |
+|      |          | copy of the lane enables to zero,  | in every cycle, reset or not       | the first cycle after rst_n  |
+|      |          | read as all lanes, so a matrix     | (commit 60c9582).                  |                              |
+|      |          | taken in the first cycle after     |                                    |                              |
+|      |          | reset opened its bank in lane 0.   |                                    |                              |
++------+----------+------------------------------------+------------------------------------+------------------------------+
+| R2-2 | minor    | CONTROL written two edges before a | None in the RTL. The interface     | |config|                     |
+|      |          | bank opens: the bank takes the new | states that lane_enable acts one   |                              |
+|      |          | slot_limit but a lane chosen with  | clk edge later than slot_limit.    |                              |
+|      |          | the old lane enables.              |                                    |                              |
++------+----------+------------------------------------+------------------------------------+------------------------------+
+| R2-3 | minor    | Order change with a free bank      | None in the RTL. The interface     | every bench run, which holds |
+|      |          | elsewhere: three beats are taken,  | gives when in_tready falls between | in_tready to that rule       |
+|      |          | then in_tready is low for four     | and within matrices.               |                              |
+|      |          | cycles while the ranks settle,     |                                    |                              |
+|      |          | which the interface did not allow. |                                    |                              |
++------+----------+------------------------------------+------------------------------------+------------------------------+
+| R2-4 | minor    | The specification still gave four  | The specification was brought to   | |mixed|                      |
+|      |          | lanes, two pivot-row buffers and a | three lanes, the split store and   |                              |
+|      |          | mixed-order bound of 6,500 cycles, | the derived bound of 8,600 cycles  |                              |
+|      |          | which the measured 7,359 exceeds.  | a group.                           |                              |
++------+----------+------------------------------------+------------------------------------+------------------------------+
+
+3  Finding Not Taken
 ====================
 
 One finding was not taken. It held that choosing LANES to come nearest 52,000
@@ -139,6 +241,8 @@ stands, bounded by DR-7.
 .. |errors|       replace:: ``+test=errors``
 .. |backpressure| replace:: ``+test=backpressure``
 .. |mixed|        replace:: ``+test=mixed``
+.. |reset|        replace:: ``+test=reset``
 .. |timeout|      replace:: ``+test=timeout``
+.. |config|       replace:: ``+test=config``
 .. |registers|    replace:: ``+test=registers``
 .. |random|       replace:: ``+test=random``

@@ -14,12 +14,22 @@ Duiker-LU is a flat hard macro in ASAP7 that factors batches of small dense
 FP32 systems at 900 MHz, and the accelerator carries 96 of them. Each engine
 takes matrices from the gather unit at its west edge and passes L, U, the
 permutation and a status word to the refinement unit at its east edge. Its
-registers sit on an AXI4-Lite port at the north edge. The outline is estimated
-at 270 by 135 um and is expected to grow to about 287 by 143 um once the second
-pivot-row buffer and the scan flip-flops are counted (Duiker-LU Specification,
-Section 9.1). The outline is fixed at RTL freeze from the synthesized netlist,
-which has not been done yet, so every size in these notes is an estimate until
-then.
+registers sit on an AXI4-Lite port at the north edge. It has three lanes and
+six 256x128 SRAMs, which stand in one row along the south edge.
+
+The outline was fixed at RTL freeze from the synthesized netlist (Duiker-LU
+Specification, Section 9.1). Run R04 gives the figures below.
+
+==================  ===================================================
+Item                Value
+==================  ===================================================
+Die                 293.328 x 148.770 um
+Core                289.008 x 144.450 um, 2.16 um inside the die edge
+Utilization         52.8% at the floorplan, 55.8% after routing
+Cells               83,366 from synthesis, 18,972 of them registers, and
+                    94,428 after routing without fill, tap and decap cells
+SRAMs               6 ``fakeram_256x128``, 16.72 x 84 um each
+==================  ===================================================
 
 2  Clocks
 =========
@@ -120,54 +130,122 @@ that model.
 6  Hand-off Views
 =================
 
-``make handoff`` builds the views from the final routed database and writes
-them to ``build/handoff/``, which lies outside the checkout. None is committed.
-The views are listed below.
+``make views`` builds the views from the final routed database and writes
+them to ``build/views/``, which lies outside the checkout. None is committed.
+The files are listed below.
 
-==============  ===========================================================
-View            Content
-==============  ===========================================================
-GDS             merged layout of the block
-LEF             abstract with pins, obstructions and M9 supply pins
-Liberty         timing views at the slow and fast corners
-Netlist         final netlist, with its Vt census
-SPEF            parasitics at maximum and minimum RC
-SDC             constraints of the ``func`` and ``shift`` modes
-Latency table   latency by matrix order, from the bench
-==============  ===========================================================
+==========================  ===================================================
+File                        Content
+==========================  ===================================================
+``duiker_lu.gds``           merged layout of the block
+``duiker_lu.lef``           abstract with pins, obstructions and M9 supply pins
+``duiker_lu_SS.lib``        timing view at the slow corner
+``duiker_lu_TT.lib``        timing view at the typical corner
+``duiker_lu_FF.lib``        timing view at the fast corner
+``duiker_lu.v``             final netlist, without fill, decap and tap cells
+``duiker_lu.spef``          parasitics of the final extraction, one set of RC
+                            rules for every corner
+``duiker_lu.sdc``           constraints of the ``func`` mode as the final stage
+                            writes them
+==========================  ===================================================
 
-The latency table gives, for each order from 4 to 32, the cycles from the last
-ingress beat of a lone matrix, sent with ``in_tuser[6]`` set to an idle block,
-to its status beat. The sustained limits are 13,000 cycles a lane for one
-32x32 and 2,000 for eight 8x8.
+The views carry no constraints of the ``shift`` mode. The Vt census of the
+netlist is given in the Duiker-LU Specification, Section 12.
+
+The latency table below gives, for each order from 4 to 32, the cycles of clk
+from the last ingress beat of a lone matrix, sent with ``in_tuser[6]`` set to
+an idle block, to its status beat, with the slot capacity S(n) of its bank.
+Bench run ``+test=orders`` measured it at LANES = 3 at commit 6e2244c, sending
+each order twice, and the second latency equalled the first for every order.
+
+=======  ==========  ================
+Order n  Slots S(n)  Latency (cycles)
+=======  ==========  ================
+4        8           270
+5        8           732
+6        8           1,030
+7        8           1,360
+8        8           1,722
+9        7           2,876
+10       6           2,992
+11       5           2,962
+12       5           3,430
+13       4           4,406
+14       4           5,014
+15       4           5,634
+16       4           6,266
+17       1           2,603
+18       1           2,858
+19       1           3,118
+20       1           3,383
+21       1           4,472
+22       1           4,824
+23       1           5,181
+24       1           5,543
+25       1           7,093
+26       1           7,558
+27       1           8,028
+28       1           8,503
+29       1           10,594
+30       1           11,188
+31       1           11,787
+32       1           12,391
+=======  ==========  ================
+
+A bank runs the full schedule of its capacity however many matrices it holds,
+so a lone matrix of an order with several slots takes as long as a full bank.
+The sustained limits are 13,000 cycles a lane for one 32x32 and 2,000 for
+eight 8x8.
 
 7  Throughput
 =============
 
+The sustained throughput of the three lanes, measured by bench run
+``+test=workload`` at commit 6e2244c, is listed below. Each figure is the
+largest spacing the bench saw in a stream of one order, so the mean is no
+slower.
+
+==========================  ======================  ==========================
+Stream                      Measured                Per matrix
+==========================  ======================  ==========================
+32x32 matrices              3 in 12,117 cycles      4,039 cycles, 4.49 us
+8x8 matrices, full batches  24 in 1,689 cycles      70 cycles, 0.08 us
+==========================  ======================  ==========================
+
 Matrices of one order should be sent together. A change of order closes the
 open bank, and a bank always runs the schedule of its full slot capacity, so a
-lone 16x16 costs its lane about 6,400 cycles, where four of them in a full bank
-cost about 1,600 each. Where the order changes often, CONTROL.slot_limit = 1
-gives each matrix a schedule of one slot, about 1,780 cycles for a 16x16 and
-350 for an 8x8. These are estimates made as in the Duiker-LU Specification,
-Section 6.5.
+lone 16x16 takes 6,266 cycles from its last beat to its status beat (bench run
+``+test=orders``), where four of them in a full bank take the same time
+together. Where the order changes often, CONTROL.slot_limit = 1 gives each
+matrix a schedule of one slot, about 1,780 cycles for a 16x16 and 350 for an
+8x8. These two figures are estimates made as in the Duiker-LU Specification,
+Section 6.5. A stream that repeats orders 32, 16, 8 and 4 takes 7,359 cycles a
+group (bench run ``+test=mixed``).
+
 
 8  Figures and Runs
 ===================
 
 Every figure handed over comes from a run named in ``runs/``, whose table lists
-each run and whose records give its reports. The figures known so far are the
-estimates below, and the measured column is filled as the runs are made.
+each run and whose records give its reports, or from a named bench run
+(Duiker-LU Specification, Section 6.6). The figures known so far are listed
+below.
 
-===========================  ===============================  =============
-Figure                       Estimate                         Measured
-===========================  ===============================  =============
-Outline                      270 x 135 um, up to 287 x 143    not yet run
-Standard cells               52,200 before scan               not yet run
-Lane cycles, one 32x32       11,989 (limit 13,000)            not yet run
-Lane cycles, eight 8x8       1,689 to 1,909 (limit 2,000)     not yet run
-SLVT share                   20% or less (limit 32%)          not yet run
-RVT share                    30% or more                      not yet run
-Static drop per rail         within 2%                        not yet run
-Leakage at TT, 25 C          none yet                         not yet run
-===========================  ===============================  =============
+=========================  ==========================  =======================  ==========================
+Figure                     Target                      Measured                 Run
+=========================  ==========================  =======================  ==========================
+Die                        2:1 at 53%                  293.3 x 148.8 um         R04
+Cells                      about 52,000 (estimate)     83,366                   R04 synthesis
+Lane cycles, one 32x32     13,000                      12,117                   ``+test=workload``
+Lane cycles, eight 8x8     2,000                       1,689                    ``+test=workload``
+Mixed orders, a group      8,600 at three lanes        7,359                    ``+test=mixed``
+SLVT share                 at most 32%                 2.4%                     R04, routed
+RVT share                  at least 30%                92.2%                    R04, routed
+Static drop per rail       within 2%                   not yet measured         none
+Leakage at TT, 25 C        reported                    36.7 uW                  R04, routed
+=========================  ==========================  =======================  ==========================
+
+The static drop has only a vectorless estimate so far, made on the routed
+database before run R04, which gave 12% at the worst cell and 2.1% on average
+on VDD (Duiker-LU Specification, Section 10). Sign-off of run R04 has not yet
+been made.

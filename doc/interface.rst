@@ -108,11 +108,44 @@ n ceil(n/4) beats for the order as taken.
 +----------------------------+------------------------------------------------------+
 
 Matrices are numbered in the order of their first beats, from 0 after
-``rst_n``, modulo 2^16. ``in_tready`` is low during reset, while the ingress
-writes the zeros of a short matrix, and while a matrix waits for a bank because
-no enabled lane has a free one. A waiting matrix can have up to two beats taken
-into the ingress skid buffer before ``in_tready`` falls. Within a matrix the
-ingress takes a beat in every cycle apart from the zero fill.
+``rst_n``, modulo 2^16.
+
+The ingress takes beats into a skid buffer of three entries, and
+``in_tready`` follows the rules below. Between matrices means from the cycle
+after a matrix's last beat is taken (or after reset) until the next first beat
+is taken.
+
++----------------------------------+----------------------------------------------------------+
+| Period                           | ``in_tready``                                            |
++==================================+==========================================================+
+| Reset                            | low, as stated in Section 6                              |
++----------------------------------+----------------------------------------------------------+
+| Between matrices                 | high only when the ingress can take a first beat at once |
+|                                  | and a bank can be had: the skid buffer is empty, no zero |
+|                                  | fill or drop is in progress, and either the open bank    |
+|                                  | stays open, or an enabled lane has a free bank and every |
+|                                  | lane's rank includes the work last given to it           |
++----------------------------------+----------------------------------------------------------+
+| Within a matrix                  | high, apart from the two cases below                     |
++----------------------------------+----------------------------------------------------------+
+| Zero fill after an early         | low from the cycle after ``in_tlast`` until the fill     |
+| ``in_tlast``                     | ends, and then as between matrices                       |
++----------------------------------+----------------------------------------------------------+
+| A matrix whose first beat finds  | the first beat and at most two more are taken, and then  |
+| the open bank of another order,  | ``in_tready`` is low while the ingress waits for a free  |
+| or arrives as the open bank      | bank or for the ranks to settle, four cycles when a bank |
+| closes on the idle timeout       | is free                                                  |
++----------------------------------+----------------------------------------------------------+
+
+The consequences between matrices are these. ``in_tready`` is low for at least
+the cycle after each matrix's last beat, and longer while the skid buffer
+still holds beats of that matrix. After a matrix that closes its bank, because
+the bank is full or ``in_tuser[6]`` is set, it is low for at least eight
+cycles, while the close goes out and the ranks settle. When the idle timeout
+closes the open bank, it is low for the next five cycles. While no enabled
+lane has a free bank, it stays low until a bank is freed. Beats after a
+missing ``in_tlast`` are taken and dropped at one a cycle.
+
 
 3.2  Egress
 -----------
@@ -165,11 +198,11 @@ determine the timing.
   is S(n) of the Duiker-LU Specification, Section 5, or min(S(n), slot_limit)
   when CONTROL.slot_limit is nonzero. The element values, the flags and the
   number of filled slots do not change it.
-* A matrix that finds no open bank opens one in an enabled lane with a free
-  bank, the lane whose queued work ends first, with ties to the lowest lane.
-  The queued work is the block's own estimate, so the lane choice is free as
-  seen at the ports within these conditions, and the lane is reported in the
-  status beat.
+* A matrix that finds no open bank opens one in the enabled lane with a free
+  bank whose remaining factoring work is smallest, with ties to the lowest
+  lane. The remaining work is the block's own estimate, so the lane choice is
+  free as seen at the ports within these conditions, and the lane is reported
+  in the status beat.
 * A matrix joins the open bank when it has the bank's order and the bank has a
   free slot. A bank closes at the conditions of the Duiker-LU Specification,
   Section 6.1, and at the idle timeout of Section 5 below.
@@ -185,21 +218,22 @@ determine the timing.
   the idle timeout.
 
 The sustained throughput bounds are those of the Duiker-LU Specification,
-Section 6.5, and the measured latency by order is part of the hand-off.
+Section 6.5. The measured latency by order is part of the hand-off and is
+listed in the Duiker-LU Integration Notes, Section 6.
 
 5  Registers
 ============
 
 The registers are 32 bits wide at byte offsets on the AXI4-Lite port, in the
-lite_clk domain. Their reset values are given at LANES = 4.
+lite_clk domain. Their reset values are given at LANES = 3.
 
 =======  ==============  ======  ==========  ==================================================
 Offset   Name            Access  Reset       Fields
 =======  ==============  ======  ==========  ==================================================
 0x000    ID              RO      0x444C5531  block identifier
-0x004    PARAMS          RO      0x00020404  [7:0] LANES, [15:8] FMA latency (4),
+0x004    PARAMS          RO      0x00020403  [7:0] LANES, [15:8] FMA latency (4),
                                              [23:16] banks per lane (2)
-0x008    CONTROL         RW      0x00000F00  [3:0] slot_limit, [12:8] lane_enable
+0x008    CONTROL         RW      0x00000700  [3:0] slot_limit, [12:8] lane_enable
 0x00C    IDLE_TIMEOUT    RW      0x00000040  [15:0] idle cycles of clk, 0 disables
 0x010    STATUS          RO      0x00000000  [4:0] lane busy, [8] ingress busy,
                                              [9] egress busy
@@ -216,9 +250,10 @@ The fields act as follows.
 * slot_limit 0 lets a bank hold S(n) matrices, and a value L from 1 to 15
   limits it to min(S(n), L).
 * Bit 8 + l of lane_enable enables lane l, and an all-zero mask enables every
-  lane. Its reset value has ones for the lanes that exist. A lane that is
-  disabled while it holds work finishes and drains it, and only new banks avoid
-  it. slot_limit and lane_enable are sampled when a bank opens.
+  lane. Its reset value has ones for the lanes that exist, 0x7 at three
+  lanes. A lane that is disabled while it holds work finishes and drains it,
+  and only new banks avoid it. slot_limit and lane_enable are sampled when a
+  bank opens.
 * IDLE_TIMEOUT is compared with an idle count of clk cycles that runs while
   a bank is open and no matrix is in progress. The count restarts at each
   matrix start, and the bank closes once the count is at or above the
@@ -230,10 +265,27 @@ The fields act as follows.
   while a bank waits in its drain order or a beat is in its output path. The
   bits are registered one clk cycle behind their units, and all read 0 when
   the block is idle.
-* The counters are 32 bits and wrap. They count in the core, are cleared by
-  ``rst_n`` only, and are exact whenever the block is idle. During traffic a
-  read can lag the ports by the internal register stages between the event and
-  the counter.
+* The counters are 32 bits and wrap. They count in the core and are cleared
+  by ``rst_n`` only. Each is held as two 16-bit halves, and the upper half
+  steps at the same edge as the lower half wraps, so a read never sees a torn
+  value. A counter reads its event two clk cycles late: an event in the cycle
+  before clk edge E is counted at edge E + 1, and a read whose data load at
+  or before that edge returns the count before the event. The events are
+  listed below, and the counters are exact whenever the block has been idle
+  for two cycles.
+
+The counter events are the following.
+
+==================  ==============================================================
+Counter             Event
+==================  ==============================================================
+MATRICES_IN         the ingress takes a matrix's first beat from its skid buffer,
+                    one cycle or more after the beat's handshake at the pins
+RESULTS_OUT         the handshake of a status beat at the east pins
+MALFORMED           the ingress finishes loading a matrix with the malformed flag
+FLAGGED             the handshake of a status beat with bit 24, 25 or 26 set
+TIMEOUT_CLOSES      the idle timeout closes a bank
+==================  ==============================================================
 
 The access rules are these. The register is selected by address bits 11 to 2,
 and bits 1 and 0 are ignored. Reserved bits, and lane_enable bits of lanes that
@@ -264,8 +316,11 @@ handshake and hold until ``cfg_rready`` takes them. ``cfg_bready`` and
 
 A read returns the value held just before the edge that loads ``cfg_rdata``.
 A written value leaves the register block at its commit edge and passes one
-register at the ingress, so the core acts on it from the second clk edge after
-the commit edge.
+register at the ingress. A bank that opens from the second clk edge after the
+commit edge takes the new slot_limit, and one that opens from the third takes
+the new lane_enable, because the lane choice passes one more register. The
+idle count is compared with a new IDLE_TIMEOUT from the second clk edge after
+the commit edge, and a close that this causes happens at the third.
 
 6  Resets
 =========
@@ -288,24 +343,25 @@ The first cycle after a reset ends is the cycle between E1 and the next edge,
 and every port of the domain accepts a transfer in it.
 
 ``rst_n`` returns the ingress, lanes, reciprocal, egress and counters to idle,
-and drops every matrix and result in flight. A result partly sent on the egress
-stops without its status beat. Banks return to empty, SRAM contents are not
-cleared, sequence numbers restart at 0 and the banks of each lane are used from
-bank 0 again. The first beat accepted after the reset is taken as the first
-beat of a new matrix, so a sender cut off within a matrix must start it again.
-The AXI4-Lite port keeps answering throughout, and the configuration keeps its
-values. The counters are cleared at the clk edge after E0, so a read whose data
-is loaded at or before that edge returns the old count and a later one returns
-0 until counting resumes. STATUS reads idle from that edge until new work
-arrives.
+and drops every matrix and result in flight. A result partly sent on the
+egress stops without its status beat. Banks return to empty, SRAM contents are
+not cleared, sequence numbers restart at 0 and the banks of each lane are used
+from bank 0 again. The first beat accepted after the reset is taken as the
+first beat of a new matrix, so a sender cut off within a matrix must start it
+again. The AXI4-Lite port keeps answering throughout, and the configuration
+keeps its values, so a bank opened in the first cycle after the reset uses the
+configuration as written. The counters are cleared at the clk edge after E0,
+so a read whose data is loaded at or before that edge returns the old count
+and a later one returns 0 until counting resumes. STATUS reads idle from that
+edge until new work arrives.
 
 ``lite_rst_n`` returns the AXI4-Lite port and the configuration registers to
 their reset values, and drops a read or write in progress together with its
 response. The core keeps running. The reset values leave the register block at
 the lite_clk edge after E0 and then act as a written value does (Section 5).
 IDLE_TIMEOUT returns to 64 on the open bank, and slot_limit and lane_enable
-return to their reset values for the next bank that opens. The counters and STATUS belong to
-the core and are not cleared.
+return to their reset values for the banks that open after that. The counters
+and STATUS belong to the core and are not cleared.
 
 7  Meeting Requests
 ===================
@@ -325,12 +381,15 @@ order is free as stated.
 +--------------------------------+----------------------------------------------------------+
 | Two writes back to back        | the second commits after the first response is taken     |
 +--------------------------------+----------------------------------------------------------+
-| A counter event and a read at  | the read returns the count before the event              |
-| one edge                       |                                                          |
+| A counter event and a read     | the read returns the count before the event when its     |
+| within two clk cycles          | data load at or before the edge that counts the event    |
+|                                | (Section 5), and the new count after it                  |
 +--------------------------------+----------------------------------------------------------+
-| A configuration write and a    | the bank keeps the old slot_limit and lane_enable, and a |
-| bank opening at its commit     | bank that opens later takes the new ones                 |
-| edge or the clk edge after it  |                                                          |
+| A configuration write and a    | a bank that opens at the commit edge or the clk edge     |
+| bank opening close to its      | after it keeps the old slot_limit and lane_enable, one   |
+| commit edge                    | that opens at the second clk edge takes the new          |
+|                                | slot_limit with the old lane_enable, and one that opens  |
+|                                | later takes both new values (Section 5)                  |
 +--------------------------------+----------------------------------------------------------+
 | IDLE_TIMEOUT written while a   | the value acts on that bank as Section 5 states, a count |
 | bank is open                   | already at or above it closes the bank at once, and 0    |
@@ -346,6 +405,10 @@ order is free as stated.
 +--------------------------------+----------------------------------------------------------+
 | A first beat with no free bank | the matrix waits in the ingress with ``in_tready`` low   |
 |                                | (Section 3.1) until a bank is freed                      |
++--------------------------------+----------------------------------------------------------+
+| A first beat as a bank closes  | no bank opens until every lane's rank includes the       |
+|                                | closed bank, and the matrix then goes to the lane chosen |
+|                                | by the rule of Section 4                                 |
 +--------------------------------+----------------------------------------------------------+
 | The reciprocal requested by    | served one a cycle in round-robin order, each lane       |
 | several lanes at once          | receiving its responses in its own request order, so the |

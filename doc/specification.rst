@@ -17,7 +17,7 @@ HPC accelerator that carries 96 of these engines. The FP64 residual and the
 refinement are computed elsewhere.
 
 Matrices enter on a 128-bit AXI4-Stream ingress at the west edge and are dealt
-to four lanes. Each lane holds a pipelined FP32 fused multiply-add (FMA), a
+to three lanes. Each lane holds a pipelined FP32 fused multiply-add (FMA), a
 magnitude compare for the pivot search, a row table that holds the
 permutation, and two banks of 256 words by 128 bits. One bank of a lane is
 factored while the other is drained of its previous result and loaded again.
@@ -41,51 +41,97 @@ The main parameters are listed below.
 =====================  ===========  ==========================================
 Parameter              Value        Note
 =====================  ===========  ==========================================
-LANES                  4 (3 to 5)   set after the first synthesis
+LANES                  3 (3 to 5)   set from the first synthesis (run R01)
 Banks per lane         2            ``fakeram_256x128``, single port
+SRAMs                  6            two per lane
 FMA latency L          4 cycles     fixed, one operation a cycle
 Reciprocal pipeline    8 cycles     shared, one request a cycle
 Pivot step             16 cycles    without contention (Section 11.3)
 Scan chains            8            seven on clk, one on lite_clk
 =====================  ===========  ==========================================
 
-LANES is the sizing parameter. After the first synthesis it is set, within its
-range, to the value whose cell count comes nearest 52,000, provided that the
-floorplan of Section 9 holds at that value. A lane adds throughput in
-proportion, and the lane index fields are 3 bits wide at every value.
+LANES is the sizing parameter. The plan started from four lanes and set the
+rule that the value within the range whose cell count comes nearest 52,000 is
+used, provided that the floorplan of Section 9 holds at that value. The first
+synthesis (run R01) gave 121,879 cells at four lanes, about 27,500 a lane and
+about 12,000 for the shared units, so three lanes come nearest 52,000 and
+LANES is 3. At LANES = 3 the synthesis of run R04 gives 83,366 cells, 18,972
+of them registers, and the floorplan holds (Section 9). A lane adds
+throughput in proportion, and the lane index fields are 3 bits wide at every
+value.
 
 1.2  Units
 ----------
 
-The block is built from the units below, one module per file. The cell counts
-are estimates for LANES = 4 before scan insertion.
+The block is built from the units below, one module per file. The register
+counts are measured, from the register report of the synthesis of run R04 at
+LANES = 3. Synthesis flattens the hierarchy, so cells are not counted by
+unit, and the cell figures are the plan's estimates.
 
-=========  ==================  ============  ==============================================
-Unit       Module              Cells (est.)  Function
-=========  ==================  ============  ==============================================
-Ingress    ``lu_ingress``      2,000         skid buffer at the west pins, order and length
-                                             checks, bank fill and close, dealing to lanes
-Lane       ``lu_lane``         3,000 each    sequencer, operand and pivot-row buffers,
-                                             bank port multiplexers, lane clock gate
-FMA        ``lu_fma``          5,500 each    FP32 fused multiply-add, single rounding
-Compare    ``lu_pivot``        400 each      largest magnitude, NaN highest, ties to
-                                             the lowest logical row
-Row table  ``lu_row_table``    1,200 each    two pages of 64 entries by 5 bits, one per bank
-Bank       ``lu_bank``         100 each      SRAM wrapper and bank clock gate
-Recip      ``lu_recip``        5,000         shared, correctly rounded FP32 reciprocal
-                                             with a round-robin arbiter
-Egress     ``lu_egress``       2,500         in-order drain across lanes, result format,
-                                             skid buffer at the east pins
-Registers  ``lu_csr``          1,500         AXI4-Lite slave on lite_clk
-Wrappers   ``lu_sram``,                      the only modules that name the SRAM macro
-           ``lu_clock_gate``                 and the clock-gating cell
-=========  ==================  ============  ==============================================
++-----------+----------------------+------------+-----------+----------------------------------+
+| Unit      | Module               | Cells      | Registers | Function                         |
+|           |                      | (est.)     | (R04)     |                                  |
++===========+======================+============+===========+==================================+
+| Ingress   | ``lu_ingress``       | 2,000      | 985       | three-entry skid buffer at the   |
+|           |                      |            |           | west pins, order and length      |
+|           |                      |            |           | checks, bank fill and close,     |
+|           |                      |            |           | dealing to lanes                 |
++-----------+----------------------+------------+-----------+----------------------------------+
+| Lane      | ``lu_lane``          | 3,000 each | 686 each  | bank states, matrix records,     |
+|           |                      | for these  |           | ingress tap, bank port           |
+|           |                      | four       |           | multiplexers, lane clock gate    |
+|           +----------------------+ modules    +-----------+----------------------------------+
+|           | ``lu_lane_factor``   |            | 2,433     | word-cadence sequencer, word     |
+|           |                      |            | each      | buffers, pivot-row buffer,       |
+|           |                      |            |           | reciprocal queue                 |
+|           +----------------------+            +-----------+----------------------------------+
+|           | ``lu_lane_drain``    |            | 800 each  | result beats of a factored bank  |
+|           +----------------------+            +-----------+----------------------------------+
+|           | ``lu_lane_tap``      |            | 280, 281  | elastic stage of the egress bus  |
++-----------+----------------------+------------+-----------+----------------------------------+
+| FMA       | ``lu_fma``           | 5,500 each | 396 each  | FP32 fused multiply-add, single  |
+|           |                      |            |           | rounding                         |
++-----------+----------------------+------------+-----------+----------------------------------+
+| Compare   | ``lu_pivot``         | 400 each   | 200 each  | largest magnitude, NaN highest,  |
+|           |                      |            |           | ties to the lowest logical row   |
++-----------+----------------------+------------+-----------+----------------------------------+
+| Row table | ``lu_row_table``     | 1,200 each | 640 each  | two pages of 64 entries by 5     |
+|           |                      |            |           | bits, one per bank               |
++-----------+----------------------+------------+-----------+----------------------------------+
+| Bank      | ``lu_bank``          | 100 each   | 0         | SRAM wrapper and bank clock gate |
++-----------+----------------------+------------+-----------+----------------------------------+
+| Recip     | ``lu_recip``         | 5,000      | 1,054     | shared, correctly rounded FP32   |
+|           |                      |            |           | reciprocal with a round-robin    |
+|           |                      |            |           | arbiter                          |
++-----------+----------------------+------------+-----------+----------------------------------+
+| Egress    | ``lu_egress``        | 2,500      | 519       | drain order, in-order drain      |
+|           |                      |            |           | across lanes, skid buffer at the |
+|           |                      |            |           | east pins                        |
++-----------+----------------------+------------+-----------+----------------------------------+
+| Registers | ``lu_csr``           | 1,500      | 107       | AXI4-Lite slave on lite_clk      |
++-----------+----------------------+------------+-----------+----------------------------------+
+| Wrappers  | ``lu_sram``,         |            | 0         | the only modules that name the   |
+|           | ``lu_clock_gate``    |            |           | SRAM macro and the clock-gating  |
+|           |                      |            |           | cell                             |
++-----------+----------------------+------------+-----------+----------------------------------+
 
-The units sum to 52,200 cells. About 13,400 of them are flip-flops, of which
-the row tables take 2,600, one pivot-row buffer per lane 4,100 and the elastic
-stages of the egress bus 1,100. The second pivot-row buffer of each lane
-(Section 6.3) adds 1,024 flip-flops a lane, about 4,100 in all, which these
-estimates do not yet include.
+The plan's estimates sum to 52,200 cells at four lanes before scan insertion,
+while run R04 gives 83,366 cells at three. The kit has no flip-flop with a
+load enable, so each register that holds its value costs a multiplexer as
+well (run R01), and the register count sets much of the size. The pivot-row
+store of a lane is one buffer of eight words, 1,024 of the lane's registers
+(Section 6.3). It replaced the two 32-element buffers a lane that run R01
+synthesized, 8,192 registers at four lanes. The units at LANES = 3 hold
+18,972 registers, against the plan's estimate of about 13,400 at four lanes.
+
+1.3  RTL Freeze
+---------------
+
+The RTL is frozen at LANES = 3 from the landing that fixes the outline of
+Section 9.1, and the outline joins the sign-off limits with it. After the
+freeze an RTL change needs a reason from a report, a review or a failing test,
+and it is recorded with that reason. The floorplan, the constraints and the
+flow scripts can still change within the frozen outline.
 
 2  Data Formats
 ===============
@@ -210,14 +256,28 @@ which is its slot capacity.
 
 Each bank passes through the states empty, closed, factoring, done and
 draining, and then returns to empty. The ingress fills one bank at a time. At
-the first beat of a matrix when no bank is open, it opens a bank in an
-enabled lane that has a free bank, choosing the lane whose queued factoring
-ends first, with ties going to the lowest lane. Each lane reports its remaining
-cycles for this choice from a table by order, which only balances the load. A
-lane factors its closed banks in the order they closed, one at a time, and
-drains them in the order they were factored. The lane number of each closed
-bank enters a FIFO of 2 LANES entries in the egress, which grants the drain to
-one bank at a time in that order, so results leave in arrival order.
+the first beat of a matrix when no bank is open, it opens a bank in the lane
+with the smallest remaining factoring work among the enabled lanes that have
+a free bank, with ties going to the lowest lane. Each lane reports the cycles
+left in the bank it is factoring plus the full time of each closed bank that
+waits, from a table by order, and this figure only balances the load. A lane
+factors its closed banks in the order they closed, one at a time, and drains
+them in the order they were factored.
+
+A closed bank reaches its lane's report only after the close has crossed the
+ingress bus and the report has come back. For 31 cycles after a close the
+ingress therefore ranks that lane by the larger of its report and the closed
+bank's own estimate. It also opens no new bank until every lane's rank
+includes the work just given, which takes five cycles after a close. Without
+the wait, a bank opened just after a close would be dealt to the closing lane
+as if it were idle, and in the repeating mixed-order stream one lane would
+take two of every three 32x32 banks. The wait is seen at the ports as stated
+in the Duiker-LU Interface, Section 3.1.
+
+The lane number of each closed bank enters a FIFO of 2 LANES entries in the
+egress. The egress grants the drain to the lane at its head, and it pops the
+entry and grants the next when the last beat of that bank enters its input
+buffer, so results leave in arrival order.
 
 A bank closes when it holds its slot capacity, when the next matrix has a
 different order, when ``in_tuser[6]`` marks the matrix just loaded as the last
@@ -229,6 +289,12 @@ it, which makes a value written while a bank is open act on that bank. The
 value 0 disables the timeout. The slot limit and the lane enable are sampled
 when a bank opens.
 
+The ingress holds incoming beats in a skid buffer of three entries. A free
+entry samples the pins in every cycle, so neither ``in_tvalid`` nor the
+sequencer's decisions reach the wide data enables. The third entry covers the
+cycles in which a first beat waits for the close of the open bank after an
+order change.
+
 6.2  Fixed Schedule
 -------------------
 
@@ -238,7 +304,9 @@ and no table swap and records no flags. Its reciprocal request is still made,
 with don't-care data, to keep the timing. The factor time of a bank therefore
 depends on its order and slot capacity only, and never on the values. The only
 exception is a reciprocal request that meets those of other lanes in one cycle
-(Section 11.3).
+(Section 11.3). The four-cycle word slot of Section 6.3 starts its phase
+afresh with each bank and holds it while the sequencer waits with nothing in
+flight, so the factor time does not depend on the work before the bank either.
 
 6.3  Word Cadence
 -----------------
@@ -266,8 +334,15 @@ its write-back.
 The pivot compare watches the column k+1 results as they leave the FMA, so the
 pivot of step k+1 is known once the last row's column k+1 result is out. The
 lane then records the flags, swaps table entries k+1 and p, and requests the
-reciprocal. Two pivot-row buffers of 32 elements are used in turn, so the next
-slot's pivot row loads while the current slot-step runs.
+reciprocal.
+
+The pivot-row store of a lane is one buffer of eight words. A row of up to
+four words (orders up to 16) takes one half of it, so the two halves are used
+in turn and the next slot's pivot row loads while the current slot-step runs.
+A row of five to eight words (orders 17 to 32) takes the whole buffer. Such a
+bank holds one matrix, and its next pivot row is loaded only after the last
+write-back of the step (Section 6.4), which comes after the last use of the
+current one.
 
 Matrices that share a bank are interleaved step by step, taking step k of slots
 0 to S−1 and then step k+1 of slot 0. A slot-step starts when its pivot row is
@@ -292,9 +367,9 @@ below.
 ------------------
 
 The budgets count the FMA issue slots of the word cadence and add the overheads
-that the cadence cannot hide, with L = 4. Every figure in this section is an
-estimate derived from the schedule, to be replaced by the measured ones of
-Section 6.6.
+that the cadence cannot hide, with L = 4. The figures in this section are
+estimates derived from the schedule, except those marked as measured, which
+come from the bench runs of Section 6.6.
 
 **One 32x32 a lane.** The matrix fills its bank (S = 1). Step k has 31 − k rows
 of W(k) = 8 − floor(k/4) words, and each word takes four cycles. The word slots
@@ -348,7 +423,7 @@ the bank about 5 cycles after the cadence. Step 0 starts with the search, whose
 32 reads put the last compared element at cycle 32, so the cadence starts at
 32 + 16 + 4 = 52. The total is 52 + 11,616 + 316 + 5 = 11,989 cycles. When
 lanes request the reciprocal in the same cycle, a request can wait up to
-LANES − 1 cycles more, which adds at most 31 × 3 = 93 cycles at LANES = 4. A
+LANES − 1 cycles more, which adds at most 31 × 2 = 62 cycles at LANES = 3. A
 bound that takes no credit for the overlap, and charges 32 cycles to the search
 and L + 16 + 2 = 22 to each of the 31 steps, gives 11,616 + 32 + 682 = 12,330
 cycles.
@@ -373,33 +448,41 @@ the early multiplier.
 
 The load and drain of the other bank fit well inside these times. A lane's
 32x32 takes 256 ingress beats and 259 egress beats, and its eight 8x8 take 128
-and 144. The derived figures are summed up below.
+and 144. The derived figures are summed up below, beside the figures measured
+by bench run ``+test=workload`` (Section 6.6).
 
-+------------------------+---------+-----------+--------------+--------+-------------+
-| Case                   | Cadence | Overheads | Total (est.) | Limit  | Measured    |
-+========================+=========+===========+==============+========+=============+
-| One 32x32              | 11,616  | 373       | 11,989       | 13,000 | not yet run |
-+------------------------+---------+-----------+--------------+--------+-------------+
-| Eight 8x8              | 1,600   | 309       | 1,909        | 2,000  | not yet run |
-+------------------------+---------+-----------+--------------+--------+-------------+
-| Eight 8x8, early issue | 1,600   | 89        | 1,689        | 2,000  | not yet run |
-+------------------------+---------+-----------+--------------+--------+-------------+
++--------------------------------+---------+-----------+--------------+--------+----------+
+| Case                           | Cadence | Overheads | Total (est.) | Limit  | Measured |
++================================+=========+===========+==============+========+==========+
+| One 32x32                      | 11,616  | 373       | 11,989       | 13,000 | 12,117   |
++--------------------------------+---------+-----------+--------------+--------+----------+
+| Eight 8x8, every prologue paid | 1,600   | 309       | 1,909        | 2,000  |          |
++--------------------------------+---------+-----------+--------------+--------+----------+
+| Eight 8x8, early issue         | 1,600   | 89        | 1,689        | 2,000  | 1,689    |
++--------------------------------+---------+-----------+--------------+--------+----------+
 
-The 32x32 keeps 1,011 cycles (8%) below its limit, and 918 with the worst
-contention. The lane pays the prologue on every slot-step, and the 8x8 then
-keeps only 91 cycles (4.6%). If the measured figure leaves less, the first
-multiplier of each slot-step is issued early, in the free position k of the
-previous slot-step's last row, which gives 311 cycles (16%).
+The lane issues the first multiplier of a slot-step in the free position k of
+the previous slot-step's last row wherever it can, and the measured 8x8 figure
+is that of the early-issue case. The 32x32 keeps 883 cycles (6.8%) below its
+limit and the 8x8 keeps 311 cycles (16%).
 
 **Mixed orders.** When orders 32, 16, 8 and 4 repeat, each matrix closes its
 bank alone, because the next one has a different order, and each bank still
 runs the full schedule of its capacity. The four banks of a group then take
-about 11,990, 6,400, 1,910 and 340 cycles, about 20,700 lane cycles together
-(estimates, with every prologue paid). Balanced over four lanes by the dealing
-rule of Section 6.1 this is about 5,200 cycles a group, while a fixed lane
-rotation puts every 32x32 on one lane and gives about 12,000. The bench checks
-the mixed stream against 6,500 cycles a group at LANES = 4, which is 1.25 times
-the balanced estimate and half the 32x32 limit.
+about 11,990, 6,400, 1,910 and 340 cycles, about 20,640 lane cycles together
+(estimates, with every prologue paid). Balanced over three lanes by the
+dealing rule of Section 6.1 this is about 6,880 cycles a group, while a fixed
+lane rotation puts every 32x32 on one lane and gives about 12,000.
+
+The bench holds the mixed stream to the larger of two bounds a group. The
+first is 1.25 times the balanced share, 1.25 × 20,640 / LANES, which allows
+for uneven dealing. The second is 13,000 / ceil(LANES / 2). Results leave in
+arrival order and at most 2 LANES banks are open or unfinished, so the 32x32
+of group g + ceil(LANES / 2) cannot open before that of group g has left, and
+each 32x32 is charged the lane limit of 13,000 cycles. At LANES = 3 the first
+bound sets 8,600 cycles a group, and at LANES = 4 the second sets 6,500. Bench
+run ``+test=mixed`` measured 7,359 cycles a group (Section 6.6).
+
 
 6.6  Measurement
 ----------------
@@ -408,12 +491,28 @@ The bench measures throughput at the ports. In a sustained stream of one
 order, ``lane_cycles_32`` is the largest number of cycles between the status
 beats of result m and result m + LANES for 32x32 matrices, and
 ``lane_cycles_8x8`` the largest between results m and m + 8 LANES for batches
-of eight 8x8 matrices. The workload run prints them as
+of eight 8x8 matrices. Bench run ``+test=workload`` prints them as
 ``FIGURE lane_cycles_32 N`` and ``FIGURE lane_cycles_8x8 N``, and its activity
-feeds the power and IR-drop analysis. A stream that repeats orders 32, 16, 8
-and 4 measures mixed-order throughput. The latency of each order, from the
-last ingress beat of a lone matrix to its status beat, is measured for the
-hand-off table.
+feeds the power and IR-drop analysis. Bench run ``+test=mixed`` sends the
+stream that repeats orders 32, 16, 8 and 4, leaves out the first five groups
+while the lanes fill and the dealing settles, and prints the mean of the
+next twelve as ``FIGURE mixed_group_cycles N``. Bench run ``+test=orders``
+sends each order 4 to 32 alone, twice, and measures the latency from the last
+ingress beat to the status beat. Its table is part of the hand-off
+(Duiker-LU Integration Notes, Section 6).
+
+The measured figures are listed below. They were measured at commit 6e2244c,
+where all twelve bench runs pass. The one RTL change since then (commit
+60c9582) keeps the ingress's copies of the configuration through ``rst_n`` and
+leaves the schedule alone.
+
+==========================  ========  ===================  ======================
+Figure                      Measured  Limit or bound       Bench run
+==========================  ========  ===================  ======================
+``lane_cycles_32``          12,117    13,000               ``+test=workload``
+``lane_cycles_8x8``         1,689     2,000                ``+test=workload``
+``mixed_group_cycles``      7,359     8,600 at LANES = 3   ``+test=mixed``
+==========================  ========  ===================  ======================
 
 7  Clocks and Resets
 ====================
@@ -457,10 +556,10 @@ Full scan replaces every flip-flop. The eight chains each stay inside one clock
 domain, seven on clk (``scan_in[6:0]``) and one on lite_clk (``scan_in[7]``),
 and are stitched by location after the first global placement. The ASAP7 scan
 flip-flops have only an inverted output, so the data inverts from cell to cell
-along a chain, and the shift simulation accounts for it. With about 17,500
-flip-flops, the seven clk chains hold about 2,500 each (estimate), and the
-lite_clk chain holds only the register block. ``scan_out`` is tied low in the
-RTL until the chains are stitched.
+along a chain, and the shift simulation accounts for it. In run R04 the
+18,972 scan flip-flops form seven clk chains of 2,695 and one lite_clk chain of
+107, which is the register block. ``scan_out`` is tied low in the RTL, and the
+chains are stitched in the layout flow.
 
 Each lane has one clock gate on its lane logic, but not on its two bus taps,
 which run in every cycle. The gate is enabled while the lane holds work, has a
@@ -478,79 +577,94 @@ that shift reaches every flip-flop.
 9.1  Outline
 ------------
 
-The outline is a rectangle twice as wide as it is tall. The first estimate
-takes 8,100 um² of standard cells and eight SRAMs of 16.72 by 84 um, which are
-1,404.5 um² each and 11,236 um² together. At the starting utilization of 53%,
-counted over cells and macros, the core needs (8,100 + 11,236) / 0.53 =
-36,483 um². A 2:1 rectangle of that area is W = sqrt(2 × 36,483) = 270 um wide
-and H = 135 um tall.
+The outline is a rectangle twice as wide as it is tall, fixed at RTL freeze
+from the synthesized netlist with scan flip-flops. The flow derives it from
+the netlist at the starting utilization of 53%, counted over standard cells
+and macros, and rounds it to the row and site grid. The figures below are
+those of run R04, read from its setup and floorplan logs.
 
-Two known additions will enlarge it, as the table shows. The second pivot-row
-buffer adds about 4,100 flip-flops of 0.29 um² (``DFFHQNx1``), and the scan
-flip-flop (``SDFHx1``, 0.36 um²) adds 0.073 um² to each of the 17,500
-flip-flops.
+After the setup stage the netlist holds 20,658 um² of cells and macros. The
+six SRAMs of 16.72 by 84 um take 6 × 16.72 × 84 = 8,426.9 um², which leaves
+12,231 um² of standard cells. Every flip-flop becomes a scan flip-flop before
+placement (``DFFHQNx1`` of 0.29 um² becomes ``SDFHx1`` of 0.36 um²), so the
+18,972 flip-flops add 1,383 um² and the standard cells count as 13,614 um².
+The derivation follows.
 
-==================================  ============  ===========  ============
-Case (estimates)                    Cells (um²)   Core (um²)   W x H (um)
-==================================  ============  ===========  ============
-First estimate                      8,100         36,483       270 x 135
-With the second pivot-row buffer    9,300         38,747       278 x 139
-With scan flip-flops as well        10,580        41,162       287 x 143
-==================================  ============  ===========  ============
+==================================  ==========================================
+Quantity                            Value
+==================================  ==========================================
+Standard cells with scan            13,614 um²
+SRAMs                               6 × 16.72 × 84 = 8,426.9 um²
+Total                               22,040.9 um²
+Core area at 53%                    22,040.9 / 0.53 = 41,586.6 um²
+Width at 2:1                        W = sqrt(2 × 41,586.6) = 288.40 um
+Height                              H = W / 2 = 144.20 um
+Height on the row grid              535 rows of 0.27 um = 144.450 um
+Width on the site grid              1,784 × 3 sites of 0.054 um = 289.008 um
+Core                                289.008 × 144.450 um = 41,747.2 um²
+Die, with a 2.16 um core margin     293.328 × 148.770 um
+==================================  ==========================================
 
-The outline is fixed at RTL freeze from the synthesized netlist with scan
-flip-flops, which has not been done yet, and it joins the sign-off limits then.
-The sizes below are given for the first estimate, W = 270 um.
+The flow rounds the height up to whole rows, and then rounds twice the height
+up to a multiple of three sites, so that each lane's slice starts on the site
+grid. The rounding brings the starting utilization to 22,040.9 / 41,747.2 =
+52.8%. After routing, run R04 stands at 55.8% with its hold and repair buffers
+and tap cells. The outline is larger than the plan's first estimate of 270 by
+135 um because the design has 18,972 registers against the estimated 13,400,
+even though it has three lanes and not four.
 
 9.2  Macro Row and Lane Columns
 -------------------------------
 
-The eight SRAMs stand upright in one row along the south edge, which carries
-no signal pins. Each lane occupies a slice W / LANES wide, 67.5 um at
-LANES = 4. Its bank A is mirrored so that its pins face east, and its bank B is
-unmirrored so that its pins face west. The lane's FMA, compare and bank port
-logic sit in the column between them, and bank B of one lane stands back to
-back with bank A of the next. The column is (W − 2 LANES × 16.72) / LANES wide,
-(270 − 133.8) / 4 = 34 um at LANES = 4, and 84 um tall beside the macros, about
-2,860 um².
+The six SRAMs stand upright in one row along the south edge, which carries no
+signal pins. Each lane occupies a slice W / LANES = 289.008 / 3 = 96.336 um
+wide. Its bank A is mirrored so that its pins face east, and its bank B is
+unmirrored so that its pins face west. The column between them is meant for
+the lane's FMA, compare and bank port logic, and bank B of one lane stands
+back to back with bank A of the next. The column is
+96.336 − 2 × 16.72 = 62.896 um wide and 84 um tall beside the macros, about
+5,280 um², and a keep-out of 2.16 um surrounds every SRAM.
 
 The SRAM pins lie on M4 along one edge. Address, write enable, chip enable and
 clock are at the top (78 to 84 um from the macro's base), write data in the
 middle (39 to 76 um) and read data at the bottom (0 to 37 um). The row table
-and sequencer therefore sit at the top of the lane column, beside the address
-pins and next to the north strip.
+and sequencer therefore belong at the top of the lane column, beside the
+address pins and next to the north strip.
 
-The column must stay at 55% density or less. Its logic is about 8,900 cells
-(FMA 5,500, row table 1,200, compare 400, two bank wrappers 200 and about 1,600
-of sequencer and port multiplexers), or about 1,390 um² at the block's mean of
-0.156 um² a cell, which is 49% of the column. The SRAM view asks 50 ps of hold
-on its inputs, about five buffers an input, and the 276 SRAM inputs of a lane
-add about 100 um² of buffers (``BUFx2``, 0.073 um²), which brings the column
-near 52%. All these figures are estimates. The pivot-row and operand buffers
-sit in the north strip above their own lane for this reason. A LANES value for
-which the column and its share of the strip cannot hold the lane at 55% is not
+The column must stay at 55% density or less in the placed design. After scan
+stitching in run R04 the three columns stand at 45%, 52% and 44%. After
+routing they stand at 48%, 56% and 47%, so the middle column ends one point
+above the aim once the router's repair buffers are in. A LANES value for
+which a column and its share of the strip cannot hold the lane at 55% is not
 used.
+
+The flow sets no placement region for a lane's units, and the floorplan check
+measures each column by area, whichever lane its cells belong to. In run R04
+lane 2 and the row table of lane 0 keep to their own slices, but the
+timing-driven placement put the FMA of lane 0, with part of its pivot-row
+buffer, in the column of lane 1, and the row table of lane 1 in the strip
+above lane 0. The flow's own timing after extraction was met with this placement.
 
 9.3  North Strip
 ----------------
 
-The north strip, H − 84 = 51 um tall over the full width, carries both 128-bit
-buses from west to east. The ingress skid buffer and dealer sit at its west
-end, the egress merge and skid buffer at its east end, and the reciprocal and
-AXI4-Lite registers at its centre, between lanes 1 and 2. Each bus is
-registered at each lane tap. The egress taps are elastic stages of two entries
-with a registered ready, so that backpressure stops the bus without losing a
-beat and no path, forward or back, crosses more than half the width. The
-ingress bus carries no backpressure, because a bank being loaded accepts a
-beat in every cycle. The strip holds about 5,000 um² of cells, including both
-pivot-row buffers of every lane, which is 36% of its 13,800 um² (estimate).
+The north strip, H − 84 = 60.45 um tall over the full width, carries both
+128-bit buses from west to east. Each bus is registered at each lane tap. The
+egress taps are elastic stages of two entries with a registered ready, so that
+backpressure stops the bus without losing a beat and no path, forward or back,
+crosses more than half the width. The ingress bus carries no backpressure,
+because a bank being loaded accepts a beat in every cycle. No unit has a
+placement region. In run R04 the ingress lies in the west third of the strip,
+the egress at its east end, and the reciprocal and the AXI4-Lite registers
+near its middle.
 
 9.4  Pins and Layers
 --------------------
 
 The pins are placed on the edges below. The side edges carry their streams
-above the macro row, where 139 pins in 51 um need one pin every 0.37 um, about
-every seventh track of M4.
+above the macro row and its keep-out, from 88.32 to 146.61 um above the die's
+base, where 139 pins in 58.3 um need one pin every 0.42 um, about every ninth
+track of M4.
 
 ======  ===================================================  =====
 Edge    Pins                                                 Count
@@ -562,9 +676,7 @@ North   ``cfg_*``, ``clk``, ``lite_clk``, ``rst_n``,         127
 South   none                                                 0
 ======  ===================================================  =====
 
-The clock pins sit near the middle of the north edge, over the reciprocal and
-registers, which keeps the two trees short and alike. Signals route on M1 to
-M7, and M8 and M9 carry power only.
+Signals route on M1 to M7, and M8 and M9 carry power only.
 
 10  Power Grid and IR Drop
 ==========================
@@ -579,18 +691,23 @@ at the typical supply of 0.7 V. It is analysed at the power of the workload
 run, with feed points that model the accelerator's bumps. Each rail's bumps lie
 50 um apart, and each bump is modelled as a set of points along the M9 straps
 under its 16 um pad rather than as one point, because a point feed concentrates
-the current and overstates the drop beside it. A 270 by 135 um outline lies
-under about 10 to 18 bumps of each rail, depending on where the accelerator's
-bump grid falls (estimate).
+the current and overstates the drop beside it. Over the outline of run R04 the
+sign-off configuration places 18 bumps of each rail, in three rows of six.
 
 The SRAMs carry no power data, so each is counted as 3 mW spread over its
-footprint, which is 2.1 W/mm² locally and 24 mW for the eight. With about 9 mW
-of flip-flop clock power in the same band (estimate), the 270 by 84 um macro
-band carries about 33 mW, or 1.45 W/mm². A point-fed grid at 1.6 W/mm² gave
-2.7% (Duiker-LU Design Review, DR-6), which scales to about 2.4% here. The M5
-straps over the SRAMs are therefore dense, and each bump is fed along its pad,
-to keep the block's share within 2%. The drop of the accelerator's own grid and
-package adds to this share (Duiker-LU Integration Notes, Section 5).
+footprint, which is 2.1 W/mm² locally and 18 mW for the six. Over the 289 by
+84 um macro band that is 0.74 W/mm², and with the flip-flop clock power of the
+band (at most the 9 mW that the plan estimated for four lanes) the band carries
+about 1.1 W/mm² (estimate). A point-fed grid at 1.6 W/mm² gave 2.7%
+(Duiker-LU Design Review, DR-6). The M5 straps over the SRAMs are dense, and
+each bump is fed along its pad, to keep the block's share within 2%. The drop
+of the accelerator's own grid and package adds to this share (Duiker-LU
+Integration Notes, Section 5).
+
+The drop has not yet been measured by the sign-off command. A vectorless
+estimate made in the layout flow, on the routed database before run R04 (a
+die of 292.7 by 148.5 um with the same grid), gave 12% at the worst cell and
+2.1% on average on VDD. It is only an estimate, and the target stands open.
 
 11  Timing Budgets
 ==================
@@ -644,8 +761,10 @@ address pins of both banks of the lane, and it is fixed at one cycle. After
 1,023 ps remain for the clock-to-output delay, a 64-to-1 selection of 5 bits,
 an 8-bit add, a shift by log2 w(n), the word offset and the wires to both
 macros. The word offset is an OR, because the shifted base is a multiple of
-w(n). The row table sits at the top of its lane column, within about 17 um of
-both banks' address pins.
+w(n). At the top of its lane column the row table would lie within about
+31 um of both banks' address pins, half the column's width. The flow does not
+hold it there, and in run R04 the row-address paths meet timing with the
+tables where placement put them (Section 9.2).
 
 11.3  Pivot Step
 ----------------
@@ -695,8 +814,10 @@ Stage  Work
        and packing
 =====  ==================================================================
 
-The split is a plan and the stage delays are estimates until the first
-synthesis. The FMAs close within the SLVT cap of Section 12.
+The split is the plan's, and the stage delays above are not measured one by
+one. In run R04 the flow's own timing after extraction meets setup at the
+slow corner with 2.4% of the cells in SLVT (Section 12). Sign-off timing of
+that run has not yet been made.
 
 12  Threshold-Voltage Mix
 =========================
@@ -711,6 +832,17 @@ still fail, aiming at 20% of the block or less. The Vt census is taken at every
 placed and routed database, and the standard-cell leakage at TT, 25 C, is
 reported for the first timing-clean database and for the final one.
 
+The census of the routed database of run R04 is listed below.
+
+=========  =======  ======  ==============
+Flavour    Cells    Share   Limit
+=========  =======  ======  ==============
+RVT        87,047   92.2%   at least 30%
+LVT        5,086    5.4%
+SLVT       2,295    2.4%    at most 32%
+Total      94,428
+=========  =======  ======  ==============
+
 13  Hand-off Views
 ==================
 
@@ -723,11 +855,13 @@ View            Content
 ==============  ===========================================================
 GDS             merged layout of the block
 LEF             abstract with pins, obstructions and supply pins
-Liberty         timing views at the slow and fast corners
+Liberty         timing views at the SS, TT and FF corners
 Netlist         final netlist, with its Vt census
-SPEF            parasitics at maximum and minimum RC
-SDC             constraints of the ``func`` and ``shift`` modes
-Latency table   latency by matrix order, from the bench
+SPEF            parasitics of the final extraction, one set of RC rules
+                for every corner
+SDC             constraints of the ``func`` mode as the final stage writes
+                them
+Latency table   latency by matrix order, from bench run ``+test=orders``
 ==============  ===========================================================
 
 14  Checks Beyond Sign-off
@@ -737,4 +871,29 @@ The project's own scripts measure utilization, pin sides, keep-outs, macro
 orientation, routing layers, the scan chains (by a shift simulation through
 each chain), the Vt census, leakage at TT, port-register skew and insertion
 delay, and the latency table by order. A short four-state simulation checks
-that no control output is unknown after reset. None of these has been run yet.
+that no control output is unknown after reset. The state of each check on the
+frozen design is listed below.
+
+==============================  ============================================
+Check                           State
+==============================  ============================================
+Floorplan and scan targets      run R04 after scan stitching, 8 of 8 pass,
+                                and after routing 7 of 8 (lane column 1 at
+                                56% density against 55%)
+Vt census                       run R04 after routing, within limits
+                                (Section 12)
+Leakage at TT, 25 C             run R04 after the clock tree (first
+                                timing-clean database) 41.2 uW, after
+                                routing 36.7 uW, of which SLVT cells give
+                                20.8 uW
+Port-register skew and          run R04 after routing, every group within
+insertion delay                 13.3 ps at SS and the two clocks 17.1 ps
+                                apart at the crossing registers, within
+                                bounds
+Latency table by order          bench run ``+test=orders``, every order
+                                identical on repeat
+Scan shift simulation           no result yet on run R04
+Four-state simulation           first run fails, with ``out_tlast`` and
+                                ``out_tuser`` unknown for 366 cycles
+                                after reset
+==============================  ============================================

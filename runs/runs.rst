@@ -63,3 +63,14 @@ produce that figure. Each run has a record of its own beside this file.
      - -
      - -
      - r03_first_clock_tree.rst
+   * - R04
+     - 3
+     - routed, GDS
+     - 83,366
+     - +30.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 14,600 (est.)
+     - r04_three_lanes_routed.rst
