@@ -35,8 +35,8 @@ REG_TIMEOUT_CLOSES = 0x030
 # that of the open bank, the only matrix inside which in_tready may fall. A
 # control record has kind 1 in [159:156], its action in [135:128] and four
 # 32-bit arguments from [127:96] down. An expected beat holds tdata, tuser and
-# tlast likewise, and a predicted lane in [143:141] when [140] is set. Kind 15
-# ends a file.
+# tlast likewise, and the status beat of a bank's first matrix can hold its
+# predicted lane in [143:141], with [140] set. Kind 15 ends a file.
 ACT_WAIT_IDLE = 1
 ACT_WAIT = 2
 ACT_WRITE = 3
@@ -260,9 +260,8 @@ class Case:
         stream = lu_model.result_stream(result, m.order, seq, m.malformed, slot)
         for data, user, last in stream:
             word = (last << 136) | (user << 128) | data
-            if predict is not None:
+            if last and predict is not None:
                 word |= (1 << 140) | (predict << 141)
-                predict = None
             self.out.append(word)
         self.matrices += 1
         self.results += 1
@@ -681,6 +680,10 @@ def reset():
     case.matrix(order=5, batch_end=True)
     case.wait_idle()
 
+    # Lane 0 is disabled across the core reset. The first bank after it opens
+    # in the first cycle after rst_n, and must already avoid lane 0.
+    case.write(REG_CONTROL, enable_field(range(1, 5)) | 0x2)
+
     # rst_n alone in mid-traffic, while a result leaves and a matrix loads
     case.mark(MARK_CORE_RESET, 0, 60, 0)
     mark_index = len(case.inp) - 1
@@ -849,6 +852,26 @@ def config():
     for bank in range(4):
         for slot in range(2):
             case.matrix(order=8)
+    case.wait_idle()
+
+    # Every lane drains a 32x32 and then smaller orders in the same banks, so
+    # that stale permutation entries would show beyond n. Row 0 is the first
+    # pivot, so that every entry left by the 32x32 is nonzero.
+    for n in (32, 20, 17):
+        for lane in range(LANES):
+            case.write(REG_CONTROL, enable_field([lane]))
+            a = random_matrix(case.rng, n)
+            a[0][0] = f32(8.0)
+            result = case.matrix(a, n, batch_end=True)
+            assert result.perm[0] == 0
+    case.wait_idle()
+
+    # full banks of four 16x16, so that pivot rows load while other slots
+    # write back
+    for lane in range(LANES):
+        case.write(REG_CONTROL, enable_field([lane]))
+        for slot in range(4):
+            case.matrix(order=16)
     case.wait_idle()
     case.write(REG_CONTROL, enable_field(range(5)))
     case.read_control()
