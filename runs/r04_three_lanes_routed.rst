@@ -49,5 +49,35 @@ wrong data on the mutation flow's reading of the RTL. A second review found
 that rst_n cleared the ingress's copy of the lane enables. Each has its own
 commit.
 
-The sign-off run on this database is recorded in ``signoff.csv``, with its
-result given in the README.
+The sign-off command was run in full on this database with ``--record``
+(88 minutes with four jobs) and ended in SIGNOFF PASS, 28 checks passed and
+six not applicable. Its figures stand in ``signoff.csv`` and its result
+lines in ``r04_signoff_excerpt.txt``.
+
+.. list-table:: Sign-off figures of R04
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, every mode and corner
+     - +40.4 ps
+   * - Hold slack, every mode and corner
+     - +0.5 ps
+   * - Power of the workload run
+     - 57.3 mW
+   * - Static IR drop
+     - VDD 1.06%, VSS 1.25% (limit 2%)
+   * - Coverage, mutants, gate simulation
+     - pass, from three random starts and all ones on both netlists
+   * - DRC, LVS, routing
+     - pass
+
+The flow's vectorless power estimate on the run before R04 had put VDD at
+12% worst. The sign-off figure comes from the workload's activity, at a
+third of that power, and from the bump model's feed points.
+
+Two of the project's own checks fail on this database and stand in
+``signoff/pending``. The four-state reset check finds out_tuser and
+out_tlast unknown while out_tvalid is low, and the floorplan check finds the
+middle lane column at 56% density after routing. The hold margin of 0.5 ps
+at the fast corner is the smallest figure of the run.

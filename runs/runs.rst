@@ -13,7 +13,8 @@ Duiker-LU run log
 Each row is one run of the flow that decided something. Slack is in ps at
 the slow corner (setup) and the fast corner (hold), in func mode, with ideal
 clocks before the clock tree and propagated clocks after it. Area is the
-standard-cell area without taps and fill. A dash means the stage did not
+standard-cell area without taps and fill. R04's slack is the sign-off
+command's, after extraction; the earlier rows are the flow's. A dash means the stage did not
 produce that figure. Each run has a record of its own beside this file.
 
 .. list-table:: Implementation runs
@@ -65,12 +66,12 @@ produce that figure. Each run has a record of its own beside this file.
      - r03_first_clock_tree.rst
    * - R04
      - 3
-     - routed, GDS
-     - 83,366
-     - +30.1
+     - routed, GDS, sign-off
+     - 83,360
+     - +40.4
      - 0
-     - +9.2
+     - +0.5
      - 0
      - 0
-     - 14,600 (est.)
+     - 14,743
      - r04_three_lanes_routed.rst
