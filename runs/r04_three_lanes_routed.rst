@@ -3,9 +3,9 @@
    r04_three_lanes_routed.rst  Three-lane design from synthesis to GDS
    ----------------------------------------------------------------------------
 
-=======================================
+==========================================
 R04 Three lanes, routed, at commit 60c9582
-=======================================
+==========================================
 
 This is the run that the README's figures come from. The RTL at commit
 60c9582 was synthesized and taken through every layout stage by ``make
