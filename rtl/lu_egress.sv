@@ -217,6 +217,10 @@ module lu_egress #(
     end else begin
       if (load) begin
         out_valid_q <= head_valid;
+      end
+      // TUSER and TLAST follow a valid head beat only, so that they never
+      // take the contents of a tap entry that was never written.
+      if (pop) begin
         out_user_q  <= head_user;
         out_last_q  <= head_last;
       end
