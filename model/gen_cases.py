@@ -568,6 +568,60 @@ def special():
         a[n - 2][0] = f32(4.0)
         case.matrix(a, n, batch_end=True)
 
+    # last pivot flags: zero and NaN at step n-1, no underflow there
+    def diagonal(n):
+        return [[one if r == c else 0 for c in range(n)] for r in range(n)]
+
+    for value, flags in ((0, lu_model.FLAG_ZERO), (0x80000000, lu_model.FLAG_ZERO),
+                         (0x00000005, lu_model.FLAG_ZERO), (0x80000005, lu_model.FLAG_ZERO),
+                         (0x7FA00011, lu_model.FLAG_NAN), (0x7F000000, 0)):
+        a = diagonal(4)
+        a[3][3] = value
+        result = case.matrix(a, 4)
+        assert result.flags == flags
+        assert result.first_step == (3 if flags else 63)
+    a = diagonal(4)
+    a[2][2] = 0x7F000000
+    result = case.matrix(a, 4, batch_end=True)
+    assert result.flags == lu_model.FLAG_UNDERFLOW and result.first_step == 2
+
+    # Rank n-1 with exact updates, so that only the last pivot is zero. A
+    # draw whose rounding leaves a nonzero last pivot is drawn again.
+    for n in (4, 8, 32):
+        for _ in range(200):
+            a = [[rng.randint(-2, 2) for _ in range(n)] for _ in range(n)]
+            first, second = rng.sample(range(n - 1), 2)
+            a[n - 1] = [x + y for x, y in zip(a[first], a[second])]
+            a = [[f32(float(x)) for x in row] for row in a]
+            result = lu_model.factor(a, n)
+            if result.flags == lu_model.FLAG_ZERO and result.first_step == n - 1:
+                break
+        else:
+            raise AssertionError("no rank-deficient draw of order %d" % n)
+        case.matrix(a, n, batch_end=True)
+
+    # U row 0 never passes the FMA: flushed at the ingress, NaN payloads kept
+    def kept_row(n, pivot_row, row):
+        a = base(n)
+        for r in range(n):
+            a[r][0] = f32(0.5 * fp32.to_float(a[r][0]))
+        a[pivot_row] = list(row)
+        result = case.matrix(a, n, batch_end=True)
+        assert result.perm[0] == pivot_row
+        assert result.rows[0] == [fp32.flush(x) for x in row]
+        return result
+
+    row = [one, 0x80000001, 0x7F812345, f32(2.0)]
+    for pivot_row in (0, 2):
+        result = kept_row(4, pivot_row, row)
+        assert result.rows[0] == [one, 0x80000000, 0x7F812345, f32(2.0)]
+    row = [f32(4.0)] + [f32(rng.uniform(-1.0, 1.0)) for _ in range(31)]
+    odd = [0x00000001, 0x80000001, 0x007FFFFF, 0x807FFFFF, 0x00400000, 0x80000010,
+           0x7F812345, 0xFF800001, 0x7FA00000, 0x7FC00001, 0xFFFFFFFF, 0x7FC00000]
+    for column, value in zip(rng.sample(range(1, 32), len(odd)), odd):
+        row[column] = value
+    kept_row(32, 17, row)
+
     case.counters()
     case.save()
 
