@@ -15,6 +15,15 @@ create_clock -name lite_clk -period 5000 [get_ports lite_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The two clocks may be up to 30 ps apart at their ports, in either order,
+# since lite_clk has its own divider and tree outside the block. Crossings
+# carry that skew on top of the uncertainty, in both directions.
+set port_skew 30
+foreach {launch capture} {clk lite_clk lite_clk clk} {
+    set_clock_uncertainty -from $launch -to $capture -setup [expr {33 + $port_skew}]
+    set_clock_uncertainty -from $launch -to $capture -hold  [expr {8 + $port_skew}]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -48,10 +48,16 @@ Pin           Period    Source
 on every other rising edge of clk. The block times the two as related clocks
 and has no synchronizer between them, so every path between the domains is a
 single-cycle path of 1.111 ns, with hold checked at the common edges. The
-block balances its two trees against each other. The top level must deliver
-the two pins with their edges aligned and its own trees balanced as well,
-because any offset between the pins is taken from the 33 ps setup and 8 ps hold
-uncertainty with which the block is signed off.
+block balances its two trees against each other.
+
+The rising edges of ``clk`` and ``lite_clk`` must reach the pins within 30 ps
+of each other, in either order, at every corner. The block's crossing paths
+are signed off with that skew added to their uncertainty (63 ps setup, 38 ps
+hold). These paths lie inside the macro, so the top level can neither see
+them in the Liberty view nor repair them, and a larger skew corrupts register
+writes and reads. The divider's output and the lite_clk tree must therefore be
+balanced against the clk tree to the pins, and the skew between the pins
+checked in the top level's own timing.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, and the Liberty view carries that arrival as the clock latency of

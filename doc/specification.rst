@@ -527,6 +527,15 @@ clock and captured at the next edge of the other, with hold checked at the
 common edges. One tree is built from each clock port, and the two trees are
 balanced against each other so that hold is met on every crossing path.
 
+The two clock pins may not be aligned exactly, because lite_clk passes through
+its own divider and tree outside the block. The block allows a skew of up to
+30 ps between the pins, in either order. Every crossing path is signed off
+with that skew added to the uncertainty in both directions, 63 ps for setup
+and 38 ps for hold, while paths within one clock keep 33 ps and 8 ps. Paths
+inside a hard macro cannot be repaired from the top level, and its Liberty
+view does not show them, so the top level must keep the pins within the
+30 ps (Duiker-LU Integration, Section 2).
+
 The timing targets are listed below.
 
 ========================  ===================================================
@@ -536,6 +545,8 @@ clk                       1.111 ns at SS, 0.63 V, 100 C
 lite_clk                  2.222 ns, clk divided by two, same source
 Hold                      met at SS and at FF
 Uncertainty               33 ps setup, 8 ps hold, on both clocks
+Clock pin skew            30 ps at most between clk and lite_clk, in either
+                          order, added to the uncertainty of crossing paths
 Derates                   5% OCV early and late, 10% on the SRAMs, whose
                           view is typical only
 Modes                     ``func``, and ``shift`` with both clocks at 5.0 ns
