@@ -87,6 +87,9 @@ $(eval $(call layout_stage,global_route,$(LAYOUT_DIR)/clock_tree.odb))
 $(eval $(call layout_stage,route,$(LAYOUT_DIR)/global_route.odb))
 $(eval $(call layout_stage,finish,$(LAYOUT_DIR)/route.odb))
 
+# Global placement also reads the lane grouping script.
+$(STAMPS)/global_place: flow/lane_groups.py
+
 $(LAYOUT_DIR)/scan_stitch.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_stitch.odb ;
 $(LAYOUT_DIR)/detail_place.v: $(LAYOUT_DIR)/detail_place.odb ;
 
@@ -174,10 +177,13 @@ leakage: $(REPORT_DB) scripts/leakage.tcl
 		$(call pnr_run,scripts/leakage.tcl,$(LAYOUT_DIR)/logs/leakage_$(REPORT_STAGE).log)
 	@cat $(LAYOUT_DIR)/reports/leakage_$(REPORT_STAGE).rpt
 
-# Sign-off of the final layout, then the project's own reports on it
+# Sign-off of the final layout, then the project's own reports on it. A
+# release run adds --record to the flags.
+SIGNOFF_FLAGS ?= -j 4
+
 signoff: final views bump-sources
 	status=0; \
-	signoff run $(SIGNOFF) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory leakage || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

@@ -642,19 +642,21 @@ middle (39 to 76 um) and read data at the bottom (0 to 37 um). The row table
 and sequencer therefore belong at the top of the lane column, beside the
 address pins and next to the north strip.
 
-The column must stay at 55% density or less in the placed design. After scan
-stitching in run R04 the three columns stand at 45%, 52% and 44%. After
-routing they stand at 48%, 56% and 47%, so the middle column ends one point
-above the aim once the router's repair buffers are in. A LANES value for
-which a column and its share of the strip cannot hold the lane at 55% is not
-used.
+The column must stay at 55% density or less in the placed design. A LANES
+value for which a column and its share of the strip cannot hold the lane at
+55% is not used.
 
-The flow sets no placement region for a lane's units, and the floorplan check
-measures each column by area, whichever lane its cells belong to. In run R04
-lane 2 and the row table of lane 0 keep to their own slices, but the
-timing-driven placement put the FMA of lane 0, with part of its pivot-row
-buffer, in the column of lane 1, and the row table of lane 1 in the strip
-above lane 0. The flow's own timing after extraction was met with this placement.
+Global placement holds each lane's cells to its own slice, from the south
+edge up to a band along the north edge that takes the shared units.
+Synthesis keeps the names of registers only, so each unnamed cell joins the
+lane that most of its neighbours on nets of up to 24 pins belong to, and
+cells that reach no lane stay with the shared units. The band is sized for
+the shared units at 50% density, 11.61 um tall in run R05. The regions are
+removed after global placement, so the clock tree, repair and hold buffers
+are placed freely. In run R05 the three columns stand at 43%, 43% and 44%
+after scan stitching and at 45%, 46% and 46% after routing. In run R04,
+without regions, the timing-driven placement had put the FMA of lane 0 in
+the column of lane 1, which ended at 56%.
 
 9.3  North Strip
 ----------------
@@ -664,10 +666,11 @@ The north strip, H − 84 = 60.45 um tall over the full width, carries both
 egress taps are elastic stages of two entries with a registered ready, so that
 backpressure stops the bus without losing a beat and no path, forward or back,
 crosses more than half the width. The ingress bus carries no backpressure,
-because a bank being loaded accepts a beat in every cycle. No unit has a
-placement region. In run R04 the ingress lies in the west third of the strip,
-the egress at its east end, and the reciprocal and the AXI4-Lite registers
-near its middle.
+because a bank being loaded accepts a beat in every cycle. The shared units
+have no region of their own within the band. In run R05 the ingress lies in
+the west half of the band, the egress in its east half and the reciprocal
+near its middle, and each lane's taps and row table sit at the top of its
+own slice, below the band.
 
 9.4  Pins and Layers
 --------------------

@@ -18,9 +18,6 @@ set sram_instances [lsort [lmap inst [$block getInsts] {
 
 # Standard cells count at their scan size, since every flip-flop becomes a
 # scan flip-flop before placement.
-proc master_area {master} {
-    expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}
-}
 set db [ord::get_db]
 set cell_area  0.0
 set macro_area 0.0

@@ -33,6 +33,12 @@ proc save_stage {name} {
     write_def $::layout_dir/$name.def
 }
 
+# master_area MASTER: area of a cell or macro in um2
+proc master_area {master} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
+
 # read_constraints: the functional SDC, failing on names that match nothing
 proc read_constraints {} {
     utl::teeStringBegin

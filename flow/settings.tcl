@@ -86,6 +86,8 @@ set scan_band         5.4
 # ----------------------------------------------------------------------------
 
 set place_density     0.62
+set lane_regions      1
+set band_density      0.5
 set dont_use_cells    {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*
                        DFFASRHQN*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*}
 set tie_high          {TIEHIx1_ASAP7_75t_R H}
