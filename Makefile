@@ -26,7 +26,7 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
 
 .PHONY: all synth floorplan place cts global-route route final views picture signoff ci ci-flow \
         ci-signoff lec early check-floorplan vt-census clock-report leakage bump-sources scan-shift xcheck \
-        clean FORCE
+        unit clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -214,7 +214,7 @@ ci-flow: $(LAYOUT_DIR)/scan_stitch.odb
 ci-signoff:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants
 
-ci: ci-signoff ci-flow lec early check-floorplan
+ci: ci-signoff unit xcheck ci-flow lec early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/lec $(BUILD)/stamps
@@ -245,3 +245,45 @@ xcheck: $(RTL) tests/xcheck/xcheck_tb.sv tb/fakeram_256x128.v
 	$(call sim_run,$(XCHECK_DIR)/files.f,xcheck_tb,1) > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
 		grep -v 'after reset' $(XCHECK_DIR)/sim.log | grep '^XCHECK\|ERROR'; \
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+
+UNIT_DIR     := $(BUILD)/unit
+UNIT_MODEL   := model/fp32.py model/lu_model.py
+FMA_RANDOM   := 1000000
+RECIP_SWEEP  := 127
+LANE_SUITES  := function throughput orders schedule reset
+LANE_STRESS  := +ready=60 +gap=15 +upstream=40 +recip_jitter=4
+
+# $(call unit_run,NAME,FILE_LIST,TOP,PLUSARGS) passes a bench only on exit
+# 0 with its PASS line and no ERROR or FATAL line, and sets status otherwise.
+unit_run = start=$$(date +%s%N); \
+	$(call sim_run,$(2),$(3),1) $(4) > $(UNIT_DIR)/$(1).log 2>&1; code=$$?; \
+	if [ $$code -eq 0 ] && grep -q '^PASS' $(UNIT_DIR)/$(1).log && ! grep -q '^ERROR\|^FATAL' $(UNIT_DIR)/$(1).log; \
+	then result=pass; else result=FAIL; status=1; fi; \
+	printf '%-18s %s, exit %d, %d ms\n' $(1) $$result $$code $$(( ($$(date +%s%N) - start) / 1000000 ))
+
+# Generated vectors and cases stay in the build folder. The model is
+# imported from the checkout, which must not gain a bytecode cache.
+$(UNIT_DIR)/%_vectors.hex: tests/unit/gen_arith_vectors.py $(UNIT_MODEL) Makefile
+	@mkdir -p $(@D)
+	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/gen_arith_vectors.py --out $(@D) --only $* \
+		--fma-random $(FMA_RANDOM) --recip-sweep-exp $(RECIP_SWEEP) > $(UNIT_DIR)/$*_vectors.log
+
+$(UNIT_DIR)/lane_%.txt: tests/unit/lane_cases.py $(UNIT_MODEL)
+	@mkdir -p $(@D)
+	PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/lane_cases.py $* $@ > $(UNIT_DIR)/lane_$*.summary
+
+# Every bench runs, one at a time, and any that fails fails the target.
+unit: $(UNIT_DIR)/fma_vectors.hex $(UNIT_DIR)/recip_vectors.hex $(LANE_SUITES:%=$(UNIT_DIR)/lane_%.txt)
+	@status=0; \
+	$(call unit_run,fma,tests/unit/fma.f,fma_tb,+vectors=$(UNIT_DIR)/fma_vectors.hex); \
+	$(call unit_run,recip,tests/unit/recip.f,recip_tb,+vectors=$(UNIT_DIR)/recip_vectors.hex); \
+	$(call unit_run,ingress,tests/unit/ingress.f,ingress_tb,); \
+	$(call unit_run,egress,tests/unit/egress.f,egress_tb,); \
+	$(call unit_run,csr,tests/unit/csr.f,csr_tb,); \
+	$(foreach suite,$(LANE_SUITES),$(call unit_run,lane_$(suite),tests/unit/lane.f,lane_tb,+cases=$(UNIT_DIR)/lane_$(suite).txt);) \
+	$(call unit_run,lane_stress,tests/unit/lane.f,lane_tb,+cases=$(UNIT_DIR)/lane_function.txt $(LANE_STRESS)); \
+	exit $$status

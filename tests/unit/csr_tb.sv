@@ -6,7 +6,7 @@
 
 module csr_tb;
 
-  parameter int LANES = 4;
+  parameter int LANES = 3;
 
   localparam logic [1:0] OKAY   = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -392,7 +392,7 @@ module csr_tb;
   // watchdog
   initial begin
     #200000;
-    $display("FAIL csr_tb: watchdog after %0d cycles, %0d errors", cycle, errors);
+    $error("FAIL csr_tb: watchdog after %0d cycles, %0d errors", cycle, errors);
     $finish;
   end
 
@@ -553,7 +553,7 @@ module csr_tb;
     if (errors == 0) begin
       $display("PASS csr_tb (%0d cycles)", cycle);
     end else begin
-      $display("FAIL csr_tb: %0d errors", errors);
+      $error("FAIL csr_tb: %0d errors", errors);
     end
     $finish;
   end

@@ -6,7 +6,7 @@
 
 module egress_tb;
 
-  parameter int LANES = 4;
+  parameter int LANES = 3;
 
   // ---------------------------------------------------------------------------
   // Device under test
@@ -298,7 +298,7 @@ module egress_tb;
   // watchdog
   initial begin
     #400000;
-    $display("FAIL egress_tb: watchdog after %0d cycles, %0d errors", cycle, errors);
+    $error("FAIL egress_tb: watchdog after %0d cycles, %0d errors", cycle, errors);
     $finish;
   end
 
@@ -460,7 +460,7 @@ module egress_tb;
     if (errors == 0) begin
       $display("PASS egress_tb (%0d cycles)", cycle);
     end else begin
-      $display("FAIL egress_tb: %0d errors", errors);
+      $error("FAIL egress_tb: %0d errors", errors);
     end
     $finish;
   end

@@ -96,11 +96,10 @@ module fma_tb;
       end
     end
 
-    $display("fma_tb: %0d vectors, %0d mismatches", count, errors);
     if (errors != 0) begin
-      $error("fma_tb FAILED");
+      $error("FAIL fma_tb: %0d vectors, %0d mismatches", count, errors);
     end else begin
-      $display("fma_tb PASSED");
+      $display("PASS fma_tb: %0d vectors", count);
     end
     $finish;
   end

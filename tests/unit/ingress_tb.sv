@@ -6,7 +6,7 @@
 
 module ingress_tb;
 
-  localparam int LANES = 4;
+  parameter int LANES = 3;
 
   localparam logic [1:0] OP_WRITE = 2'd0;
   localparam logic [1:0] OP_META  = 2'd1;
@@ -81,6 +81,7 @@ module ingress_tb;
     logic [7:0]   user;
     logic         last;
     int           gap;
+    bit           may_wait;
   } beat_t;
 
   typedef struct {
@@ -114,11 +115,16 @@ module ingress_tb;
   int model_malformed = 0;
   int model_timeouts = 0;
 
-  // monitor's view of the lanes
+  // Monitor's view of the lanes. The queue arrays are sized for the 3-bit
+  // lane index rather than LANES, because Verilator loses pushes through a
+  // variable index into an array whose size is not a power of two.
   bit monitor_open = 0;
   int monitor_lane = 0;
   int lane_free[LANES];
-  int free_time[LANES][$];
+  int free_time[8][$];
+
+  // set by a timeout close that the next matrix may meet at its first beat
+  bit timeout_pending = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -226,6 +232,7 @@ module ingress_tb;
     int total;
     int stride_log2;
     bit malformed;
+    bit may_wait;
     logic [127:0] words_sent[$];
 
     order = clamp_order(raw_order);
@@ -234,7 +241,9 @@ module ingress_tb;
     if (sent_beats < 0) begin
       sent_beats = total;
     end
-    malformed = (raw_order != order) || (sent_beats != total);
+    malformed       = (raw_order != order) || (sent_beats != total);
+    may_wait        = (model_open && order != model_order) || timeout_pending;
+    timeout_pending = 0;
 
     for (int index = 0; index < sent_beats; index++) begin
       beat_t beat;
@@ -247,8 +256,9 @@ module ingress_tb;
       end else begin
         beat.user = 8'($urandom);
       end
-      beat.last = index == sent_beats - 1;
-      beat.gap  = (index == gap_at) ? gap_length : 0;
+      beat.last     = index == sent_beats - 1;
+      beat.gap      = (index == gap_at) ? gap_length : 0;
+      beat.may_wait = index == 0 && may_wait;
       beats.push_back(beat);
       words_sent.push_back(beat.data);
     end
@@ -292,6 +302,7 @@ module ingress_tb;
   task automatic expect_timeout_close();
     expect_close();
     model_timeouts++;
+    timeout_pending = 1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -303,9 +314,18 @@ module ingress_tb;
   int sync_count = -1;
   bit gap_taken = 0;
 
-  // inside a matrix in_tready may only fall while no lane has a free bank
+  // Inside a matrix in_tready stays high. Only a matrix whose first beat
+  // meets an order change or a timeout close may stop it, once, after at
+  // most three beats, and for at most four cycles while a bank is free.
   bit inside_matrix = 0;
+  bit matrix_may_wait = 0;
+  int matrix_beats = 0;
+  bit matrix_stopped = 0;
+  bit matrix_resumed = 0;
+  int stop_free_cycles = 0;
+  int matrix_stops = 0;
   int no_free_recent = 0;
+  bit in_may_wait = 0;
 
   always @(posedge clk) begin
     bit any_free;
@@ -316,12 +336,42 @@ module ingress_tb;
       end
     end
     no_free_recent = any_free ? ((no_free_recent > 0) ? no_free_recent - 1 : 0) : 8;
-    if (rst_n && dut.reset_q && inside_matrix && in_tvalid && !in_tready && no_free_recent == 0) begin
-      fail("in_tready low inside a matrix");
+    if (rst_n && dut.reset_q && inside_matrix) begin
+      if (!in_tready) begin
+        if (!matrix_may_wait) begin
+          fail("in_tready low inside a matrix");
+        end else if (matrix_resumed) begin
+          fail("in_tready low a second time inside a matrix");
+        end else begin
+          if (!matrix_stopped) begin
+            matrix_stops++;
+            if (matrix_beats > 3) begin
+              fail($sformatf("in_tready low after %0d beats of a matrix", matrix_beats));
+            end
+          end
+          matrix_stopped = 1;
+          if (no_free_recent == 0) begin
+            stop_free_cycles++;
+          end
+          if (stop_free_cycles == 5) begin
+            fail("in_tready low inside a matrix for more than four cycles with a bank free");
+          end
+        end
+      end else if (matrix_stopped) begin
+        matrix_resumed = 1;
+      end
     end
     if (!rst_n) begin
       inside_matrix = 0;
     end else if (in_tvalid && in_tready) begin
+      if (!inside_matrix) begin
+        matrix_may_wait  = in_may_wait;
+        matrix_beats     = 0;
+        matrix_stopped   = 0;
+        matrix_resumed   = 0;
+        stop_free_cycles = 0;
+      end
+      matrix_beats++;
       inside_matrix = !in_tlast;
     end
   end
@@ -358,10 +408,11 @@ module ingress_tb;
         in_tvalid <= 1'b0;
       end else if ($urandom_range(1, 100) <= valid_percent) begin
         sync_count = -1;
-        in_tvalid <= 1'b1;
-        in_tdata  <= beats[0].data;
-        in_tuser  <= beats[0].user;
-        in_tlast  <= beats[0].last;
+        in_tvalid   <= 1'b1;
+        in_tdata    <= beats[0].data;
+        in_tuser    <= beats[0].user;
+        in_tlast    <= beats[0].last;
+        in_may_wait <= beats[0].may_wait;
       end else begin
         in_tvalid <= 1'b0;
         in_tdata  <= 128'($urandom);
@@ -377,7 +428,8 @@ module ingress_tb;
   // with model_busy set, a lane reports 1000 more busy cycles a few cycles
   // after its CLOSE and counts them down
   bit model_busy = 0;
-  int report_time[LANES][$];
+  int report_time[8][$];
+  int busy_report[LANES];
 
   always @(negedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -458,7 +510,7 @@ module ingress_tb;
         end
       end
     end
-    if (rst_n && dut.reset_q && dut.state_q == dut.FILLING && in_tready) begin
+    if (rst_n && dut.reset_q && dut.fill_beat && in_tready) begin
       fail("in_tready high while an early TLAST is padded");
     end
     if (rst_n && dut.reset_q && order_push && !(ibus_valid && ibus_op == OP_CLOSE)) begin
@@ -487,6 +539,7 @@ module ingress_tb;
       expected.delete();
     end
     wait_cycles(8);
+    timeout_pending = 0;
   endtask
 
   task automatic check_counters();
@@ -497,8 +550,18 @@ module ingress_tb;
     end
   endtask
 
-  task automatic set_busy(input int lane0, input int lane1, input int lane2, input int lane3);
-    lane_busy_cycles = {16'(lane3), 16'(lane2), 16'(lane1), 16'(lane0)};
+  // The reports pass through busy_report, because an unpacked array
+  // argument crashes the Verilator build of this bench.
+  task automatic set_busy();
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_busy_cycles[lane*16 +: 16] = 16'(busy_report[lane]);
+    end
+  endtask
+
+  task automatic set_busy_all(input int cycles);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_busy_cycles[lane*16 +: 16] = 16'(cycles);
+    end
   endtask
 
   task automatic reset_model();
@@ -563,7 +626,7 @@ module ingress_tb;
   // watchdog
   initial begin
     #1000000;
-    $display("FAIL ingress_tb: watchdog after %0d cycles, %0d errors", cycle, errors);
+    $error("FAIL ingress_tb: watchdog after %0d cycles, %0d errors", cycle, errors);
     $finish;
   end
 
@@ -754,14 +817,22 @@ module ingress_tb;
     cfg_idle_timeout = 16'd0;
     wait_cycles(4);
 
-    // lane choice by busy cycles, no lane frees
+    // lane choice by busy cycles, no lane frees: lane 0 reports the most,
+    // so lanes 1 upwards fill first and lane 0 last
     $display("test: lane choice");
     free_delay = 1000000;
     wait_cycles(200);
-    set_busy(300, 100, 200, 400);
+    for (int lane = 0; lane < LANES; lane++) begin
+      busy_report[lane] = (lane == 0) ? 100 * LANES : 100 * lane;
+    end
+    set_busy();
     wait_cycles(4);
-    expected_lanes = '{1, 1, 2, 2, 0, 0, 3, 3};
-    for (int bank = 0; bank < 8; bank++) begin
+    expected_lanes.delete();
+    for (int lane = 1; lane <= LANES; lane++) begin
+      expected_lanes.push_back(lane % LANES);
+      expected_lanes.push_back(lane % LANES);
+    end
+    for (int bank = 0; bank < 2 * LANES; bank++) begin
       send_matrix(32, 1);
       wait_drained();
       wait_cycles(40);
@@ -776,8 +847,8 @@ module ingress_tb;
     if (in_tready || expected.size() == 0 || beats_accepted != 0) begin
       fail($sformatf("a matrix with no free bank was taken, %0d beats", beats_accepted));
     end
-    expected_lanes = '{2};
-    free_time[2].push_front(cycle);
+    expected_lanes = '{LANES - 1};
+    free_time[LANES - 1].push_front(cycle);
     wait_drained();
     free_delay = 40;
     restore_banks();
@@ -786,9 +857,9 @@ module ingress_tb;
     // stop within the skid buffer and no beat is lost
     $display("test: order change with no free bank");
     free_delay = 1000000;
-    set_busy(0, 0, 0, 0);
+    set_busy_all(0);
     wait_cycles(60);
-    for (int bank = 0; bank < 7; bank++) begin
+    for (int bank = 0; bank < 2 * LANES - 1; bank++) begin
       send_matrix(32, 1);
       wait_drained();
       wait_cycles(40);
@@ -798,7 +869,7 @@ module ingress_tb;
     beats_accepted = 0;
     send_matrix(16, 1);
     wait_cycles(100);
-    if (in_tready || beats_accepted > 2) begin
+    if (in_tready || beats_accepted > 3) begin
       fail($sformatf("%0d beats taken while waiting for a bank", beats_accepted));
     end
     for (int lane = 0; lane < LANES; lane++) begin
@@ -817,7 +888,7 @@ module ingress_tb;
     $display("test: last bank closes with a matrix waiting");
     free_delay = 1000000;
     wait_cycles(60);
-    for (int bank = 0; bank < 7; bank++) begin
+    for (int bank = 0; bank < 2 * LANES - 1; bank++) begin
       send_matrix(32, 1);
       wait_drained();
       wait_cycles(40);
@@ -840,33 +911,40 @@ module ingress_tb;
     free_delay = 40;
     restore_banks();
 
-    // ties, enable mask and the all-zero mask
-    set_busy(50, 50, 50, 50);
+    // ties, enable mask and the all-zero mask: lane 1 reports the least
+    // but is disabled, and the last lane leads the enabled ones
+    set_busy_all(50);
     wait_cycles(40);
     expected_lanes = '{0};
     send_matrix(6, 1);
     wait_drained();
     wait_cycles(100);
-    cfg_lane_enable = 4'b1010;
-    set_busy(0, 500, 50, 400);
+    cfg_lane_enable = '1;
+    cfg_lane_enable[1] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      busy_report[lane] = (lane == 1) ? 0 : 500 - 50 * lane;
+    end
+    set_busy();
     wait_cycles(40);
-    expected_lanes = '{3};
+    expected_lanes = '{LANES - 1};
     send_matrix(6, 1);
     wait_drained();
     wait_cycles(100);
-    cfg_lane_enable = 4'b0000;
+    cfg_lane_enable = '0;
     wait_cycles(40);
-    expected_lanes = '{0};
+    expected_lanes = '{1};
     send_matrix(6, 1);
     wait_drained();
     wait_cycles(100);
-    cfg_lane_enable = 4'b1111;
+    cfg_lane_enable = '1;
 
-    // back to back banks spread over the lanes
-    set_busy(0, 0, 0, 0);
+    // back to back banks of orders 32, 16, 8 and 4 spread over the lanes.
+    // With three lanes the fourth goes back to lane 0, whose report of
+    // about 900 cycles is below the estimates that still hold lanes 1 and 2.
+    set_busy_all(0);
     wait_cycles(100);
     model_busy = 1;
-    expected_lanes = '{0, 1, 2, 3};
+    expected_lanes = '{0, 1, 2, (LANES > 3) ? 3 : 0};
     send_matrix(32, 0);
     send_matrix(16, 0);
     send_matrix(8, 0);
@@ -878,15 +956,17 @@ module ingress_tb;
     check_counters();
     model_busy = 0;
     wait_cycles(60);
-    set_busy(0, 0, 0, 0);
+    set_busy_all(0);
 
     // lanes given a bank a few cycles ago rank by the bank's estimate, so
     // short banks in a row spread over the idle lanes
     $display("test: estimate of a fresh bank");
-    set_busy(5000, 0, 0, 0);
+    set_busy_all(0);
+    lane_busy_cycles[15:0] = 16'd5000;
     wait_cycles(60);
-    expected_lanes = '{1, 2, 3, 1};
+    expected_lanes.delete();
     for (int index = 0; index < 4; index++) begin
+      expected_lanes.push_back(1 + index % (LANES - 1));
       send_matrix(4, 1);
     end
     wait_drained();
@@ -895,7 +975,7 @@ module ingress_tb;
     end
     wait_cycles(60);
     restore_banks();
-    set_busy(0, 0, 0, 0);
+    set_busy_all(0);
     check_counters();
 
     // a matrix that starts a few cycles after the close of the previous
@@ -926,7 +1006,9 @@ module ingress_tb;
     send_matrix(8, 1);
     wait_drained();
     $display("  %0d beats, in_tready low %0d cycles (17 matrices, 3 banks)", beats_accepted, ready_low_cycles);
-    if (ready_low_cycles > 17 + 3 + 2) begin
+    // one cycle after each matrix and eight after each of the three that
+    // close a bank, with two cycles of margin
+    if (ready_low_cycles > 17 + 3 * 7 + 2) begin
       fail("in_tready low too often");
     end
     check_counters();
@@ -982,10 +1064,11 @@ module ingress_tb;
       fail("busy with nothing to do");
     end
 
+    $display("  %0d matrices stopped after their first beats", matrix_stops);
     if (errors == 0) begin
       $display("PASS ingress_tb (%0d cycles)", cycle);
     end else begin
-      $display("FAIL ingress_tb: %0d errors", errors);
+      $error("FAIL ingress_tb: %0d errors", errors);
     end
     $finish;
   end

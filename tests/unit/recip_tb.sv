@@ -6,7 +6,7 @@
 
 module recip_tb;
 
-  parameter int LANES = 4;
+  parameter int LANES = 3;
 
   // Cycles from the grant to the response, and the bounds on the whole
   // latency from the request.
@@ -332,11 +332,11 @@ module recip_tb;
       drain();
     end
 
-    $display("recip_tb: %0d vectors, %0d responses checked, %0d errors", vector_x.size(), checked, errors);
     if (errors != 0) begin
-      $error("recip_tb FAILED");
+      $error("FAIL recip_tb: %0d vectors, %0d responses checked, %0d errors", vector_x.size(), checked,
+             errors);
     end else begin
-      $display("recip_tb PASSED");
+      $display("PASS recip_tb: %0d vectors, %0d responses checked", vector_x.size(), checked);
     end
     $finish;
   end
