@@ -224,7 +224,44 @@ are listed below.
 |      |          | which the measured 7,359 exceeds.  | a group.                           |                              |
 +------+----------+------------------------------------+------------------------------------+------------------------------+
 
-3  Finding Not Taken
+3  Second Review of the Plan
+============================
+
+A second review read the plan and the block's requirements again, without
+running anything, and raised three cases. Each was given a directed test or
+a timing check on the design as it stood. They are listed below.
+
++------+------------------------------------+------------------------------------+------------------------------+
+| ID   | Case                               | Outcome                            | Covered by                   |
++======+====================================+====================================+==============================+
+| P2-1 | lite_clk has its own divider and   | Fixed in the constraints. The      | sign-off timing of run R05   |
+|      | tree outside the block, so its pin | specification allows 30 ps between | in both modes, and the       |
+|      | can lag or lead clk. A crossing    | the pins in either order, every    | crossing paths of run R04's  |
+|      | path signed off with a few ps of   | crossing path carries it on top of | routed database timed again  |
+|      | hold slack then fails in silicon,  | the uncertainty in both directions | with the new constraints     |
+|      | and the top level can neither see  | (63 ps setup, 38 ps hold), and the | (worst hold 12.1 ps at FF)   |
+|      | nor repair it inside the macro.    | integration notes hand the limit   |                              |
+|      |                                    | to the top level.                  |                              |
++------+------------------------------------+------------------------------------+------------------------------+
+| P2-2 | diag(1, 1, 1, 0) of order 4: the   | Already handled. The status flags  | |special|: diagonal cases    |
+|      | last pivot takes no reciprocal, so | zero and NaN cover all n pivots,   | with the last pivot zero,    |
+|      | a lane that flags only the pivots  | the last as step n − 1, and the    | subnormal, NaN and 2^127,    |
+|      | it divides by reports the singular | underflow flag covers steps 0 to   | and rank n − 1 matrices of   |
+|      | matrix clean. The underflow flag   | n − 2 only (Specification,         | orders 4, 8 and 32. A copy   |
+|      | was open for a last pivot above    | Section 4). The RTL and the model  | of the RTL that raises no    |
+|      | 2^126.                             | both did so.                       | flag at the last step fails  |
+|      |                                    |                                    | them.                        |
++------+------------------------------------+------------------------------------+------------------------------+
+| P2-3 | A first pivot row holding a        | Already handled. The ingress       | |special|: that row at       |
+|      | subnormal and a NaN becomes U row  | flushes subnormals as it writes    | physical rows 0 and 2, and a |
+|      | 0, which never passes the FMA, so  | the bank (Specification, Section   | pivot row of order 32 with   |
+|      | its bits leave as stored.          | 2), and an element that never      | subnormals of both signs and |
+|      |                                    | passes the FMA keeps its NaN       | six NaN payloads. A copy of  |
+|      |                                    | payload (Section 3). The model     | the RTL without the flush    |
+|      |                                    | reads its input the same way.      | fails them.                  |
++------+------------------------------------+------------------------------------+------------------------------+
+
+4  Finding Not Taken
 ====================
 
 One finding was not taken. It held that choosing LANES to come nearest 52,000

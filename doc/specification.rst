@@ -619,8 +619,8 @@ Die, with a 2.16 um core margin     293.328 × 148.770 um
 The flow rounds the height up to whole rows, and then rounds twice the height
 up to a multiple of three sites, so that each lane's slice starts on the site
 grid. The rounding brings the starting utilization to 22,040.9 / 41,747.2 =
-52.8%. After routing, run R04 stands at 55.8% with its hold and repair buffers
-and tap cells. The outline is larger than the plan's first estimate of 270 by
+52.8%. After routing, run R04 stood at 55.8% and run R05 at 55.7%, with their
+hold and repair buffers and tap cells. The outline is larger than the plan's first estimate of 270 by
 135 um because the design has 18,972 registers against the estimated 13,400,
 even though it has three lanes and not four.
 
@@ -776,9 +776,10 @@ address pins of both banks of the lane, and it is fixed at one cycle. After
 an 8-bit add, a shift by log2 w(n), the word offset and the wires to both
 macros. The word offset is an OR, because the shifted base is a multiple of
 w(n). At the top of its lane column the row table would lie within about
-31 um of both banks' address pins, half the column's width. The flow does not
-hold it there, and in run R04 the row-address paths meet timing with the
-tables where placement put them (Section 9.2).
+31 um of both banks' address pins, half the column's width. The lane regions
+keep it in its own slice but not beside the pins, and in run R05 the tables
+lie at the top of their slices, about 35 um above the address pins, where the
+row-address paths meet timing (Section 9.2).
 
 11.3  Pivot Step
 ----------------
@@ -829,9 +830,8 @@ Stage  Work
 =====  ==================================================================
 
 The split is the plan's, and the stage delays above are not measured one by
-one. In run R04 the flow's own timing after extraction meets setup at the
-slow corner with 2.4% of the cells in SLVT (Section 12). Sign-off timing of
-that run has not yet been made.
+one. In run R05 sign-off timing meets setup at the slow corner with 39.7 ps
+to spare and 3.4% of the cells in SLVT (Section 12).
 
 12  Threshold-Voltage Mix
 =========================
@@ -846,15 +846,15 @@ still fail, aiming at 20% of the block or less. The Vt census is taken at every
 placed and routed database, and the standard-cell leakage at TT, 25 C, is
 reported for the first timing-clean database and for the final one.
 
-The census of the routed database of run R04 is listed below.
+The census of the routed database of run R05 is listed below.
 
 =========  =======  ======  ==============
 Flavour    Cells    Share   Limit
 =========  =======  ======  ==============
-RVT        87,047   92.2%   at least 30%
-LVT        5,086    5.4%
-SLVT       2,295    2.4%    at most 32%
-Total      94,428
+RVT        84,876   90.4%   at least 30%
+LVT        5,846    6.2%
+SLVT       3,182    3.4%    at most 32%
+Total      93,904
 =========  =======  ======  ==============
 
 13  Hand-off Views
@@ -886,28 +886,25 @@ orientation, routing layers, the scan chains (by a shift simulation through
 each chain), the Vt census, leakage at TT, port-register skew and insertion
 delay, and the latency table by order. A short four-state simulation checks
 that no control output is unknown after reset. The state of each check on the
-frozen design is listed below.
+routed database of run R05 is listed below.
 
 ==============================  ============================================
 Check                           State
 ==============================  ============================================
-Floorplan and scan targets      run R04 after scan stitching, 8 of 8 pass,
-                                and after routing 7 of 8 (lane column 1 at
-                                56% density against 55%)
-Vt census                       run R04 after routing, within limits
-                                (Section 12)
-Leakage at TT, 25 C             run R04 after the clock tree (first
-                                timing-clean database) 41.2 uW, after
-                                routing 36.7 uW, of which SLVT cells give
-                                20.8 uW
-Port-register skew and          run R04 after routing, every group within
-insertion delay                 13.3 ps at SS and the two clocks 17.1 ps
-                                apart at the crossing registers, within
-                                bounds
+Floorplan and scan targets      8 of 8 pass after scan stitching and after
+                                routing, lane columns at 45%, 46% and 46%
+Vt census                       within limits (Section 12)
+Leakage at TT, 25 C             50.4 uW after the clock tree (first
+                                timing-clean database) and 48.3 uW after
+                                routing, of which SLVT cells give 31.9 uW
+Port-register skew and          every group within 8.9 ps at SS, and the
+insertion delay                 two clocks 16.6 ps apart at the crossing
+                                registers at SS, within bounds
 Latency table by order          bench run ``+test=orders``, every order
                                 identical on repeat
-Scan shift simulation           no result yet on run R04
-Four-state simulation           first run fails, with ``out_tlast`` and
-                                ``out_tuser`` unknown for 366 cycles
-                                after reset
+Scan shift simulation           all eight chains shift, 7 x 2,695 on clk
+                                and 107 on lite_clk (zero-delay cell
+                                models, so connection and polarity only)
+Four-state simulation           pass, no control output unknown after
+                                reset
 ==============================  ============================================

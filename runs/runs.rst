@@ -13,9 +13,9 @@ Duiker-LU run log
 Each row is one run of the flow that decided something. Slack is in ps at
 the slow corner (setup) and the fast corner (hold), in func mode, with ideal
 clocks before the clock tree and propagated clocks after it. Area is the
-standard-cell area without taps and fill. R04's slack is the sign-off
-command's, after extraction; the earlier rows are the flow's. A dash means the stage did not
-produce that figure. Each run has a record of its own beside this file.
+standard-cell area without taps and fill. The slack of R04 and R05 is the
+sign-off command's, after extraction, and the earlier rows are the flow's. A
+dash means the stage did not produce that figure. Each run has a record of its own beside this file.
 
 .. list-table:: Implementation runs
    :header-rows: 1
@@ -75,3 +75,14 @@ produce that figure. Each run has a record of its own beside this file.
      - 0
      - 14,743
      - r04_three_lanes_routed.rst
+   * - R05
+     - 3
+     - routed, GDS, sign-off
+     - 83,653
+     - +39.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 14,694
+     - r05_lane_regions_routed.rst
