@@ -18,16 +18,16 @@ registers sit on an AXI4-Lite port at the north edge. It has three lanes and
 six 256x128 SRAMs, which stand in one row along the south edge.
 
 The outline was fixed at RTL freeze from the synthesized netlist (Duiker-LU
-Specification, Section 9.1). Run R04 gives the figures below.
+Specification, Section 9.1). Run R05 gives the figures below.
 
 ==================  ===================================================
 Item                Value
 ==================  ===================================================
 Die                 293.328 x 148.770 um
 Core                289.008 x 144.450 um, 2.16 um inside the die edge
-Utilization         52.8% at the floorplan, 55.8% after routing
-Cells               83,366 from synthesis, 18,972 of them registers, and
-                    94,428 after routing without fill, tap and decap cells
+Utilization         52.8% at the floorplan, 55.7% after routing
+Cells               83,659 from synthesis, 18,972 of them registers, and
+                    93,904 after routing without fill, tap and decap cells
 SRAMs               6 ``fakeram_256x128``, 16.72 x 84 um each
 ==================  ===================================================
 
@@ -240,18 +240,17 @@ below.
 =========================  ==========================  =======================  ==========================
 Figure                     Target                      Measured                 Run
 =========================  ==========================  =======================  ==========================
-Die                        2:1 at 53%                  293.3 x 148.8 um         R04
-Cells                      about 52,000 (estimate)     83,366                   R04 synthesis
+Die                        2:1 at 53%                  293.3 x 148.8 um         R05
+Cells                      about 52,000 (estimate)     83,659                   R05 synthesis
 Lane cycles, one 32x32     13,000                      12,117                   ``+test=workload``
 Lane cycles, eight 8x8     2,000                       1,689                    ``+test=workload``
 Mixed orders, a group      8,600 at three lanes        7,359                    ``+test=mixed``
-SLVT share                 at most 32%                 2.4%                     R04, routed
-RVT share                  at least 30%                92.2%                    R04, routed
-Static drop per rail       within 2%                   not yet measured         none
-Leakage at TT, 25 C        reported                    36.7 uW                  R04, routed
+SLVT share                 at most 32%                 3.4%                     R05, routed
+RVT share                  at least 30%                90.4%                    R05, routed
+Static drop per rail       within 2%                   VDD 0.94%, VSS 1.06%     R05, sign-off
+Setup and hold slack       met                         +39.7 ps, +9.4 ps        R05, sign-off
+Leakage at TT, 25 C        reported                    48.3 uW                  R05, routed
 =========================  ==========================  =======================  ==========================
 
-The static drop has only a vectorless estimate so far, made on the routed
-database before run R04, which gave 12% at the worst cell and 2.1% on average
-on VDD (Duiker-LU Specification, Section 10). Sign-off of run R04 has not yet
-been made.
+Run R05 ended in SIGNOFF PASS, and the project's own checks pass on it
+(its record stands in ``runs/``).

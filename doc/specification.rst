@@ -718,10 +718,11 @@ each bump is fed along its pad, to keep the block's share within 2%. The drop
 of the accelerator's own grid and package adds to this share (Duiker-LU
 Integration Notes, Section 5).
 
-The drop has not yet been measured by the sign-off command. A vectorless
-estimate made in the layout flow, on the routed database before run R04 (a
-die of 292.7 by 148.5 um with the same grid), gave 12% at the worst cell and
-2.1% on average on VDD. It is only an estimate, and the target stands open.
+The sign-off command measures the static drop with the workload's activity
+and these bumps as sources. In run R05 the worst drop is 0.94% on VDD
+(6.55 mV) and 1.06% on VSS (7.45 mV), at 56.4 mW. An earlier vectorless
+estimate in the layout flow, on the routed database before run R04, had given
+12% at the worst cell, at about three times the power.
 
 11  Timing Budgets
 ==================
