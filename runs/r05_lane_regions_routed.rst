@@ -105,3 +105,10 @@ scan input of ``search_sbase[1]``). The smallest margin on a crossing path is
 the flow's 10.6 ps at FF on ``u_csr.w_data_q[9]``, after the 38 ps hold
 uncertainty. The scan shift simulation uses zero-delay cell models and
 checks connection and polarity only.
+
+The whole run was then repeated from a clean clone of commit a3869ba, with an
+empty build folder, by one command, ``make signoff SIGNOFF_FLAGS="-j 4
+--release"`` (106 minutes). Its routed DEF was byte-identical to the recorded
+run's, every figure matched ``signoff.csv``, and it ended in SIGNOFF PASS
+with 29 checks passed, the record check among them, and the release bars
+met. Its result lines stand in ``r05_release_excerpt.txt``.

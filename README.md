@@ -20,7 +20,8 @@ and everything seen at the ports is in [doc/interface.rst](doc/interface.rst).
 The table gives each target of the specification against the figure measured
 on run R05 (commit 438321d, recorded in `runs/`). Its sign-off run ended in
 SIGNOFF PASS, every check of the project's own passed on it, and nothing
-stands open.
+stands open. A release run (`--release`) of `make signoff` from a clean
+clone rebuilt the same layout and passed as well.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
