@@ -589,10 +589,15 @@ that shift reaches every flip-flop.
 ------------
 
 The outline is a rectangle twice as wide as it is tall, fixed at RTL freeze
-from the synthesized netlist with scan flip-flops. The flow derives it from
-the netlist at the starting utilization of 53%, counted over standard cells
-and macros, and rounds it to the row and site grid. The figures below are
-those of run R04, read from its setup and floorplan logs.
+from the synthesized netlist with scan flip-flops at the starting
+utilization of 53%, counted over standard cells and macros, and rounded to
+the row and site grid. The derivation below used the figures of run R04,
+read from its setup and floorplan logs. The frozen core and die are fixed
+figures of the floorplan settings, and the die area is a goal of the
+sign-off limits. The floorplan stage still derives an outline from each
+netlist and reports it beside the frozen one, and it stops when the netlist
+starts above 53% of the frozen core or when the frozen core is off the row
+and site grid.
 
 After the setup stage the netlist holds 20,658 um² of cells and macros. The
 six SRAMs of 16.72 by 84 um take 6 × 16.72 × 84 = 8,426.9 um², which leaves

@@ -13,7 +13,7 @@ set sram_instances [lsort [lmap inst [$block getInsts] {
 }]]
 
 # ----------------------------------------------------------------------------
-# Outline from the netlist
+# Outline
 # ----------------------------------------------------------------------------
 
 # Standard cells count at their scan size, since every flip-flop becomes a
@@ -41,18 +41,35 @@ foreach lib [$db getLibs] {
         set row_site [$lib findSite $site]
     }
 }
-set row_height  [expr {[$row_site getHeight] / double($dbu)}]
-set site_width  [expr {[$row_site getWidth] / double($dbu)}]
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set lane_step   [expr {$lanes * $site_width}]
-set core_width  [expr {ceil($aspect_ratio * $core_height / $lane_step) * $lane_step}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
+set row_height [expr {[$row_site getHeight] / double($dbu)}]
+set site_width [expr {[$row_site getWidth] / double($dbu)}]
+set lane_step  [expr {$lanes * $site_width}]
+
+# The outline this netlist would derive, for comparison only
+set derived_height [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization / $aspect_ratio) / $row_height) * $row_height}]
+set derived_width  [expr {ceil($aspect_ratio * $derived_height / $lane_step) * $lane_step}]
+
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set die_width  [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 
 puts [format "Floorplan: %d flip-flops, cells %.0f um2 at scan size, macros %.0f um2" $flops $cell_area $macro_area]
-puts [format "Floorplan: core %.3f x %.3f um at %.0f%% (plan %s), die %.3f x %.3f um" \
-    $core_width $core_height [expr {100 * $utilization}] [join $plan_core " x "] $die_width $die_height]
+puts [format "Floorplan: frozen core %.3f x %.3f um, die %.3f x %.3f um (plan %s)" \
+    $core_width $core_height $die_width $die_height [join $plan_core " x "]]
+puts [format "Floorplan: starting utilization %.2f%% in the frozen core, at most %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
+puts [format "Floorplan: this netlist would derive a core of %.3f x %.3f um" $derived_width $derived_height]
+
+set rows  [expr {$core_height / $row_height}]
+set steps [expr {$core_width / $lane_step}]
+if {abs($rows - round($rows)) > 1e-6 || abs($steps - round($steps)) > 1e-6} {
+    error [format "floorplan: the frozen core %.3f x %.3f um is off the row grid (%.3f um) or the lane site step (%.3f um)" \
+        $core_width $core_height $row_height $lane_step]
+}
+if {$start_utilization > $utilization} {
+    error [format "floorplan: the netlist no longer fits the frozen outline, it starts at %.2f%% of the core against %.0f%%" \
+        [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \

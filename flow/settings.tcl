@@ -34,10 +34,16 @@ set hold_corner   FF
 
 set site              asap7sc7p5t
 set lanes             3
-set utilization       0.53
 set aspect_ratio      2.0
 set plan_core         {270.0 135.0}
+
+# Outline frozen at RTL freeze, derived from that netlist at the starting
+# utilization. A later netlist that starts above it in this core stops the
+# floorplan, so that the die of the hard macro never moves with the netlist.
+set core_width        289.008
+set core_height       144.450
 set core_margin       2.16
+set utilization       0.53
 
 # SRAM keep-outs, in um
 set sram_halo_x       2.16
