@@ -11,3 +11,10 @@ proc hook_routed {} {
     }
     puts "Check: wiring has no opens, dead ends or rings"
 }
+
+# Hold repair pads only the ends that miss the margin. Without the option
+# the tool also pads ends that meet it, to keep slack in hand, and took
+# twice the hold buffers on this block.
+proc hook_repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
