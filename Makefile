@@ -18,14 +18,14 @@ RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 SDC_FUNC     := constraints/func.sdc
 SDC_SHIFT    := constraints/shift.sdc
 NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
-FLOW_COMMON  := flow/settings.tcl flow/open.tcl flow/checks.tcl tools/tools.mk $(SDC_FUNC)
+FLOW_COMMON  := flow/settings.tcl flow/open.tcl flow/checks.tcl tools/tools.mk $(LAYOUT_HOOKS) $(SDC_FUNC)
 
 export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place cts global-route route final views picture signoff ci ci-flow \
-        ci-signoff lec early check-floorplan vt-census clock-report leakage bump-sources scan-shift xcheck \
+.PHONY: all synth floorplan place cts global-route route eco final views picture signoff ci ci-flow \
+        ci-signoff lec early check-floorplan vt-census clock-report leakage hold-buffers bump-sources scan-shift xcheck \
         unit clean FORCE
 .DELETE_ON_ERROR:
 
@@ -85,7 +85,8 @@ $(eval $(call layout_stage,detail_place,$(LAYOUT_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,clock_tree,$(LAYOUT_DIR)/detail_place.odb))
 $(eval $(call layout_stage,global_route,$(LAYOUT_DIR)/clock_tree.odb))
 $(eval $(call layout_stage,route,$(LAYOUT_DIR)/global_route.odb))
-$(eval $(call layout_stage,finish,$(LAYOUT_DIR)/route.odb))
+$(eval $(call layout_stage,eco,$(LAYOUT_DIR)/route.odb))
+$(eval $(call layout_stage,finish,$(LAYOUT_DIR)/eco.odb))
 
 # Global placement also reads the lane grouping script.
 $(STAMPS)/global_place: flow/lane_groups.py
@@ -100,6 +101,7 @@ place:     $(LAYOUT_DIR)/detail_place.odb
 cts:       $(LAYOUT_DIR)/clock_tree.odb
 global-route: $(LAYOUT_DIR)/global_route.odb
 route:     $(LAYOUT_DIR)/route.odb
+eco:       $(LAYOUT_DIR)/eco.odb
 final:     $(LAYOUT_DIR)/finish.odb
 
 # ----------------------------------------------------------------------------
@@ -176,6 +178,13 @@ leakage: $(REPORT_DB) scripts/leakage.tcl
 	REPORT_DB=$(REPORT_DB) REPORT_FILE=$(LAYOUT_DIR)/reports/leakage_$(REPORT_STAGE).rpt \
 		$(call pnr_run,scripts/leakage.tcl,$(LAYOUT_DIR)/logs/leakage_$(REPORT_STAGE).log)
 	@cat $(LAYOUT_DIR)/reports/leakage_$(REPORT_STAGE).rpt
+
+# Hold buffers of the final database or of REPORT_STAGE, by path class and
+# region
+hold-buffers: $(REPORT_DB) scripts/hold_buffers.tcl
+	REPORT_DB=$(REPORT_DB) REPORT_FILE=$(LAYOUT_DIR)/reports/hold_buffers_$(REPORT_STAGE).rpt \
+		$(call pnr_run,scripts/hold_buffers.tcl,$(LAYOUT_DIR)/logs/hold_buffers_$(REPORT_STAGE).log)
+	@cat $(LAYOUT_DIR)/reports/hold_buffers_$(REPORT_STAGE).rpt
 
 # Sign-off of the final layout, then the project's own reports on it. A
 # release run adds --record to the flags.

@@ -105,7 +105,7 @@ report_clock_latency
 # ----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

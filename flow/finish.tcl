@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/checks.tcl
-open_stage route
+open_stage eco
 set ::clock_tree_built 1
 read_constraints
 wire_values

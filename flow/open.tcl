@@ -84,6 +84,19 @@ proc run_hook {name} {
     }
 }
 
+# repair_hold MARGIN: hold repair at the hold corner, with the delay cells
+# free for it alone. The tool's own form of the step, where its hook file
+# has one, pads only the ends that miss the margin.
+proc repair_hold {margin} {
+    unset_dont_use $::hold_cells
+    if {[llength [info procs ::hook_repair_hold]]} {
+        ::hook_repair_hold $margin
+    } else {
+        repair_timing -hold -hold_margin $margin
+    }
+    set_dont_use $::hold_cells
+}
+
 # flip_flops: every edge-triggered register but the clock gates, by name
 proc flip_flops {} {
     set flops [dict create]

@@ -101,7 +101,12 @@ set tie_low           {TIELOx1_ASAP7_75t_R L}
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
 set setup_margin      0
-set hold_margin       10
+
+# Hold repair before routing keeps 4 ps over the uncertainty. The ECO on
+# the routed database repairs what extraction then finds. The delay cells
+# fall under the dont-use patterns and are freed for hold repair alone.
+set hold_margin       4
+set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -130,6 +135,16 @@ set layer_adjustment  0.25
 # given back, and hold must be met.
 set route_setup_floor -22
 set route_hold_floor  0
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Margins over the sign-off uncertainties of the constraints. Hold takes
+# 2 ps, since the flow's extraction read hold 0.3 ps above sign-off's at FF
+# in run R05.
+set eco_setup_margin  0
+set eco_hold_margin   2
 
 # Fill and decap cells of every flavour, placed before detailed routing
 set fill_cells        {}
