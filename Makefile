@@ -24,7 +24,7 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place cts global-route route eco final views picture signoff ci ci-flow \
+.PHONY: all synth floorplan place cts global-route route eco final views read-views picture signoff ci ci-flow \
         ci-signoff lec early check-floorplan vt-census clock-report leakage hold-buffers bump-sources scan-shift xcheck \
         unit clean FORCE
 .DELETE_ON_ERROR:
@@ -117,7 +117,8 @@ CELL_GDS       := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2
 VIEW_CORNERS   := SS TT FF
 
 views: $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-       $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).sdc
+       $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc \
+       $(VIEWS_DIR)/$(DESIGN)_vt_census.txt $(VIEWS_DIR)/$(DESIGN)_leakage.txt
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/finish.odb flow/merge_gds.py
 	@mkdir -p $(@D)
@@ -135,6 +136,46 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_DIR)/$(DESIGN)_SS.lib ;
 $(VIEWS_DIR)/$(DESIGN).%: $(LAYOUT_DIR)/finish.%
 	@mkdir -p $(@D)
 	cp $< $@
+
+# The shift-mode constraints are read into the final database as the final
+# stage reads the functional ones.
+$(LAYOUT_DIR)/finish_shift.sdc: $(LAYOUT_DIR)/finish.odb flow/shift_sdc.tcl $(FLOW_COMMON) $(SDC_SHIFT)
+	SDC_SHIFT=$(SDC_SHIFT) $(call pnr_run,flow/shift_sdc.tcl,$(LAYOUT_DIR)/logs/shift_sdc.log)
+
+$(VIEWS_DIR)/$(DESIGN)_shift.sdc: $(LAYOUT_DIR)/finish_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Threshold census of the netlist view, and leakage at TT of the first
+# timing-clean database (after the clock tree) and of the final one
+$(VIEWS_DIR)/$(DESIGN)_vt_census.txt: $(VIEWS_DIR)/$(DESIGN).v scripts/vt_census
+	python3 scripts/vt_census $< > $@; status=$$?; cat $@; exit $$status
+
+$(VIEWS_DIR)/$(DESIGN)_leakage.txt: $(LAYOUT_DIR)/reports/leakage_clock_tree.rpt $(LAYOUT_DIR)/reports/leakage_finish.rpt
+	@mkdir -p $(@D)
+	{ echo "# first timing-clean database, after the clock tree"; cat $(word 1,$^); \
+	  echo; echo "# final database"; cat $(word 2,$^); } > $@
+
+# ----------------------------------------------------------------------------
+# Reading of the views
+# ----------------------------------------------------------------------------
+
+# Each corner's Liberty view is read with the LEF and one mode's SDC in a
+# timing session of its own, as the top level reads them, and the facts are
+# judged against the port budgets of the sign-off configuration.
+READ_VIEWS_DIR ?= $(VIEWS_DIR)
+READ_DIR       := $(BUILD)/read_views
+VIEW_MODES     := func shift
+READ_DUMPS     := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(READ_DIR)/$(corner)_$(mode).txt))
+
+read-views: views scripts/read_views.tcl scripts/check_views
+	@mkdir -p $(READ_DIR)
+	rm -f $(READ_DUMPS)
+	for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do \
+		VIEWS_DIR=$(READ_VIEWS_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode READ_DUMP=$(READ_DIR)/$${corner}_$$mode.txt \
+		$(call pnr_run,scripts/read_views.tcl,$(READ_DIR)/$${corner}_$$mode.log); \
+	done; done
+	python3 scripts/check_views --config $(SIGNOFF) --out $(READ_DIR)/read_views.rpt $(READ_DUMPS)
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -174,10 +215,11 @@ clock-report: $(REPORT_DB) scripts/clock_report.tcl
 		$(call pnr_run,scripts/clock_report.tcl,$(LAYOUT_DIR)/logs/clock_report_$(REPORT_STAGE).log)
 	@cat $(LAYOUT_DIR)/reports/clock_report_$(REPORT_STAGE).rpt
 
-leakage: $(REPORT_DB) scripts/leakage.tcl
-	REPORT_DB=$(REPORT_DB) REPORT_FILE=$(LAYOUT_DIR)/reports/leakage_$(REPORT_STAGE).rpt \
-		$(call pnr_run,scripts/leakage.tcl,$(LAYOUT_DIR)/logs/leakage_$(REPORT_STAGE).log)
-	@cat $(LAYOUT_DIR)/reports/leakage_$(REPORT_STAGE).rpt
+leakage: $(LAYOUT_DIR)/reports/leakage_$(REPORT_STAGE).rpt
+	@cat $<
+
+$(LAYOUT_DIR)/reports/leakage_%.rpt: $(LAYOUT_DIR)/%.odb scripts/leakage.tcl $(FLOW_COMMON)
+	REPORT_DB=$< REPORT_FILE=$@ $(call pnr_run,scripts/leakage.tcl,$(LAYOUT_DIR)/logs/leakage_$*.log)
 
 # Hold buffers of the final database or of REPORT_STAGE, by path class and
 # region
@@ -197,6 +239,7 @@ signoff: final views bump-sources
 	$(MAKE) --no-print-directory leakage || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory read-views || status=1; \
 	python3 scripts/vt_census $(LAYOUT_DIR)/finish.def || status=1; \
 	python3 scripts/check_floorplan $(LAYOUT_DIR)/finish.def --chains $(LAYOUT_DIR)/scan_chains.txt || status=1; \
 	exit $$status
@@ -226,7 +269,7 @@ ci-signoff:
 ci: ci-signoff unit xcheck ci-flow lec early check-floorplan
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/lec $(BUILD)/stamps
+	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/lec $(BUILD)/stamps $(BUILD)/read_views
 
 # ----------------------------------------------------------------------------
 # Scan shift and four-state reset simulations

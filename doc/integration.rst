@@ -140,23 +140,44 @@ that model.
 them to ``build/views/``, which lies outside the checkout. None is committed.
 The files are listed below.
 
-==========================  ===================================================
-File                        Content
-==========================  ===================================================
-``duiker_lu.gds``           merged layout of the block
-``duiker_lu.lef``           abstract with pins, obstructions and M9 supply pins
-``duiker_lu_SS.lib``        timing view at the slow corner
-``duiker_lu_TT.lib``        timing view at the typical corner
-``duiker_lu_FF.lib``        timing view at the fast corner
-``duiker_lu.v``             final netlist, without fill, decap and tap cells
-``duiker_lu.spef``          parasitics of the final extraction, one set of RC
-                            rules for every corner
-``duiker_lu.sdc``           constraints of the ``func`` mode as the final stage
-                            writes them
-==========================  ===================================================
+=============================  ====================================================
+File                           Content
+=============================  ====================================================
+``duiker_lu.gds``              merged layout of the block
+``duiker_lu.lef``              abstract with pins, obstructions and M9 supply pins
+``duiker_lu_SS.lib``           timing view at the slow corner
+``duiker_lu_TT.lib``           timing view at the typical corner
+``duiker_lu_FF.lib``           timing view at the fast corner
+``duiker_lu.v``                final netlist, without fill, decap and tap cells
+``duiker_lu.spef``             parasitics of the final extraction, one set of RC
+                               rules for every corner
+``duiker_lu.sdc``              constraints of the ``func`` mode as the final stage
+                               writes them
+``duiker_lu_shift.sdc``        constraints of the ``shift`` mode, read into the
+                               final database in the same way
+``duiker_lu_vt_census.txt``    Vt census of the netlist, with the rule it counts by
+``duiker_lu_leakage.txt``      standard-cell leakage at TT, 25 C, after the clock
+                               tree (the first timing-clean database) and of the
+                               final database
+=============================  ====================================================
 
-The views carry no constraints of the ``shift`` mode. The Vt census of the
-netlist is given in the Duiker-LU Specification, Section 12.
+The limits of the Vt mix are given in the Duiker-LU Specification, Section 12.
+
+Both SDC files count the port budgets from reference registers inside the
+block (``-reference_pin``), and their driving cells name the kit's SS library.
+A top level that reads them with the block as a Liberty cell applies the port
+delays at the clock pin instead, and takes the driving cell from the library of
+its own corner. The Liberty views carry the block's insertion delay as the clock
+tree paths of ``clk`` and ``lite_clk``, from the earliest register to the
+latest.
+
+``make read-views`` reads the views in this way, in one timing session for each
+corner and mode. It lists every pin with its layer and edge, the clock pins,
+and the setup, hold and output delays of each port against the budgets of
+Section 4, with the insertion delay taken at whichever end of its range is less
+favourable. Its report is written to ``build/read_views/read_views.rpt``. It
+fails on a pin or arc that is missing, a pin on the wrong edge or layer, an SDC
+command that cannot be read, or a budget that the view leaves no room for.
 
 The latency table below gives, for each order from 4 to 32, the cycles of clk
 from the last ingress beat of a lone matrix, sent with ``in_tuser[6]`` set to

@@ -879,8 +879,10 @@ Liberty         timing views at the SS, TT and FF corners
 Netlist         final netlist, with its Vt census
 SPEF            parasitics of the final extraction, one set of RC rules
                 for every corner
-SDC             constraints of the ``func`` mode as the final stage writes
-                them
+SDC             constraints of the ``func`` and ``shift`` modes as the
+                final database gives them
+Leakage         standard-cell leakage at TT, 25 C, of the first
+                timing-clean database and of the final one
 Latency table   latency by matrix order, from bench run ``+test=orders``
 ==============  ===========================================================
 

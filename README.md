@@ -70,7 +70,9 @@ and supply checks, the equivalence proof of that netlist against the RTL, the
 early sign-off of the placed design and the floorplan check. `make signoff` builds the routed
 design, the GDS and the hand-off views from a clean checkout and runs the whole
 sign-off and the project's own checks. `make views` writes the hand-off views
-(GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) to `build/views/`.
+(GDS, LEF, Liberty at three corners, netlist with its Vt census, SPEF, the SDC
+of both modes and the leakage report) to `build/views/`, and `make read-views`
+reads them back as the top level does and holds them to the port budgets.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
 its SIGNOFF PASS signs the block off), the OpenROAD flow scripts' ASAP7
