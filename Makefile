@@ -26,7 +26,7 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
 
 .PHONY: all synth floorplan place cts global-route route eco final views read-views picture signoff ci ci-flow \
         ci-signoff lec early check-floorplan vt-census clock-report leakage hold-buffers bump-sources scan-shift xcheck \
-        unit clean FORCE
+        tables unit clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -297,6 +297,34 @@ xcheck: $(RTL) tests/xcheck/xcheck_tb.sv tb/fakeram_256x128.v
 	$(call sim_run,$(XCHECK_DIR)/files.f,xcheck_tb,1) > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
 		grep -v 'after reset' $(XCHECK_DIR)/sim.log | grep '^XCHECK\|ERROR'; \
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
+
+# ----------------------------------------------------------------------------
+# Latency and throughput tables
+# ----------------------------------------------------------------------------
+
+# The top-level bench's runs orders, workload and mixed print the latency
+# table by order, the lane cycles of the sustained streams and the cycles of
+# a mixed-order group. The summary names the commit it was measured at. The
+# clock gate's cell model takes its primitives from the INVBUF file.
+TABLES_DIR   := $(BUILD)/tables
+TABLE_RUNS   := orders workload mixed
+BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+tables: $(RTL) $(BENCH_FILES)
+	@mkdir -p $(TABLES_DIR)
+	printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(RTL) $(BENCH_FILES) > $(TABLES_DIR)/files.f
+	@status=0; \
+	for run in $(TABLE_RUNS); do \
+		$(call sim_run,$(TABLES_DIR)/files.f,duiker_lu_tb,1) +test=$$run > $(TABLES_DIR)/$$run.log 2>&1 || status=1; \
+		tail -n 1 $(TABLES_DIR)/$$run.log | grep -q '^BENCH PASS' || status=1; \
+	done; \
+	{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl tb tests design.json || echo ', with changes to the RTL or bench')"; \
+	  sed -n '/^order  slots  latency  repeat/,/^ *32 /p' $(TABLES_DIR)/orders.log; \
+	  grep -h '^FIGURE' $(TABLES_DIR)/workload.log $(TABLES_DIR)/mixed.log; \
+	  for run in $(TABLE_RUNS); do echo "$$run: $$(tail -n 1 $(TABLES_DIR)/$$run.log)"; done; } > $(TABLES_DIR)/tables.txt; \
+	cat $(TABLES_DIR)/tables.txt; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Unit benches
