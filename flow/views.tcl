@@ -20,6 +20,11 @@ set views_dir $::env(VIEWS_DIR)
 file mkdir $views_dir
 write_timing_model -scene $view_corner -library_name ${design}_$view_corner \
     $views_dir/${design}_$view_corner.lib
+# The clock ports are marked as clocks in the abstract, so that the top's
+# router and tree builder treat them as such.
 if {$view_corner eq $setup_corner} {
+    foreach clock_port {clk lite_clk} {
+        [[ord::get_db_block] findBTerm $clock_port] setSigType CLOCK
+    }
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }
