@@ -140,11 +140,12 @@ set route_hold_floor  0
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# Margins over the sign-off uncertainties of the constraints. Hold takes
-# 2 ps, since the flow's extraction read hold 0.3 ps above sign-off's at FF
-# in run R05.
+# Margins over the sign-off uncertainties of the constraints. The flow's
+# extraction read hold at FF 0.3 to 1.3 ps above sign-off's, and the top's
+# clock edge at the pins can differ from the constraints' by a few ps, so
+# the ECO keeps 8 ps of hold.
 set eco_setup_margin  0
-set eco_hold_margin   2
+set eco_hold_margin   8
 
 # Fill and decap cells of every flavour, placed before detailed routing
 set fill_cells        {}
