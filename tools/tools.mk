@@ -87,6 +87,51 @@ space := $(empty) $(empty)
 comma := ,
 
 # ----------------------------------------------------------------------------
+# Mutant against RTL: $(call mutant_lec_run,WORK_DIR,PATCH,RTL_FILES)
+# ----------------------------------------------------------------------------
+
+# The RTL is the golden, and a patched copy of rtl/, synthesized, the
+# candidate. Both start from rst_n and lite_rst_n low and the registers are
+# free, so a pass means that no output port differs in any cycle after reset,
+# for any input. scan_en is left free and the SRAMs are compared at their
+# pins. With two clocks eqcheck counts no reset tick, so reset_cycles only
+# documents the reset length.
+MUTANT_LEC_WALL_S ?= 1500
+
+define mutant_lec_run
+	rm -rf $(1) && mkdir -p $(1)/in $(1)/synth
+	cp -r rtl $(1)/rtl && patch -s -d $(1) -p1 < $(2)
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(lec_libs)) \
+		--findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) > $(1)/ref.log 2>&1 \
+		|| { tail -n 30 $(1)/ref.log; exit 1; }
+	$(call synth_run,$(1)/synth,$(SDC_FUNC),$(addprefix $(1)/,$(3)))
+	cp $(1)/synth/$(DESIGN).v $(1)/in/net.v
+	cp -r $(1)/synth/stages $(1)/in/stages
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: $(DESIGN)" \
+		"verilog_design2_top: $(DESIGN)" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(lec_libs)))]" \
+		"mode: reset" \
+		"reset: {rst_n: 0, lite_rst_n: 0}" \
+		"reset_cycles: 4" \
+		"golden_x: dont_care" \
+		"coarse_cells: true" \
+		"clock: [clk, lite_clk]" \
+		"control_rule: off" \
+		"hints: ['in/stages']" \
+		"threads: $(LEC_THREADS)" \
+		"budget_wall_s: $(MUTANT_LEC_WALL_S)" \
+		"report_json: report.json" \
+		> $(1)/job.yaml
+	cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1; status=$$?; \
+		grep -v 'search is at work' lec.log | tail -n 8; \
+		if [ $$status -ne 0 ]; then echo "mutant equivalence: exit $$status, not proved"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
 # Presence of the tools
 # ----------------------------------------------------------------------------
 
