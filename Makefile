@@ -26,7 +26,7 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
 
 .PHONY: all synth floorplan place cts global-route route eco final views read-views picture signoff ci ci-flow \
         ci-signoff lec early check-floorplan vt-census clock-report leakage hold-buffers bump-sources scan-shift xcheck \
-        tables unit clean FORCE
+        tables unit mutant-proofs mutant-proof clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -325,6 +325,27 @@ tables: $(RTL) $(BENCH_FILES)
 	  for run in $(TABLE_RUNS); do echo "$$run: $$(tail -n 1 $(TABLES_DIR)/$$run.log)"; done; } > $(TABLES_DIR)/tables.txt; \
 	cat $(TABLES_DIR)/tables.txt; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Mutant survivors
+# ----------------------------------------------------------------------------
+
+# A survivor of the mutant check that no output port can show is answered by
+# an equivalence proof against the RTL instead of a test. Each patch holds one
+# such mutant as RTL, and mutant-proof takes one as MUTANT_PATCH.
+MUTANT_DIR     := $(BUILD)/mutants
+MUTANT_PATCHES := $(wildcard tests/mutants/*.patch)
+
+mutant-proofs:
+	@status=0; \
+	for patch in $(MUTANT_PATCHES); do \
+		$(MAKE) --no-print-directory mutant-proof MUTANT_PATCH=$$patch || status=1; \
+	done; \
+	exit $$status
+
+mutant-proof: $(MUTANT_PATCH) $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+	@test -n "$(MUTANT_PATCH)" || { echo "mutant-proof: MUTANT_PATCH is not set"; exit 1; }
+	$(call mutant_lec_run,$(MUTANT_DIR)/$(basename $(notdir $(MUTANT_PATCH))),$(MUTANT_PATCH),$(RTL))
 
 # ----------------------------------------------------------------------------
 # Unit benches

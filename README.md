@@ -55,8 +55,10 @@ Known limits, none of them a sign-off item: the scan shift simulation uses
 zero-delay cell models, so it shows the chains' connection and polarity but
 not their timing, which the sign-off timing of the shift mode covers. Three
 mutants survive, argued to have no effect at the ports but not proved so,
-and both mutant bars pass. The unit benches still read some internal signal
-names.
+and both mutant bars pass. Each is kept as a patch in `tests/mutants/`, and
+`make mutant-proofs` compares it with the RTL, but the equivalence check
+decided none of the three within its budget of 1,500 s. The unit benches
+still read some internal signal names.
 
 ## Building and testing
 
@@ -89,7 +91,7 @@ the simulator.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and the plain-write SRAM model |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/` | generated cases, unit benches, scan and four-state checks |
+| `tests/` | generated cases, unit benches, scan and four-state checks, mutant patches |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | layout flow in OpenROAD commands, one script a stage |
 | `tools/` | tool layer: make include, synthesis script, versions |
