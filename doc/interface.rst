@@ -131,10 +131,10 @@ is taken.
 | Zero fill after an early         | low from the cycle after ``in_tlast`` until the fill     |
 | ``in_tlast``                     | ends, and then as between matrices                       |
 +----------------------------------+----------------------------------------------------------+
-| A matrix whose first beat finds  | the first beat and at most two more are taken, and then  |
-| the open bank of another order,  | ``in_tready`` is low while the ingress waits for a free  |
-| or arrives as the open bank      | bank or for the ranks to settle, four cycles when a bank |
-| closes on the idle timeout       | is free                                                  |
+| A matrix whose first beat finds  | the first beat and at most two more are taken, not       |
+| the open bank of another order,  | always in consecutive cycles, and then ``in_tready`` is  |
+| or arrives as the open bank      | low while the ingress waits for a free bank or for the   |
+| closes on the idle timeout       | ranks to settle, four cycles when a bank is free         |
 +----------------------------------+----------------------------------------------------------+
 
 The consequences between matrices are these. ``in_tready`` is low for at least
