@@ -261,7 +261,50 @@ a timing check on the design as it stood. They are listed below.
 |      |                                    | reads its input the same way.      | fails them.                  |
 +------+------------------------------------+------------------------------------+------------------------------+
 
-4  Finding Not Taken
+4  Review of the Routed Design
+==============================
+
+A reading of the routed design of run R05 (its scripts, constraints,
+sign-off configuration and run records) raised four findings. Each was
+settled at its cause in run R06, as listed below.
+
++------+------------------------------------+------------------------------------+------------------------------+
+| ID   | Finding                            | Outcome                            | Covered by                   |
++======+====================================+====================================+==============================+
+| C-1  | The floorplan stage derived core   | Fixed. The frozen core (289.008 by | run R06, whose floorplan     |
+|      | and die from each netlist, so a    | 144.450 um) and margin are fixed   | reports 52.85%, and a copy   |
+|      | repair or a new synthesis would    | floorplan settings. The stage      | of the settings with a core  |
+|      | move the die of the frozen macro.  | reports the outline the netlist    | 140.4 um tall, which stopped |
+|      |                                    | would derive and stops when the    | at 54.38%. The floorplan     |
+|      |                                    | netlist starts above 53% of the    | check compares the placed    |
+|      |                                    | frozen core or the core is off the | core with the settings.      |
+|      |                                    | grid.                              |                              |
++------+------------------------------------+------------------------------------+------------------------------+
+| C-2  | Three mutants survived the mutant  | Still open. Each is named in the   | ``make mutant-proofs``: all  |
+|      | check and no record named them.    | record of run R06 and kept as an   | three undecided within their |
+|      |                                    | RTL patch. No bench case can show  | budget of 1,500 s. Every     |
+|      |                                    | them at the ports, and a proof of  | bench run passes on each     |
+|      |                                    | each against the RTL ended         | patched copy.                |
+|      |                                    | undecided, so they stay survivors. |                              |
++------+------------------------------------+------------------------------------+------------------------------+
+| C-3  | Run R05 carried 4,178 hold         | Fixed. Hold repair padded every    | ``make hold-buffers`` on the |
+|      | buffers, about 5% of its cells.    | end under a 10 ps margin, and also | databases of R05 and R06:    |
+|      |                                    | ends that met it, and the dont-use | 1,459 hold buffers in R06    |
+|      |                                    | patterns barred the kit's delay    | (819 at SRAM inputs, 286     |
+|      |                                    | cells. Repair before routing now   | scan, 271 other, 82 input    |
+|      |                                    | keeps 4 ps, pads only the ends     | port, 1 crossing) against    |
+|      |                                    | that miss it and may use the HB    | 4,178, with sign-off hold at |
+|      |                                    | delay cells.                       | FF of +6.6 ps.               |
++------+------------------------------------+------------------------------------+------------------------------+
+| C-4  | Nothing repaired the routed        | Fixed. An ECO stage between        | run R06: the ECO added 104   |
+|      | database on its extracted          | detailed routing and finish        | delay cells and resized 29,  |
+|      | parasitics, so a late violation    | extracts, repairs setup, hold and  | taking hold at FF from 2.0   |
+|      | would have been fixed by hand.     | electrical limits, reroutes the    | to 8.2 ps in the flow, and   |
+|      |                                    | changed nets and reports what it   | routed with no violation     |
+|      |                                    | changed.                           | (``eco_changes.rpt``).       |
++------+------------------------------------+------------------------------------+------------------------------+
+
+5  Finding Not Taken
 ====================
 
 One finding was not taken. It held that choosing LANES to come nearest 52,000

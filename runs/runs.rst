@@ -13,7 +13,7 @@ Duiker-LU run log
 Each row is one run of the flow that decided something. Slack is in ps at
 the slow corner (setup) and the fast corner (hold), in func mode, with ideal
 clocks before the clock tree and propagated clocks after it. Area is the
-standard-cell area without taps and fill. The slack of R04 and R05 is the
+standard-cell area without taps and fill. The slack of R04 to R06 is the
 sign-off command's, after extraction, and the earlier rows are the flow's. A
 dash means the stage did not produce that figure. Each run has a record of its own beside this file.
 
@@ -86,3 +86,14 @@ dash means the stage did not produce that figure. Each run has a record of its o
      - 0
      - 14,694
      - r05_lane_regions_routed.rst
+   * - R06
+     - 3
+     - routed, GDS, sign-off
+     - 83,653
+     - +46.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 14,453
+     - r06_closure_routed.rst
