@@ -17,25 +17,32 @@ permutation and a status word to the refinement unit at its east edge. Its
 registers sit on an AXI4-Lite port at the north edge. It has three lanes and
 six 256x128 SRAMs, which stand in one row along the south edge.
 
-The outline was fixed at RTL freeze from the synthesized netlist (Duiker-LU
-Specification, Section 9.1). Run R05 gives the figures below.
+These notes describe release 1.0, whose figures come from run R06 (its record
+stands in ``runs/``). The outline was fixed at RTL freeze (Duiker-LU
+Specification, Section 9.1) and is a fixed setting of the floorplan, so it
+does not move with the netlist.
 
 ==================  ===================================================
 Item                Value
 ==================  ===================================================
-Die                 293.328 x 148.770 um
+Die                 293.328 x 148.770 um (43,638 um²)
 Core                289.008 x 144.450 um, 2.16 um inside the die edge
-Utilization         52.8% at the floorplan, 55.7% after routing
+Utilization         52.85% at the floorplan, 55.1% after routing
 Cells               83,659 from synthesis, 18,972 of them registers, and
-                    93,904 after routing without fill, tap and decap cells
-SRAMs               6 ``fakeram_256x128``, 16.72 x 84 um each
+                    91,165 after routing without fill, tap and decap cells
+SRAMs               6 ``fakeram_256x128``, 16.72 x 84 um each, with a
+                    2.16 um keep-out
 ==================  ===================================================
+
+The LEF abstract blocks every routing layer over the whole die, M1 to M7 for
+signals and M8 and M9 for the supply, so the top level routes no wire and
+places no cell over the block. No keep-out outside the die is needed.
 
 2  Clocks
 =========
 
-The block has two clock pins, both on the north edge. The clocks are listed
-below.
+The block has two clock pins, both on the north edge on M5. The clocks are
+listed below.
 
 ============  ========  ===============================================
 Pin           Period    Source
@@ -48,7 +55,9 @@ Pin           Period    Source
 on every other rising edge of clk. The block times the two as related clocks
 and has no synchronizer between them, so every path between the domains is a
 single-cycle path of 1.111 ns, with hold checked at the common edges. The
-block balances its two trees against each other.
+block balances its two trees against each other, and in run R06 the clk tree
+reaches the crossing registers 15.9 ps after the lite_clk tree at SS and
+13.3 ps after it at FF.
 
 The rising edges of ``clk`` and ``lite_clk`` must reach the pins within 30 ps
 of each other, in either order, at every corner. The block's crossing paths
@@ -59,19 +68,36 @@ writes and reads. The divider's output and the lite_clk tree must therefore be
 balanced against the clk tree to the pins, and the skew between the pins
 checked in the top level's own timing.
 
-The port budgets count from the mean clock arrival at the block's port
-registers, and the Liberty view carries that arrival as the clock latency of
-each pin. In shift mode both clocks run at 5.0 ns (200 MHz) from the tester,
-and ``scan_en`` must be held low in functional use. The eight scan chains are
-listed in the Duiker-LU Interface, Section 2.
+The insertion delay from each pin to the block's registers is listed below,
+as the clock report of run R06 measured it on the extracted layout, at the
+mean of the port registers. The Liberty views carry the block's clock tree as
+the latency of each clock pin, and the top level balances its own tree with
+it. The range in the views runs from the earliest register to the latest,
+with the 5% derate of the constraints.
+
+================  ============================  ============================
+Clock             Port registers, mean, SS/FF   Liberty view, SS / TT / FF
+================  ============================  ============================
+``clk``           342.8 / 184.9 ps (ingress)    303 to 362 / 215 to 255 /
+                                                164 to 195 ps
+``lite_clk``      324.0 / 169.6 ps (AXI4-Lite)  300 to 309 / 209 to 216 /
+                                                157 to 162 ps
+================  ============================  ============================
 
 3  Resets
 =========
 
 ``rst_n`` resets the clk domain and ``lite_rst_n`` the lite_clk domain. Both
 are active low and synchronous to their own clocks, and must be driven from a
-register of that clock. Each acts alone. The block's behaviour at and after
-each reset edge is specified in the Duiker-LU Interface, Section 6.
+register of that clock. Each acts alone, and one cycle of its clock is enough.
+The block's behaviour at and after each reset edge is specified in the
+Duiker-LU Interface, Section 6.
+
+At power-up both clocks must run and both resets be held low until each has
+been sampled low by at least one edge of its own clock, in either order. The
+four-state reset check starts every register and memory unknown, holds both
+resets low for eight cycles of lite_clk and finds no control output unknown
+after them. The SRAM contents are not cleared by either reset.
 
 A reset drops the transfers in flight on its ports, so the neighbours should be
 reset together with the domain they talk to. The gather unit must restart a
@@ -83,18 +109,20 @@ the counters survive ``lite_rst_n``.
 4  Pins and Neighbours
 ======================
 
-The pins are placed by edge as below. The side edges carry their streams above
-the macro row, which fills the south part of the block.
+The pins are placed by edge as below, 405 signal pins in all. The side edges
+carry their streams above the macro row, which fills the south part of the
+block. The supply pins are the M9 straps of the grid.
 
-======  ====================================================  =====
-Edge    Pins                                                  Count
-======  ====================================================  =====
-West    ``in_*``, facing the gather unit                      139
-East    ``out_*``, facing the refinement unit                 139
-North   ``cfg_*``, ``clk``, ``lite_clk``, ``rst_n``,          127
+======  ====================================================  =====  =====
+Edge    Pins                                                  Layer  Count
+======  ====================================================  =====  =====
+West    ``in_*``, facing the gather unit                      M4     139
+East    ``out_*``, facing the refinement unit                 M4     139
+North   ``cfg_*``, ``clk``, ``lite_clk``, ``rst_n``,          M5     127
         ``lite_rst_n``, ``scan_*``
-South   none                                                  0
-======  ====================================================  =====
+South   none                                                  \-     0
+Top     ``VDD`` (11 straps) and ``VSS`` (12 straps)           M9     \-
+======  ====================================================  =====  =====
 
 Every output comes from a register at the block edge, and every input but a
 ready goes straight into one. The external delays that the block is signed off
@@ -113,8 +141,13 @@ Ports             Clock     Input delay   Output delay  Driver                 L
 block, because they load the output stage directly, and their 500 ps and
 1.22 ns input delays are part of that path. The reset and scan pins have no
 budget in the block's targets, and the top level should agree their timing with
-the block's SDC. Signals route on M1 to M7 over the block, so the top level
-cannot route across it.
+the block's SDC.
+
+An input may change at the clock pin's edge, since the minimum input delay is
+0 ps. Read back from the views (``make read-views``), the smallest hold margin
+left at an input at that delay is 15.6 ps at FF (``in_tdata[111]``), and the
+smallest setup margin against the budgets above is 132.9 ps at SS
+(``scan_en``).
 
 5  Power
 ========
@@ -123,17 +156,52 @@ M8 and M9 carry only power inside the block, and the block's supply pins are
 its M9 straps. The top level connects its bumps to them and must keep signals
 off M8 and M9 over the block.
 
+The power of the bench's workload run is 56.3 mW at TT (run R06), with the
+activity of that run's gate-level simulation without cell delays, so glitch
+power is left out. Each SRAM is counted at 3 mW spread over its footprint,
+since the macros carry no power data, so the power figures rest on that model.
+
 The block's static drop is held within 2% of the supply on each rail, 14 mV at
 0.7 V, counted from feed points on its M9 straps to every cell. The feed points
-model the accelerator's bumps at 50 um on each rail, each bump as points along
-the M9 straps under its 16 um pad. The drop in the accelerator's bumps,
-redistribution and package adds to the block's 2%, so the top level budgets
-its own share on top of it, and the block's figure holds only where the bumps
-lie over the block at that pitch. Each SRAM is counted at 3 mW spread over its
-footprint, since the macros carry no power data, so the power figures rest on
-that model.
+model the accelerator's bumps at a pitch of 50 um on each rail, each bump as
+points along the M9 straps under its 16 um pad, in three rows of six bumps a
+rail. In run R06 the worst drop is 0.93% on VDD (6.54 mV) and 1.06% on VSS
+(7.44 mV). The drop in the accelerator's bumps, redistribution and package
+adds to the block's share, so the top level budgets its own share on top of
+it, and the block's figure holds only where the bumps lie over the block at
+that pitch.
 
-6  Hand-off Views
+6  Scan
+=======
+
+Every flip-flop is a scan flip-flop on one of eight chains, stitched by
+location after placement. ``scan_en`` high selects shift. In shift mode both
+clocks run at 5.0 ns (200 MHz) from the tester, and ``scan_en`` must be held
+low in functional use. It is also the test enable of every clock gate, so the
+gated clocks run during shift. The chains are listed below, with the number of
+inverting stages each holds, since the kit's scan flip-flop has an inverted
+output (Duiker-LU Interface, Section 2).
+
+=====  ================  ==========  ======  ==========  ================
+Chain  Ports             Clock       Length  Inversions  scan_out in shift
+=====  ================  ==========  ======  ==========  ================
+0      ``scan_in[0]``,   clk         2,695   2,713       inverted
+       ``scan_out[0]``
+1      bit 1             clk         2,695   2,719       inverted
+2      bit 2             clk         2,695   2,723       inverted
+3      bit 3             clk         2,695   2,723       inverted
+4      bit 4             clk         2,695   2,711       inverted
+5      bit 5             clk         2,695   2,731       inverted
+6      bit 6             clk         2,695   2,703       inverted
+7      bit 7             lite_clk    107     109         inverted
+=====  ================  ==========  ======  ==========  ================
+
+The scan shift simulation of run R06 shifted a known pattern through every
+chain of the routed netlist and read it back. It uses cell models without
+delays, so it shows connection and polarity only. The shift timing is that of
+the sign-off command's ``shift`` mode. No ATPG patterns are delivered.
+
+7  Hand-off Views
 =================
 
 ``make views`` builds the views from the final routed database and writes
@@ -161,8 +229,6 @@ File                           Content
                                final database
 =============================  ====================================================
 
-The limits of the Vt mix are given in the Duiker-LU Specification, Section 12.
-
 Both SDC files count the port budgets from reference registers inside the
 block (``-reference_pin``), and their driving cells name the kit's SS library.
 A top level that reads them with the block as a Liberty cell applies the port
@@ -174,16 +240,43 @@ latest.
 ``make read-views`` reads the views in this way, in one timing session for each
 corner and mode. It lists every pin with its layer and edge, the clock pins,
 and the setup, hold and output delays of each port against the budgets of
-Section 4, with the insertion delay taken at whichever end of its range is less
-favourable. Its report is written to ``build/read_views/read_views.rpt``. It
-fails on a pin or arc that is missing, a pin on the wrong edge or layer, an SDC
-command that cannot be read, or a budget that the view leaves no room for.
+Section 4 of these notes, with the insertion delay taken at whichever end of
+its range is less favourable. Its report is written to ``build/read_views/read_views.rpt``. It
+fails on a pin or arc that is missing, a pin on the wrong edge or layer, a
+clock pin not marked as a clock in the LEF, an SDC command that cannot be
+read, or a budget that the view leaves no room for. On the views of run R06
+it found nothing. It does not read the LEF's obstructions, antenna data, pin
+spacing or pin capacitance, nor the GDS, the netlist or the SPEF, and it
+checks no power or area figure.
+
+8  Vt Census and Leakage
+========================
+
+The census of the final netlist counts every standard cell but fill, tap and
+decap cells, by the threshold of its master. The leakage is that of the
+standard cells at TT, 25 C, without the SRAMs. Both are written beside the
+netlist by ``make views``, and the figures of run R06 are listed below.
+
+=================================  =======  =====  =====  =================
+Database                           RVT      LVT    SLVT   Leakage at TT
+=================================  =======  =====  =====  =================
+First timing-clean, clock tree     89.6%    7.0%   3.4%   50.1 uW
+Final, routed                      89.8%    6.5%   3.7%   50.6 uW
+=================================  =======  =====  =====  =================
+
+The limits are SLVT at most 32% and RVT at least 30% (Duiker-LU Specification,
+Section 12). SLVT cells give 68% of the leakage.
+
+9  Latency
+==========
 
 The latency table below gives, for each order from 4 to 32, the cycles of clk
 from the last ingress beat of a lone matrix, sent with ``in_tuser[6]`` set to
 an idle block, to its status beat, with the slot capacity S(n) of its bank.
-Bench run ``+test=orders`` measured it at LANES = 3 at commit 6e2244c, sending
-each order twice, and the second latency equalled the first for every order.
+Bench run ``+test=orders`` measured it at LANES = 3 at commit 98e66ce
+(``make tables``), sending each order twice, and the second latency equalled
+the first for every order. Every figure equals that measured at commit
+6e2244c.
 
 =======  ==========  ================
 Order n  Slots S(n)  Latency (cycles)
@@ -224,12 +317,12 @@ so a lone matrix of an order with several slots takes as long as a full bank.
 The sustained limits are 13,000 cycles a lane for one 32x32 and 2,000 for
 eight 8x8.
 
-7  Throughput
-=============
+10  Throughput
+==============
 
 The sustained throughput of the three lanes, measured by bench run
-``+test=workload`` at commit 6e2244c, is listed below. Each figure is the
-largest spacing the bench saw in a stream of one order, so the mean is no
+``+test=workload`` at commit 98e66ce (``make tables``), is listed below. Each
+figure is the largest spacing the bench saw in a stream of one order, so the mean is no
 slower.
 
 ==========================  ======================  ==========================
@@ -250,28 +343,50 @@ Section 6.5. A stream that repeats orders 32, 16, 8 and 4 takes 7,359 cycles a
 group (bench run ``+test=mixed``).
 
 
-8  Figures and Runs
-===================
+11  Known Limits
+================
+
+The limits of release 1.0 are listed below. None is a sign-off item.
+
+- The SRAM has a typical timing view only. Paths through it are timed at
+  every corner with that view and twice the derate of the cells (10%), so
+  their slack is an estimate, and its power is the 3 mW model of Section 5.
+- The scan shift simulation uses cell models without delays and shows the
+  chains' connection and polarity only.
+- Three mutants of the RTL survive the mutant check, whose bars pass. No
+  bench case can show them at the ports, and an equivalence proof of each
+  against the RTL was undecided within its budget (``make mutant-proofs``).
+- Both SDC files count the port budgets from reference registers inside the
+  block and name the kit's SS library for their driving cells. A top level
+  that reads them with the block as a Liberty cell applies the port delays at
+  the clock pins and takes the driving cell from its own corner's library,
+  as ``make read-views`` does.
+- The Liberty views carry no derate. The top level applies its own.
+- The unit benches read some internal signal names and run at LANES = 3
+  only.
+
+12  Figures and Runs
+====================
 
 Every figure handed over comes from a run named in ``runs/``, whose table lists
 each run and whose records give its reports, or from a named bench run
-(Duiker-LU Specification, Section 6.6). The figures known so far are listed
-below.
+(Duiker-LU Specification, Section 6.6). The main figures are listed below.
 
-=========================  ==========================  =======================  ==========================
-Figure                     Target                      Measured                 Run
-=========================  ==========================  =======================  ==========================
-Die                        2:1 at 53%                  293.3 x 148.8 um         R05
-Cells                      about 52,000 (estimate)     83,659                   R05 synthesis
-Lane cycles, one 32x32     13,000                      12,117                   ``+test=workload``
-Lane cycles, eight 8x8     2,000                       1,689                    ``+test=workload``
-Mixed orders, a group      8,600 at three lanes        7,359                    ``+test=mixed``
-SLVT share                 at most 32%                 3.4%                     R05, routed
-RVT share                  at least 30%                90.4%                    R05, routed
-Static drop per rail       within 2%                   VDD 0.94%, VSS 1.06%     R05, sign-off
-Setup and hold slack       met                         +39.7 ps, +9.4 ps        R05, sign-off
-Leakage at TT, 25 C        reported                    48.3 uW                  R05, routed
-=========================  ==========================  =======================  ==========================
+=========================  ==========================  ===========================  ==========================
+Figure                     Target                      Measured                     Run
+=========================  ==========================  ===========================  ==========================
+Die                        2:1 at 53%, frozen          293.3 x 148.8 um             R06
+Cells                      about 52,000 (estimate)     83,659                       R06 synthesis
+Lane cycles, one 32x32     13,000                      12,117                       ``+test=workload``
+Lane cycles, eight 8x8     2,000                       1,689                        ``+test=workload``
+Mixed orders, a group      8,600 at three lanes        7,359                        ``+test=mixed``
+SLVT share                 at most 32%                 3.7%                         R06, routed
+RVT share                  at least 30%                89.8%                        R06, routed
+Static drop per rail       within 2%                   VDD 0.93%, VSS 1.06%         R06, sign-off
+Setup and hold slack       met                         +46.4 ps, +6.6 ps            R06, sign-off
+Leakage at TT, 25 C        reported                    50.6 uW                      R06, routed
+Hold buffers               reported                    1,459                        R06, routed
+=========================  ==========================  ===========================  ==========================
 
-Run R05 ended in SIGNOFF PASS, and the project's own checks pass on it
-(its record stands in ``runs/``).
+Run R06 ended in SIGNOFF PASS, and the project's own checks pass on it (its
+record stands in ``runs/``).

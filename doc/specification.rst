@@ -624,8 +624,8 @@ Die, with a 2.16 um core margin     293.328 × 148.770 um
 The flow rounds the height up to whole rows, and then rounds twice the height
 up to a multiple of three sites, so that each lane's slice starts on the site
 grid. The rounding brings the starting utilization to 22,040.9 / 41,747.2 =
-52.8%. After routing, run R04 stood at 55.8% and run R05 at 55.7%, with their
-hold and repair buffers and tap cells. The outline is larger than the plan's first estimate of 270 by
+52.8%. After routing, run R04 stood at 55.8%, run R05 at 55.7% and run R06
+at 55.1%, with their hold and repair buffers and tap cells. The outline is larger than the plan's first estimate of 270 by
 135 um because the design has 18,972 registers against the estimated 13,400,
 even though it has three lanes and not four.
 
@@ -656,10 +656,10 @@ edge up to a band along the north edge that takes the shared units.
 Synthesis keeps the names of registers only, so each unnamed cell joins the
 lane that most of its neighbours on nets of up to 24 pins belong to, and
 cells that reach no lane stay with the shared units. The band is sized for
-the shared units at 50% density, 11.61 um tall in run R05. The regions are
-removed after global placement, so the clock tree, repair and hold buffers
-are placed freely. In run R05 the three columns stand at 43%, 43% and 44%
-after scan stitching and at 45%, 46% and 46% after routing. In run R04,
+the shared units at 50% density, 11.61 um tall in runs R05 and R06. The
+regions are removed after global placement, so the clock tree, repair and hold
+buffers are placed freely. In run R06 the three columns stand at 43%, 43% and
+44% after scan stitching and at 45%, 45% and 45% after routing. In run R04,
 without regions, the timing-driven placement had put the FMA of lane 0 in
 the column of lane 1, which ended at 56%.
 
@@ -724,8 +724,8 @@ of the accelerator's own grid and package adds to this share (Duiker-LU
 Integration Notes, Section 5).
 
 The sign-off command measures the static drop with the workload's activity
-and these bumps as sources. In run R05 the worst drop is 0.94% on VDD
-(6.55 mV) and 1.06% on VSS (7.45 mV), at 56.4 mW. An earlier vectorless
+and these bumps as sources. In run R06 the worst drop is 0.93% on VDD
+(6.54 mV) and 1.06% on VSS (7.44 mV), at 56.3 mW. An earlier vectorless
 estimate in the layout flow, on the routed database before run R04, had given
 12% at the worst cell, at about three times the power.
 
@@ -836,8 +836,8 @@ Stage  Work
 =====  ==================================================================
 
 The split is the plan's, and the stage delays above are not measured one by
-one. In run R05 sign-off timing meets setup at the slow corner with 39.7 ps
-to spare and 3.4% of the cells in SLVT (Section 12).
+one. In run R06 sign-off timing meets setup at the slow corner with +46.4 ps
+to spare and 3.7% of the cells in SLVT (Section 12).
 
 12  Threshold-Voltage Mix
 =========================
@@ -852,15 +852,15 @@ still fail, aiming at 20% of the block or less. The Vt census is taken at every
 placed and routed database, and the standard-cell leakage at TT, 25 C, is
 reported for the first timing-clean database and for the final one.
 
-The census of the routed database of run R05 is listed below.
+The census of the routed database of run R06 is listed below.
 
 =========  =======  ======  ==============
 Flavour    Cells    Share   Limit
 =========  =======  ======  ==============
-RVT        84,876   90.4%   at least 30%
-LVT        5,846    6.2%
-SLVT       3,182    3.4%    at most 32%
-Total      93,904
+RVT        81,856   89.8%   at least 30%
+LVT        5,931    6.5%
+SLVT       3,378    3.7%    at most 32%
+Total      91,165
 =========  =======  ======  ==============
 
 13  Hand-off Views
@@ -868,7 +868,7 @@ Total      93,904
 
 The views below are built from the final routed database and handed to the
 accelerator's top-level team. Where make writes them is given in the Duiker-LU
-Integration Notes, Section 6.
+Integration Notes, Section 7.
 
 ==============  ===========================================================
 View            Content
@@ -884,6 +884,7 @@ SDC             constraints of the ``func`` and ``shift`` modes as the
 Leakage         standard-cell leakage at TT, 25 C, of the first
                 timing-clean database and of the final one
 Latency table   latency by matrix order, from bench run ``+test=orders``
+                (``make tables``)
 ==============  ===========================================================
 
 14  Checks Beyond Sign-off
@@ -894,20 +895,24 @@ orientation, routing layers, the scan chains (by a shift simulation through
 each chain), the Vt census, leakage at TT, port-register skew and insertion
 delay, and the latency table by order. A short four-state simulation checks
 that no control output is unknown after reset. The state of each check on the
-routed database of run R05 is listed below.
+routed database of run R06 is listed below.
 
 ==============================  ============================================
 Check                           State
 ==============================  ============================================
 Floorplan and scan targets      8 of 8 pass after scan stitching and after
-                                routing, lane columns at 45%, 46% and 46%
+                                routing, lane columns at 45%, 45% and 45%,
+                                the core equal to the frozen outline
 Vt census                       within limits (Section 12)
-Leakage at TT, 25 C             50.4 uW after the clock tree (first
-                                timing-clean database) and 48.3 uW after
-                                routing, of which SLVT cells give 31.9 uW
-Port-register skew and          every group within 8.9 ps at SS, and the
-insertion delay                 two clocks 16.6 ps apart at the crossing
+Leakage at TT, 25 C             50.1 uW after the clock tree (first
+                                timing-clean database) and 50.6 uW after
+                                routing, of which SLVT cells give 34.3 uW
+Port-register skew and          every group within 8.6 ps at SS, and the
+insertion delay                 two clocks 15.9 ps apart at the crossing
                                 registers at SS, within bounds
+Hand-off views read back        every pin, clock and port arc of the views
+                                within the port budgets (``make
+                                read-views``), 0 findings
 Latency table by order          bench run ``+test=orders``, every order
                                 identical on repeat
 Scan shift simulation           all eight chains shift, 7 x 2,695 on clk

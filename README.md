@@ -17,48 +17,55 @@ and everything seen at the ports is in [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout](doc/layout.png)
 
+This is release 1.0 of the block. Run R06, recorded in `runs/`, built it from
+a clean clone with `make signoff` and ended in SIGNOFF PASS, every check of the
+project's own passed on it, and nothing stands open in `signoff/pending`. The
+release run of the release commit, with the release bars, is recorded with it.
+The release notes are [doc/release_notes.rst](doc/release_notes.rst), and the
+integration notes for the top level are
+[doc/integration.rst](doc/integration.rst).
+
 The table gives each target of the specification against the figure measured
-on run R05 (commit 438321d, recorded in `runs/`). Its sign-off run ended in
-SIGNOFF PASS, every check of the project's own passed on it, and nothing
-stands open. A release run (`--release`) of `make signoff` from a clean
-clone rebuilt the same layout and passed as well.
+on run R06.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | +39.7 ps slack, both modes | sign-off slack, R05 |
-| Hold at FF | met | +9.4 ps slack | sign-off slack, R05 |
-| AXI4-Lite clock | 450 MHz, synchronous to clk | timed with clk, 16.6 ps between the trees at the crossing registers | sign-off slack, clock report, R05 |
-| Clock uncertainty | 33 ps setup, 8 ps hold | in both SDCs | sign-off sdc, R05 |
-| Clock pin skew | up to 30 ps between clk and lite_clk | added to the uncertainty of crossing paths, met | sign-off slack, R05 |
-| Port budgets | 500 / 445 ps streams, 1.22 ns AXI4-Lite | met at mean clock arrival | sign-off sdc and slack, R05 |
-| Starting utilization | 53% | 53% at floorplan, core 289.0 x 144.45 um, 55.7% routed | floorplan log, R05 |
-| Static IR drop | 2% per rail | VDD 0.94%, VSS 1.06% at 56.4 mW | sign-off ir, R05 |
-| Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 3.4%, LVT 6.2%, RVT 90.4% | `scripts/vt_census`, R05 routed |
-| Leakage at TT, 25 C | reported | 50.4 uW first timing-clean (clock tree), 48.3 uW routed | `scripts/leakage.tcl`, R05 |
+| Core clock, setup at SS, 0.63 V, 100 C | 900 MHz (1.111 ns) | +46.4 ps slack, both modes | sign-off slack, R06 |
+| Hold at FF | met | +6.6 ps slack | sign-off slack, R06 |
+| AXI4-Lite clock | 450 MHz, synchronous to clk | timed with clk, 15.9 ps between the trees at the crossing registers | sign-off slack, clock report, R06 |
+| Clock uncertainty | 33 ps setup, 8 ps hold | in both SDCs | sign-off sdc, R06 |
+| Clock pin skew | up to 30 ps between clk and lite_clk | added to the uncertainty of crossing paths, met | sign-off slack, R06 |
+| Port budgets | 500 / 445 ps streams, 1.22 ns AXI4-Lite | met at mean clock arrival, and in the views read back | sign-off sdc and slack, `make read-views`, R06 |
+| Outline | frozen at RTL freeze, die at most 43,639 um2 | 293.328 x 148.770 um, 43,638 um2 | sign-off goals, R06 |
+| Starting utilization | 53% | 52.85% at floorplan, 55.1% routed | floorplan log, R06 |
+| Static IR drop | 2% per rail | VDD 0.93%, VSS 1.06% at 56.3 mW | sign-off ir, R06 |
+| Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 3.7%, LVT 6.5%, RVT 89.8% | `scripts/vt_census`, R06 routed |
+| Leakage at TT, 25 C | reported | 50.1 uW first timing-clean (clock tree), 50.6 uW routed | `scripts/leakage.tcl`, R06 |
 | One 32x32 per lane | at most 13,000 cycles | 12,117 cycles | bench `lane_cycles_32` |
 | Eight 8x8 per lane | at most 2,000 cycles | 1,689 cycles | bench `lane_cycles_8x8` |
-| Size | about 52,000 cells (estimate) | 83,653 cells at three lanes | sign-off size, R05 |
-| Routing | signals M1 to M7, power M8 and M9 | clean, no open or short | sign-off routing, R05 |
-| DRC and LVS | kit deck, traced LVS | pass | sign-off drc and lvs, R05 |
-| Scan | eight chains, full scan | 7 x 2,695 on clk, 107 on lite_clk, all shift | `make scan-shift`, R05 |
-| Four-state reset | no control output unknown | pass | `make xcheck`, R05 RTL |
-| Lane column density | at most 55% | 43%, 43%, 44% placed, 45%, 46%, 46% routed | floorplan check, R05 |
+| Size | about 52,000 cells (estimate) | 83,659 cells at three lanes | sign-off size, R06 |
+| Routing | signals M1 to M7, power M8 and M9 | clean, no open or short | sign-off routing, R06 |
+| DRC and LVS | kit deck, traced LVS | pass | sign-off drc and lvs, R06 |
+| Scan | eight chains, full scan | 7 x 2,695 on clk, 107 on lite_clk, all shift | `make scan-shift`, R06 |
+| Four-state reset | no control output unknown | pass | `make xcheck` |
+| Lane column density | at most 55% | 43%, 43%, 44% placed, 45%, 45%, 45% routed | floorplan check, R06 |
 
 The lane count is three, set by the plan's sizing rule from the first
 synthesis (run R01, 121,879 cells at four lanes). The design is about 1.6
 times the 52,000-cell estimate at three lanes. The RTL was frozen at run
-R04, and the outline derived from it stands in the specification. Two RTL
-and bench fixes came after the freeze (the egress's TUSER and TLAST after
-reset, and new directed cases), and run R05 covers them.
+R04, and the outline derived from it is a fixed setting of the floorplan. Run
+R06 added a post-route ECO stage and hold repair by cause, which took the hold
+buffers from 4,178 to 1,459.
 
-Known limits, none of them a sign-off item: the scan shift simulation uses
-zero-delay cell models, so it shows the chains' connection and polarity but
-not their timing, which the sign-off timing of the shift mode covers. Three
-mutants survive, argued to have no effect at the ports but not proved so,
-and both mutant bars pass. Each is kept as a patch in `tests/mutants/`, and
-`make mutant-proofs` compares it with the RTL, but the equivalence check
-decided none of the three within its budget of 1,500 s. The unit benches
-still read some internal signal names.
+Known limits, none of them a sign-off item: the SRAM has a typical timing view
+only, so paths through it are estimates with twice the cells' derate. The scan
+shift simulation uses zero-delay cell models, so it shows the chains'
+connection and polarity but not their timing, which the sign-off timing of the
+shift mode covers. Three mutants survive, and both mutant bars pass. No bench
+case can show them at the ports, each is kept as a patch in `tests/mutants/`,
+and `make mutant-proofs` compares it with the RTL, but the equivalence check
+decided none of the three within its budget of 1,500 s, so that target fails.
+The unit benches still read some internal signal names.
 
 ## Building and testing
 
@@ -71,7 +78,9 @@ benches (`make unit`), the four-state reset check (`make xcheck`), the flow thro
 and supply checks, the equivalence proof of that netlist against the RTL, the
 early sign-off of the placed design and the floorplan check. `make signoff` builds the routed
 design, the GDS and the hand-off views from a clean checkout and runs the whole
-sign-off and the project's own checks. `make views` writes the hand-off views
+sign-off and the project's own checks. `make tables` measures the latency and
+throughput tables with the bench, and `make hold-buffers` counts the hold
+buffers of a database by path class. `make views` writes the hand-off views
 (GDS, LEF, Liberty at three corners, netlist with its Vt census, SPEF, the SDC
 of both modes and the leakage report) to `build/views/`, and `make read-views`
 reads them back as the top level does and holds them to the port budgets.
