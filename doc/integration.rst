@@ -273,10 +273,10 @@ Section 12). SLVT cells give 68% of the leakage.
 The latency table below gives, for each order from 4 to 32, the cycles of clk
 from the last ingress beat of a lone matrix, sent with ``in_tuser[6]`` set to
 an idle block, to its status beat, with the slot capacity S(n) of its bank.
-Bench run ``+test=orders`` measured it at LANES = 3 at commit 98e66ce
-(``make tables``), sending each order twice, and the second latency equalled
-the first for every order. Every figure equals that measured at commit
-6e2244c.
+Bench run ``+test=orders`` measured it at LANES = 3 at commit ba19ab0,
+release 1.0 (``make tables``), sending each order twice, and the second
+latency equalled the first for every order. Every figure equals that
+measured at commit 6e2244c.
 
 =======  ==========  ================
 Order n  Slots S(n)  Latency (cycles)
@@ -321,7 +321,7 @@ eight 8x8.
 ==============
 
 The sustained throughput of the three lanes, measured by bench run
-``+test=workload`` at commit 98e66ce (``make tables``), is listed below. Each
+``+test=workload`` at commit ba19ab0 (``make tables``), is listed below. Each
 figure is the largest spacing the bench saw in a stream of one order, so the mean is no
 slower.
 

@@ -12,10 +12,10 @@ Duiker-LU Release Notes, 1.0
 
 Release 1.0 of Duiker-LU is the batched FP32 LU factorization engine with
 partial pivoting, hardened as one flat macro in ASAP7 at 900 MHz with three
-lanes and six 256x128 SRAMs. It is the commit that holds these notes, built by
-``make signoff`` from a clean checkout, and its release run is recorded with
-run R06 (Section 3). The RTL has been frozen since run
-R04, and the outline since RTL freeze.
+lanes and six 256x128 SRAMs. It is commit ba19ab0, built by ``make signoff``
+from a clean checkout, and its release run ended in SIGNOFF PASS with the
+release bars, 29 checks passed. The run is recorded with run R06 (Section 3).
+The RTL has been frozen since run R04, and the outline since RTL freeze.
 
 2  Contents
 ===========

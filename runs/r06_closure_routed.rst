@@ -257,3 +257,20 @@ Not run or weak
 - The classification of hold buffers reads chains of buffers and inverters
   only, so a buffer behind other logic counts by the first non-buffer cell
   it reaches.
+
+Release run
+===========
+
+Release 1.0 is commit ba19ab0. It was built and signed off from a clean
+clone with an empty build folder by one command, ``make signoff
+SIGNOFF_FLAGS="-j 4 --release"``, in 122 minutes. Between the recorded
+commit and the release commit only the bench's ``in_tready`` rule, the
+survivor patches with their proof target, the run record and the documents
+changed, so the release run also covers the bench fix. Its routed DEF is
+byte-identical to the recorded run's, and it ended in SIGNOFF
+PASS with 29 checks passed, the record check among them (17 of 17 figures
+equal to ``signoff.csv``), and the release bars met. The project's own checks
+all passed. Its result lines stand
+in ``r06_release_excerpt.txt``. The latency and throughput tables, measured
+again by ``make tables`` on the release commit, equal those of the
+integration notes.

@@ -17,16 +17,18 @@ and everything seen at the ports is in [doc/interface.rst](doc/interface.rst).
 
 ![Routed layout](doc/layout.png)
 
-This is release 1.0 of the block. Run R06, recorded in `runs/`, built it from
-a clean clone with `make signoff` and ended in SIGNOFF PASS, every check of the
-project's own passed on it, and nothing stands open in `signoff/pending`. The
-release run of the release commit, with the release bars, is recorded with it.
+This is release 1.0 of the block, commit ba19ab0. Its release run, `make
+signoff SIGNOFF_FLAGS="-j 4 --release"` from a clean clone with an empty build
+folder, ended in SIGNOFF PASS with the release bars, every check of the
+project's own passed on it, and nothing stands open in `signoff/pending`. It
+rebuilt the routed database of run R06 byte for byte, and both are recorded in
+`runs/`.
 The release notes are [doc/release_notes.rst](doc/release_notes.rst), and the
 integration notes for the top level are
 [doc/integration.rst](doc/integration.rst).
 
 The table gives each target of the specification against the figure measured
-on run R06.
+on the release run, which equals run R06's in every figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
