@@ -98,6 +98,7 @@ module duiker_lu #(
     .LANES (LANES)
   ) u_ingress (
     .clk                  (clk),
+    .scan_en              (scan_en),
     .rst_n                (rst_n),
     .in_tdata             (in_tdata),
     .in_tuser             (in_tuser),
@@ -184,6 +185,7 @@ module duiker_lu #(
     .LANES (LANES)
   ) u_recip (
     .clk        (clk),
+    .scan_en    (scan_en),
     .rst_n      (rst_n),
     .req_valid  (rcp_req_valid),
     .req_value  (rcp_req_value),
@@ -199,6 +201,7 @@ module duiker_lu #(
     .LANES (LANES)
   ) u_egress (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (rst_n),
     .order_push     (order_push),
     .order_lane     (order_lane),
@@ -227,6 +230,7 @@ module duiker_lu #(
     .LANES (LANES)
   ) u_csr (
     .lite_clk             (lite_clk),
+    .scan_en              (scan_en),
     .lite_rst_n           (lite_rst_n),
     .cfg_awaddr           (cfg_awaddr),
     .cfg_awvalid          (cfg_awvalid),

@@ -6,6 +6,7 @@ module lu_csr #(
   parameter int LANES = 4
 ) (
   input  logic               lite_clk,
+  input  logic               scan_en,
   input  logic               lite_rst_n,
 
   // address bits [1:0] and data bits above 15 are never read, because

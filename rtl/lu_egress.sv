@@ -6,6 +6,7 @@ module lu_egress #(
   parameter int LANES = 4
 ) (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst_n,
 
   input  logic               order_push,

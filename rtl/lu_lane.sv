@@ -345,6 +345,7 @@ module lu_lane #(
 
   lu_lane_factor u_factor (
     .clk            (lane_clk),
+    .scan_en        (scan_en),
     .reset_n        (reset_q),
     .start          (factor_start),
     .order          (bank_order[factor_bank]),
@@ -392,6 +393,7 @@ module lu_lane #(
     .LANE (LANE)
   ) u_drain (
     .clk               (lane_clk),
+    .scan_en           (scan_en),
     .reset_n           (reset_q),
     .start             (drain_start),
     .bank              (drain_bank),
@@ -463,6 +465,7 @@ module lu_lane #(
 
   lu_lane_tap u_egress_tap (
     .clk            (clk),
+    .scan_en        (scan_en),
     .reset_n        (reset_q),
     .up_valid       (ebus_in_valid),
     .up_data        (ebus_in_data),

@@ -6,6 +6,7 @@ module lu_lane_drain #(
   parameter int LANE = 0
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset_n,
 
   input  logic         start,

@@ -4,6 +4,7 @@
 
 module lu_lane_factor (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset_n,
 
   input  logic         start,
@@ -983,6 +984,7 @@ module lu_lane_factor (
 
   lu_pivot u_pivot (
     .clk         (clk),
+    .scan_en     (scan_en),
     .reset_n     (reset_n),
     .in_valid    (cmp_valid),
     .in_first    (cmp_first),

@@ -4,6 +4,7 @@
 
 module lu_lane_tap (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         reset_n,
 
   input  logic         up_valid,

@@ -4,6 +4,7 @@
 
 module lu_pivot (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        reset_n,
 
   input  logic        in_valid,

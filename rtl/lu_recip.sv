@@ -6,6 +6,7 @@ module lu_recip #(
   parameter int LANES = 4
 ) (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                rst_n,
   input  logic [LANES-1:0]    req_valid,
   input  logic [LANES*32-1:0] req_value,

@@ -52,6 +52,7 @@ module csr_tb;
     .LANES (LANES)
   ) dut (
     .lite_clk             (lite_clk),
+    .scan_en              (1'b0),
     .lite_rst_n           (lite_rst_n),
     .cfg_awaddr           (cfg_awaddr),
     .cfg_awvalid          (cfg_awvalid),

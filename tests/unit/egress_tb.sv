@@ -38,6 +38,7 @@ module egress_tb;
     .LANES (LANES)
   ) dut (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst_n          (rst_n),
     .order_push     (order_push),
     .order_lane     (order_lane),

@@ -47,6 +47,7 @@ module ingress_tb;
     .LANES (LANES)
   ) dut (
     .clk                  (clk),
+    .scan_en              (1'b0),
     .rst_n                (rst_n),
     .in_tdata             (in_tdata),
     .in_tuser             (in_tuser),

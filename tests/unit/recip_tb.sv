@@ -26,6 +26,7 @@ module recip_tb;
 
   lu_recip #(.LANES(LANES)) dut (
     .clk        (clk),
+    .scan_en    (1'b0),
     .rst_n      (rst_n),
     .req_valid  (req_valid),
     .req_value  (req_value),
