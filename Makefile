@@ -232,6 +232,10 @@ hold-buffers: $(REPORT_DB) scripts/hold_buffers.tcl
 # release run adds --record to the flags.
 SIGNOFF_FLAGS ?= -j 4
 
+# Release 1.1 may not spend its savings on SLVT repair: no more SLVT cells
+# than release 1.0 had (run R06).
+MAX_SLVT_CELLS ?= 3378
+
 signoff: final views bump-sources
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
@@ -240,7 +244,7 @@ signoff: final views bump-sources
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory read-views || status=1; \
-	python3 scripts/vt_census $(LAYOUT_DIR)/finish.def || status=1; \
+	python3 scripts/vt_census $(LAYOUT_DIR)/finish.def --max-slvt-cells $(MAX_SLVT_CELLS) || status=1; \
 	python3 scripts/check_floorplan $(LAYOUT_DIR)/finish.def --chains $(LAYOUT_DIR)/scan_chains.txt || status=1; \
 	exit $$status
 

@@ -153,3 +153,18 @@ load_ff   = 5.0
 [[retimed]]
 registers = ["u_recip.stage_carry*"]
 reason    = "synthesis drops the constant bits of the carry-save remainder and renumbers the rest"
+
+# Release 1.1 replaces enable multiplexers with clock gates, and goes out
+# only with fewer cells and less workload power than release 1.0 (run R06:
+# 83,653 synthesized and 91,165 placed cells, 56.31 mW).
+[[goal]]
+figure = "synth_cells"
+max    = 83652
+
+[[goal]]
+figure = "placed_cells"
+max    = 91164
+
+[[goal]]
+figure = "power_mw"
+max    = 56.30
