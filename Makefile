@@ -178,19 +178,26 @@ read-views: views scripts/read_views.tcl scripts/check_views
 	python3 scripts/check_views --config $(SIGNOFF) --out $(READ_DIR)/read_views.rpt $(READ_DUMPS)
 
 # ----------------------------------------------------------------------------
-# Layout picture
+# Layout pictures
 # ----------------------------------------------------------------------------
 
-PICTURE       := doc/layout.png
+# Both pictures are drawn from the final DEF. The placed DEF would leave out
+# the clock tree, the hold buffers and the fill, and the final one shows the
+# cells where they were signed off.
+PICTURE_DIR   ?= doc
+PICTURE_DEF   ?= $(LAYOUT_DIR)/finish.def
 PICTURE_WIDTH ?= 700
+PICTURES      := $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/placement.png
 
-picture: $(PICTURE)
+picture: $(PICTURES)
 
-$(PICTURE): $(LAYOUT_DIR)/finish.odb flow/picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(LAYOUT_DIR)/finish.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) \
-		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit flow/picture.tcl \
+$(PICTURES) &: $(PICTURE_DEF) flow/picture.py
+	@mkdir -p $(PICTURE_DIR) $(LAYOUT_DIR)/logs
+	rm -f $(PICTURES)
+	$(PYTHON_KLAYOUT) flow/picture.py $(PICTURE_DEF) --lef $(CELL_LEFS) --width $(PICTURE_WIDTH) \
+		--routing $(PICTURE_DIR)/layout.png --placement $(PICTURE_DIR)/placement.png \
 		> $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
-	@test -s $@ || { echo "picture: $@ not written"; exit 1; }
+	@for png in $(PICTURES); do test -s $$png || { echo "picture: $$png not written"; exit 1; }; done
 
 # ----------------------------------------------------------------------------
 # Own checks
