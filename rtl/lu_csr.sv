@@ -157,9 +157,8 @@ module lu_csr #(
 
   always_ff @(posedge lite_clk) begin
     if (!reset_q) begin
-      slot_limit_q   <= 4'd0;
-      lane_enable_q  <= '1;
-      idle_timeout_q <= TIMEOUT_RESET;
+      slot_limit_q  <= 4'd0;
+      lane_enable_q <= '1;
     end else if (commit) begin
       if (aw_word_q == WORD_CONTROL) begin
         if (w_strb_q[0]) begin
@@ -169,14 +168,43 @@ module lu_csr #(
           lane_enable_q <= w_data_q[8 +: LANES];
         end
       end
-      if (aw_word_q == WORD_IDLE_TIMEOUT) begin
-        if (w_strb_q[0]) begin
-          idle_timeout_q[7:0] <= w_data_q[7:0];
-        end
-        if (w_strb_q[1]) begin
-          idle_timeout_q[15:8] <= w_data_q[15:8];
-        end
-      end
+    end
+  end
+
+  // idle timeout, one gate per byte
+  logic timeout_write;
+  logic timeout_low_clk;
+  logic timeout_high_clk;
+
+  assign timeout_write = commit && (aw_word_q == WORD_IDLE_TIMEOUT);
+
+  lu_clock_gate u_timeout_low_gate (
+    .clk       (lite_clk),
+    .enable    (!reset_q || (timeout_write && w_strb_q[0])),
+    .scan_en   (scan_en),
+    .gated_clk (timeout_low_clk)
+  );
+
+  lu_clock_gate u_timeout_high_gate (
+    .clk       (lite_clk),
+    .enable    (!reset_q || (timeout_write && w_strb_q[1])),
+    .scan_en   (scan_en),
+    .gated_clk (timeout_high_clk)
+  );
+
+  always_ff @(posedge timeout_low_clk) begin
+    if (!reset_q) begin
+      idle_timeout_q[7:0] <= TIMEOUT_RESET[7:0];
+    end else begin
+      idle_timeout_q[7:0] <= w_data_q[7:0];
+    end
+  end
+
+  always_ff @(posedge timeout_high_clk) begin
+    if (!reset_q) begin
+      idle_timeout_q[15:8] <= TIMEOUT_RESET[15:8];
+    end else begin
+      idle_timeout_q[15:8] <= w_data_q[15:8];
     end
   end
 

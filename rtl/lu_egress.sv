@@ -180,13 +180,21 @@ module lu_egress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 2; entry++) begin
-      if (!entry_valid_q[entry]) begin
-        entry_data_q[entry] <= ebus_data;
-        entry_user_q[entry] <= ebus_user;
-        entry_last_q[entry] <= ebus_last;
-      end
+  // one gate per entry, open while the entry is free
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic entry_clk;
+
+    lu_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (!entry_valid_q[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data_q[entry] <= ebus_data;
+      entry_user_q[entry] <= ebus_user;
+      entry_last_q[entry] <= ebus_last;
     end
   end
 
@@ -258,8 +266,6 @@ module lu_egress #(
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       count_event_q    <= '0;
-      count_low_q      <= '0;
-      count_high_q     <= '0;
       count_low_full_q <= '0;
       busy_q           <= 1'b0;
     end else begin
@@ -267,16 +273,48 @@ module lu_egress #(
       count_event_q[1] <= out_valid_q && out_tready && out_last_q && (out_data_q[26:24] != 3'd0);
       for (int counter = 0; counter < COUNTERS; counter++) begin
         if (count_event_q[counter]) begin
-          count_low_q[counter]      <= count_low_q[counter] + 16'd1;
           count_low_full_q[counter] <= count_low_q[counter] == 16'hfffe;
-          if (count_low_full_q[counter]) begin
-            count_high_q[counter] <= count_high_q[counter] + 16'd1;
-          end
         end else begin
           count_low_full_q[counter] <= count_low_q[counter] == 16'hffff;
         end
       end
       busy_q <= (order_count_q != '0) | draining_q | (entry_valid_q != 2'b00) | out_valid_q | (count_event_q != '0);
+    end
+  end
+
+  // counter halves, one gate each
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
+    logic count_low_clk;
+    logic count_high_clk;
+
+    lu_clock_gate u_count_low_gate (
+      .clk       (clk),
+      .enable    (!reset_q || count_event_q[counter]),
+      .scan_en   (scan_en),
+      .gated_clk (count_low_clk)
+    );
+
+    lu_clock_gate u_count_high_gate (
+      .clk       (clk),
+      .enable    (!reset_q || (count_event_q[counter] && count_low_full_q[counter])),
+      .scan_en   (scan_en),
+      .gated_clk (count_high_clk)
+    );
+
+    always_ff @(posedge count_low_clk) begin
+      if (!reset_q) begin
+        count_low_q[counter] <= 16'd0;
+      end else begin
+        count_low_q[counter] <= count_low_q[counter] + 16'd1;
+      end
+    end
+
+    always_ff @(posedge count_high_clk) begin
+      if (!reset_q) begin
+        count_high_q[counter] <= 16'd0;
+      end else begin
+        count_high_q[counter] <= count_high_q[counter] + 16'd1;
+      end
     end
   end
 

@@ -276,13 +276,21 @@ module lu_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (!entry_valid_q[entry]) begin
-        entry_data_q[entry] <= in_tdata;
-        entry_user_q[entry] <= in_tuser[6:0];
-        entry_last_q[entry] <= in_tlast;
-      end
+  // one gate per entry, open while the entry is free
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic entry_clk;
+
+    lu_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (!entry_valid_q[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data_q[entry] <= in_tdata;
+      entry_user_q[entry] <= in_tuser[6:0];
+      entry_last_q[entry] <= in_tlast;
     end
   end
 
@@ -672,35 +680,16 @@ module lu_ingress #(
       state_q            <= BETWEEN;
       dropping_q         <= 1'b0;
       bank_open_q        <= 1'b0;
-      bank_lane_q        <= '0;
-      bank_order_q       <= 6'd4;
-      bank_last_row_q    <= 5'd3;
-      bank_last_beat_q   <= 3'd0;
-      bank_stride_log2_q <= 2'd0;
-      bank_keep_q        <= 4'b1111;
-      bank_capacity_q    <= 4'd1;
       bank_count_q       <= 4'd0;
       bank_rows_q        <= 6'd0;
       row_q              <= 5'd0;
       beat_q             <= 3'd0;
-      sequence_q         <= 16'd0;
       matrix_malformed_q <= 1'b0;
       matrix_batch_end_q <= 1'b0;
     end else begin
       state_q     <= state_next;
       dropping_q  <= dropping_next;
       bank_open_q <= bank_open_next;
-
-      // open a bank in the chosen lane
-      if (start_open) begin
-        bank_lane_q        <= candidate_q;
-        bank_order_q       <= head_order;
-        bank_last_row_q    <= 5'(head_order - 6'd1);
-        bank_last_beat_q   <= 3'((head_order - 6'd1) >> 2);
-        bank_stride_log2_q <= head_stride_log2;
-        bank_keep_q        <= keep_for(head_order[1:0]);
-        bank_capacity_q    <= capacity;
-      end
 
       // matrix start, and the TLAST checks that set the malformed flag
       if (start) begin
@@ -724,7 +713,6 @@ module lu_ingress #(
 
       // matrix done
       if (state_q == SENDING_META) begin
-        sequence_q   <= sequence_q + 16'd1;
         row_q        <= 5'd0;
         beat_q       <= 3'd0;
         bank_count_q <= count_after_meta;
@@ -738,24 +726,87 @@ module lu_ingress #(
     end
   end
 
+  // bank descriptor, loaded as a bank opens in the chosen lane
+  logic descriptor_clk;
+
+  lu_clock_gate u_descriptor_gate (
+    .clk       (clk),
+    .enable    (!reset_q || start_open),
+    .scan_en   (scan_en),
+    .gated_clk (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    if (!reset_q) begin
+      bank_lane_q        <= '0;
+      bank_order_q       <= 6'd4;
+      bank_last_row_q    <= 5'd3;
+      bank_last_beat_q   <= 3'd0;
+      bank_stride_log2_q <= 2'd0;
+      bank_keep_q        <= 4'b1111;
+      bank_capacity_q    <= 4'd1;
+    end else begin
+      bank_lane_q        <= candidate_q;
+      bank_order_q       <= head_order;
+      bank_last_row_q    <= 5'(head_order - 6'd1);
+      bank_last_beat_q   <= 3'((head_order - 6'd1) >> 2);
+      bank_stride_log2_q <= head_stride_log2;
+      bank_keep_q        <= keep_for(head_order[1:0]);
+      bank_capacity_q    <= capacity;
+    end
+  end
+
+  // matrix sequence number
+  logic sequence_clk;
+
+  lu_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (!reset_q || (state_q == SENDING_META)),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (!reset_q) begin
+      sequence_q <= 16'd0;
+    end else begin
+      sequence_q <= sequence_q + 16'd1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Idle timeout
   // ---------------------------------------------------------------------------
+
+  logic idle_counting;
+  logic idle_count_clk;
+
+  assign idle_counting = between && bank_open_q && !dropping_q && !start && !close_any;
+
+  // the count holds only once it saturates
+  lu_clock_gate u_idle_count_gate (
+    .clk       (clk),
+    .enable    (!reset_q || !idle_counting || (idle_count_q != 16'hffff)),
+    .scan_en   (scan_en),
+    .gated_clk (idle_count_clk)
+  );
+
+  always_ff @(posedge idle_count_clk) begin
+    if (!reset_q) begin
+      idle_count_q <= 16'd0;
+    end else if (idle_counting) begin
+      idle_count_q <= idle_count_q + 16'd1;
+    end else begin
+      idle_count_q <= 16'd0;
+    end
+  end
 
   // The limit is compared one cycle late, which is safe because a matrix
   // start and a bank close both clear the count well before it matters.
   always_ff @(posedge clk) begin
     if (!reset_q) begin
-      idle_count_q   <= 16'd0;
       idle_reached_q <= 1'b0;
     end else begin
-      if (between && bank_open_q && !dropping_q && !start && !close_any) begin
-        if (idle_count_q != 16'hffff) begin
-          idle_count_q <= idle_count_q + 16'd1;
-        end
-      end else begin
-        idle_count_q <= 16'd0;
-      end
       idle_reached_q <= (timeout_q != 16'd0) && (idle_count_q >= timeout_q);
     end
   end
@@ -781,7 +832,6 @@ module lu_ingress #(
       if (!reset_q) begin
         free_banks_q[lane] <= 2'd2;
         hold_q[lane]       <= 5'd0;
-        pending_q[lane]    <= 16'd0;
         fresh_q[lane]      <= 2'd0;
       end else begin
         if (freed_q[lane] && !opened[lane]) begin
@@ -791,9 +841,8 @@ module lu_ingress #(
           free_banks_q[lane] <= free_banks_q[lane] - 2'd1;
         end
         if (closed[lane]) begin
-          hold_q[lane]    <= HOLD_CYCLES;
-          pending_q[lane] <= bank_estimate_q;
-          fresh_q[lane]   <= 2'd3;
+          hold_q[lane]  <= HOLD_CYCLES;
+          fresh_q[lane] <= 2'd3;
         end else begin
           if (hold_q[lane] != 5'd0) begin
             hold_q[lane] <= hold_q[lane] - 5'd1;
@@ -802,6 +851,26 @@ module lu_ingress #(
             fresh_q[lane] <= fresh_q[lane] - 2'd1;
           end
         end
+      end
+    end
+  end
+
+  // estimate of the bank just closed, one gate per lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pending
+    logic pending_clk;
+
+    lu_clock_gate u_pending_gate (
+      .clk       (clk),
+      .enable    (!reset_q || closed[lane]),
+      .scan_en   (scan_en),
+      .gated_clk (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+      if (!reset_q) begin
+        pending_q[lane] <= 16'd0;
+      end else begin
+        pending_q[lane] <= bank_estimate_q;
       end
     end
   end
@@ -829,25 +898,55 @@ module lu_ingress #(
   always_ff @(posedge clk) begin
     if (!reset_q) begin
       count_event_q    <= '0;
-      count_low_q      <= '0;
-      count_high_q     <= '0;
       count_low_full_q <= '0;
       busy_q           <= 1'b0;
     end else begin
       count_event_q <= count_event;
       for (int counter = 0; counter < COUNTERS; counter++) begin
         if (count_event_q[counter]) begin
-          count_low_q[counter]      <= count_low_q[counter] + 16'd1;
           count_low_full_q[counter] <= count_low_q[counter] == 16'hfffe;
-          if (count_low_full_q[counter]) begin
-            count_high_q[counter] <= count_high_q[counter] + 16'd1;
-          end
         end else begin
           count_low_full_q[counter] <= count_low_q[counter] == 16'hffff;
         end
       end
       busy_q <= bank_open_q | !between | dropping_q | (entry_valid_q != '0) | ibus_valid_q | order_push_q
               | (count_event_q != '0);
+    end
+  end
+
+  // counter halves, one gate each
+  for (genvar counter = 0; counter < COUNTERS; counter++) begin : g_counter
+    logic count_low_clk;
+    logic count_high_clk;
+
+    lu_clock_gate u_count_low_gate (
+      .clk       (clk),
+      .enable    (!reset_q || count_event_q[counter]),
+      .scan_en   (scan_en),
+      .gated_clk (count_low_clk)
+    );
+
+    lu_clock_gate u_count_high_gate (
+      .clk       (clk),
+      .enable    (!reset_q || (count_event_q[counter] && count_low_full_q[counter])),
+      .scan_en   (scan_en),
+      .gated_clk (count_high_clk)
+    );
+
+    always_ff @(posedge count_low_clk) begin
+      if (!reset_q) begin
+        count_low_q[counter] <= 16'd0;
+      end else begin
+        count_low_q[counter] <= count_low_q[counter] + 16'd1;
+      end
+    end
+
+    always_ff @(posedge count_high_clk) begin
+      if (!reset_q) begin
+        count_high_q[counter] <= 16'd0;
+      end else begin
+        count_high_q[counter] <= count_high_q[counter] + 16'd1;
+      end
     end
   end
 

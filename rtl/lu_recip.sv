@@ -50,9 +50,19 @@ module lu_recip #(
   logic [LANES-1:0] grant;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_queue
-    always_ff @(posedge clk) begin
-      if (req_valid[lane]) begin
-        queue_entry[lane][queue_write[lane]] <= req_value[lane*32 +: 32];
+    // one gate per entry, opened by a request that the entry takes
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic entry_clk;
+
+      lu_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (req_valid[lane] && (queue_write[lane] == 1'(entry))),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        queue_entry[lane][entry] <= req_value[lane*32 +: 32];
       end
     end
 
