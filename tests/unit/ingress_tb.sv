@@ -607,6 +607,20 @@ module ingress_tb;
     if (count_matrices != 0 || count_malformed != 0 || count_timeout_closes != 0 || ibus_valid) begin
       fail("state left after reset");
     end
+
+    // Registers behind clock gates reload their reset values only through
+    // the gate's enable. These few reach no port before they are loaded
+    // anew, so they are read inside.
+    if (dut.bank_lane_q != '0 || dut.bank_order_q != 6'd4 || dut.bank_last_row_q != 5'd3
+        || dut.bank_last_beat_q != 3'd0 || dut.bank_stride_log2_q != 2'd0 || dut.bank_keep_q != 4'b1111
+        || dut.bank_capacity_q != 4'd1 || dut.sequence_q != 16'd0 || dut.idle_count_q != 16'd0) begin
+      fail("bank descriptor or count left after reset");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dut.pending_q[lane] != 16'd0) begin
+        fail($sformatf("estimate of lane %0d left after reset", lane));
+      end
+    end
   endtask
 
   // give every lane back its two banks
@@ -1052,6 +1066,23 @@ module ingress_tb;
     end
     wait_drained();
     check_counters();
+
+    // a one-cycle reset while an open bank's idle count is saturated
+    $display("test: reset with the idle count saturated");
+    begin
+      logic [15:0] timeout_before;
+      timeout_before   = cfg_idle_timeout;
+      cfg_idle_timeout = 16'd0;
+      wait_cycles(4);
+      send_matrix(8, 0);
+      wait_drained();
+      wait_cycles(65600);
+      if (dut.idle_count_q != 16'hffff) begin
+        fail("idle count not saturated");
+      end
+      pulse_reset(1);
+      cfg_idle_timeout = timeout_before;
+    end
 
     // a one-cycle reset at an idle moment
     wait_cycles(100);
