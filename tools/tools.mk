@@ -77,7 +77,7 @@ define lec_run
 		"budget_wall_s: $(LEC_WALL_S)" \
 		"report_json: report.json" \
 		> $(1)/job.yaml
-	cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1; status=$$?; \
+	(cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1); status=$$?; \
 		tail -n 20 lec.log; \
 		if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
@@ -126,9 +126,65 @@ define mutant_lec_run
 		"budget_wall_s: $(MUTANT_LEC_WALL_S)" \
 		"report_json: report.json" \
 		> $(1)/job.yaml
-	cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1; status=$$?; \
+	(cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1); status=$$?; \
 		grep -v 'search is at work' lec.log | tail -n 8; \
 		if [ $$status -ne 0 ]; then echo "mutant equivalence: exit $$status, not proved"; exit 1; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Release 1.0 against the RTL, register by register:
+# $(call equiv_release_run,WORK_DIR,RTL_ROOT,EXPECT)
+# ----------------------------------------------------------------------------
+
+# The golden is release 1.0's RTL, taken from its commit with that commit's
+# file list, and the candidate the RTL under RTL_ROOT. Both are written as
+# generic gates before any optimization, with every register under its RTL
+# name, and compared in mode strict with registers paired one to one. A
+# library clock gate is read as the enable of the registers behind it, so a
+# group that trades its load multiplexer for a gate must load the same value
+# in every cycle from any state. scan_en is held at 0. EXPECT is equivalent,
+# or differs for a copy that must fail.
+RELEASE_COMMIT ?= ba19ab0
+EQUIV_WALL_S   ?= 600
+
+design_files = python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'
+
+define equiv_gates
+	cd $(2) && DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+		$(SYNTH) $(CURDIR)/tools/equiv_rtl.tcl $(abspath $(1))/$(3).gates.v $$($(design_files)) \
+		> $(abspath $(1))/$(3).log 2>&1 || { tail -n 30 $(abspath $(1))/$(3).log; exit 1; }
+	python3 tools/register_names.py < $(1)/$(3).gates.v > $(1)/in/$(3).v
+endef
+
+define equiv_release_run
+	rm -rf $(1)/in $(1)/golden $(1)/job.yaml $(1)/report.json $(1)/registers.txt && mkdir -p $(1)/in $(1)/golden
+	git cat-file -e $(RELEASE_COMMIT)^{commit}
+	git archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(1)/golden
+	$(call equiv_gates,$(1),$(1)/golden,golden)
+	$(call equiv_gates,$(1),$(2),candidate)
+	printf '%s\n' \
+		"input_paths: ['in/golden.v', 'in/candidate.v']" \
+		"verilog_design1_top: $(DESIGN)" \
+		"verilog_design2_top: $(DESIGN)" \
+		"liberty_files: [$(subst $(space),$(comma) ,$(strip $(lec_libs)))]" \
+		"fine_cells: both" \
+		"registers: paired" \
+		"mode: strict" \
+		"clock: [clk, lite_clk]" \
+		"clock_gates: as_enables" \
+		"constants: {scan_en: 0}" \
+		"control_rule: on" \
+		"controls: plain" \
+		"no_guess: true" \
+		"threads: $(LEC_THREADS)" \
+		"budget_wall_s: $(EQUIV_WALL_S)" \
+		"max_reported_differences: 1000" \
+		"report_json: report.json" \
+		> $(1)/job.yaml
+	(cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1); status=$$?; \
+		grep -v 'search is at work' $(1)/lec.log | tail -n 3; \
+		python3 tools/register_verdicts.py --report $(1)/report.json --golden $(1)/in/golden.v \
+			--candidate $(1)/in/candidate.v --status $$status --expect $(3) --out $(1)/registers.txt
 endef
 
 # ----------------------------------------------------------------------------
