@@ -359,6 +359,37 @@ mutant-proof: $(MUTANT_PATCH) $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 	$(call mutant_lec_run,$(MUTANT_DIR)/$(basename $(notdir $(MUTANT_PATCH))),$(MUTANT_PATCH),$(RTL))
 
 # ----------------------------------------------------------------------------
+# Equivalence with release 1.0
+# ----------------------------------------------------------------------------
+
+# Every register of the RTL must hold the value that release 1.0's holds in
+# every cycle. The verdict of each register stands in registers.txt of the
+# work folder. EQUIV_RTL_ROOT may name another checkout or a copy that holds
+# rtl/ and design.json.
+EQUIV_DIR      := $(BUILD)/equiv_release
+EQUIV_RTL_ROOT ?= .
+
+.PHONY: equiv-release equiv-release-bad
+
+equiv-release:
+	@mkdir -p $(EQUIV_DIR)
+	$(call equiv_release_run,$(EQUIV_DIR),$(EQUIV_RTL_ROOT),equivalent)
+
+# A copy of the RTL whose named clock gate has lost the reset term of its
+# enable must fail the same proof as not equivalent. The target passes only
+# then, and the change stands in bad.patch of its work folder.
+EQUIV_BAD_DIR  := $(BUILD)/equiv_release_bad
+EQUIV_BAD_FILE ?= rtl/lu_lane.sv
+EQUIV_BAD_GATE ?= u_lane_gate
+
+equiv-release-bad:
+	rm -rf $(EQUIV_BAD_DIR)/copy && mkdir -p $(EQUIV_BAD_DIR)/copy
+	cp -r $(EQUIV_RTL_ROOT)/rtl $(EQUIV_RTL_ROOT)/design.json $(EQUIV_BAD_DIR)/copy/
+	python3 tests/equiv/drop_reset_term.py $(EQUIV_BAD_DIR)/copy/$(EQUIV_BAD_FILE) $(EQUIV_BAD_GATE)
+	cd $(EQUIV_BAD_DIR) && diff -ru $(abspath $(EQUIV_RTL_ROOT))/rtl copy/rtl > bad.patch; test $$? -eq 1
+	$(call equiv_release_run,$(EQUIV_BAD_DIR),$(EQUIV_BAD_DIR)/copy,differs)
+
+# ----------------------------------------------------------------------------
 # Unit benches
 # ----------------------------------------------------------------------------
 
