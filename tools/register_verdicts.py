@@ -134,7 +134,7 @@ def main():
         problems.append(f"exit {args.status}, but the report gives {report.get('exit_code')}")
     paired = report.get("registers", {}).get("paired")
     stores = report.get("counted", {}).get("stores", [None, None])
-    opened = [len(gates) for gates in report.get("opened", [[], []])]
+    opened = report.get("opened_count") or [len(gates) for gates in report.get("opened", [[], []])]
     common = sum(1 for name in names if name in golden and name in candidate)
     if args.status == 0:
         if paired is None or None in stores or any(store - gates != paired for store, gates in zip(stores, opened)):
