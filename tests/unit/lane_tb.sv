@@ -589,7 +589,7 @@ module lane_tb;
     if (u_lane.bank_state[0] != 3'd0 || u_lane.bank_state[1] != 3'd0 || u_lane.load_bank
         || u_lane.factor_bank || u_lane.drain_bank || u_lane.grant_pending || u_lane.tap_valid
         || u_lane.record_present[0] != 8'd0 || u_lane.record_present[1] != 8'd0
-        || u_lane.factor_active || u_lane.drain_active || u_lane.u_factor.searching
+        || u_lane.remaining != 16'd0 || u_lane.factor_active || u_lane.drain_active || u_lane.u_factor.searching
         || u_lane.u_factor.rd_desc.kind != 2'd0 || u_lane.u_factor.pv_waiting
         || u_lane.u_factor.pv_loading || u_lane.u_drain.gen_active || u_lane.own_valid
         || freed || busy || busy_cycles != 16'd0 || rcp_req_valid || ebus_out_valid
@@ -604,8 +604,8 @@ module lane_tb;
                u_lane.factor_active, u_lane.drain_active, u_lane.u_factor.searching,
                u_lane.u_factor.rd_desc.kind, u_lane.u_factor.pv_waiting,
                u_lane.u_factor.pv_loading, u_lane.u_drain.gen_active, u_lane.own_valid);
-      $display("  freed %0d busy %0d busy_cycles %0d request %0d out %0d in_ready %0d", freed, busy,
-               busy_cycles, rcp_req_valid, ebus_out_valid, ebus_in_ready);
+      $display("  freed %0d busy %0d busy_cycles %0d remaining %0d request %0d out %0d in_ready %0d",
+               freed, busy, busy_cycles, u_lane.remaining, rcp_req_valid, ebus_out_valid, ebus_in_ready);
     end
   endtask
 
