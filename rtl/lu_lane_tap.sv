@@ -29,7 +29,10 @@ module lu_lane_tap (
   input  logic         down_ready
 );
 
+  // each entry is written under its own gate
+  /* verilator lint_off MULTIDRIVEN */
   logic [137:0] entries [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   count;
   logic         read_ptr;
   logic         write_ptr;
@@ -80,9 +83,19 @@ module lu_lane_tap (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_up || own_take) begin
-      entries[write_ptr] <= push_value;
+  // one gate per entry
+  for (genvar index = 0; index < 2; index++) begin : g_entry
+    logic entry_clk;
+
+    lu_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    ((push_up || own_take) && write_ptr == index[0]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[index] <= push_value;
     end
   end
 
