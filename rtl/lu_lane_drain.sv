@@ -56,26 +56,32 @@ module lu_lane_drain #(
   logic       last_perm;
 
   logic [3:0] order_words;
+  logic       geometry_clk;
 
   assign order_words = 4'((order + 6'd3) >> 2);
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      n         <= order;
-      last_word <= 3'(order_words - 4'd1);
-      filled    <= present;
-      bank_q    <= bank;
-      last_row  <= 5'(order - 6'd1);
-      last_perm <= order > 6'd16;
-      if (order_words == 4'd1) begin
-        stride_log <= 2'd0;
-      end else if (order_words == 4'd2) begin
-        stride_log <= 2'd1;
-      end else if (order_words <= 4'd4) begin
-        stride_log <= 2'd2;
-      end else begin
-        stride_log <= 2'd3;
-      end
+  lu_clock_gate u_geometry_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk) begin
+    n         <= order;
+    last_word <= 3'(order_words - 4'd1);
+    filled    <= present;
+    bank_q    <= bank;
+    last_row  <= 5'(order - 6'd1);
+    last_perm <= order > 6'd16;
+    if (order_words == 4'd1) begin
+      stride_log <= 2'd0;
+    end else if (order_words == 4'd2) begin
+      stride_log <= 2'd1;
+    end else if (order_words <= 4'd4) begin
+      stride_log <= 2'd2;
+    end else begin
+      stride_log <= 2'd3;
     end
   end
 
@@ -110,6 +116,8 @@ module lu_lane_drain #(
   logic [2:0] fifo_count;
   logic       credit;
   logic       issue;
+  logic       slot_step;
+  logic       slot_clk;
 
   logic [7:0] later_slots;
   logic       more_slots;
@@ -142,14 +150,32 @@ module lu_lane_drain #(
   assign credit = {1'b0, fifo_count} + {3'd0, a_valid} + {3'd0, b_valid} < 4'(Depth);
   assign issue  = gen_active && credit;
 
+  // status beat issued with a later slot still to drain
+  assign slot_step = issue && gen_kind != KindData && gen_kind != KindPerm && more_slots;
+
+  lu_clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (reset_n && (start || slot_step)),
+    .scan_en   (scan_en),
+    .gated_clk (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    if (start) begin
+      gen_slot  <= first_slot;
+      gen_sbase <= 6'(first_slot * order);
+    end else begin
+      gen_slot  <= next_slot;
+      gen_sbase <= 6'(next_slot * n);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       gen_active <= 1'b0;
     end else if (start) begin
       gen_active <= present != 8'd0;
       gen_kind   <= KindData;
-      gen_slot   <= first_slot;
-      gen_sbase  <= 6'(first_slot * order);
       gen_row    <= 5'd0;
       gen_word   <= 3'd0;
       gen_perm   <= 1'b0;
@@ -178,10 +204,7 @@ module lu_lane_drain #(
         end
         default: begin
           gen_kind <= KindData;
-          if (more_slots) begin
-            gen_slot  <= next_slot;
-            gen_sbase <= 6'(next_slot * n);
-          end else begin
+          if (!more_slots) begin
             gen_active <= 1'b0;
           end
         end
@@ -295,7 +318,10 @@ module lu_lane_drain #(
   // Output queue
   // ==========================================================================
 
+  // each entry is written under its own gate
+  /* verilator lint_off MULTIDRIVEN */
   logic [137:0] fifo [Depth];
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   fifo_read;
   logic [1:0]   fifo_write;
 
@@ -319,9 +345,19 @@ module lu_lane_drain #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b_valid) begin
-      fifo[fifo_write] <= {b_data, b_user, b_last, b_bank_last};
+  // one gate per entry
+  for (genvar index = 0; index < Depth; index++) begin : g_fifo
+    logic entry_clk;
+
+    lu_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (b_valid && fifo_write == 2'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo[index] <= {b_data, b_user, b_last, b_bank_last};
     end
   end
 
