@@ -101,6 +101,7 @@ module lu_lane #(
   logic [7:0]   tap_addr;
   logic [10:0]  tap_aux;
   logic [127:0] tap_data;
+  logic         tap_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -110,14 +111,19 @@ module lu_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ibus_in_valid) begin
-      tap_lane <= ibus_in_lane;
-      tap_op   <= ibus_in_op;
-      tap_addr <= ibus_in_addr;
-      tap_aux  <= ibus_in_aux;
-      tap_data <= ibus_in_data;
-    end
+  lu_clock_gate u_tap_gate (
+    .clk       (clk),
+    .enable    (ibus_in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    tap_lane <= ibus_in_lane;
+    tap_op   <= ibus_in_op;
+    tap_addr <= ibus_in_addr;
+    tap_aux  <= ibus_in_aux;
+    tap_data <= ibus_in_data;
   end
 
   assign ibus_out_valid = tap_valid;
@@ -141,9 +147,12 @@ module lu_lane #(
   // ==========================================================================
 
   logic [2:0]  bank_state [2];
+  // each entry is written under its own gate
+  /* verilator lint_off MULTIDRIVEN */
   logic [5:0]  bank_order [2];
   logic [3:0]  bank_capacity [2];
   logic [15:0] bank_expected [2];
+  /* verilator lint_on MULTIDRIVEN */
   logic        load_bank;
   logic        factor_bank;
   logic        drain_bank;
@@ -154,7 +163,9 @@ module lu_lane #(
   logic        factor_done;
   logic        drain_active;
   logic        drain_done;
+  logic        factor_begin;
   logic [15:0] remaining;
+  logic        remaining_clk;
   logic [15:0] close_expected;
 
   // Factoring cycles of a bank filled to S(n), measured on the lane
@@ -194,6 +205,8 @@ module lu_lane #(
     endcase
   end
 
+  assign factor_begin = !factor_start && bank_state[factor_bank] == BankClosed;
+
   always_ff @(posedge lane_clk) begin
     if (!reset_q) begin
       bank_state[0] <= BankEmpty;
@@ -205,7 +218,6 @@ module lu_lane #(
       factor_start  <= 1'b0;
       drain_start   <= 1'b0;
       freed         <= 1'b0;
-      remaining     <= 16'd0;
     end else begin
       factor_start <= 1'b0;
       drain_start  <= 1'b0;
@@ -213,24 +225,17 @@ module lu_lane #(
 
       // close
       if (tap_close) begin
-        bank_state[load_bank]    <= BankClosed;
-        bank_order[load_bank]    <= tap_data[5:0];
-        bank_capacity[load_bank] <= tap_data[13:10];
-        bank_expected[load_bank] <= close_expected;
-        load_bank                <= !load_bank;
+        bank_state[load_bank] <= BankClosed;
+        load_bank             <= !load_bank;
       end
 
       // factoring, in closing order
-      if (!factor_start && bank_state[factor_bank] == BankClosed) begin
+      if (factor_begin) begin
         bank_state[factor_bank] <= BankFactoring;
         factor_start            <= 1'b1;
-        remaining               <= bank_expected[factor_bank];
       end else if (factor_done) begin
         bank_state[factor_bank] <= BankDone;
         factor_bank             <= !factor_bank;
-        remaining               <= 16'd0;
-      end else if (remaining != 16'd0) begin
-        remaining <= remaining - 16'd1;
       end
 
       // drain, in factoring order, one bank per grant
@@ -249,15 +254,57 @@ module lu_lane #(
     end
   end
 
+  // bank descriptors, written at close
+  for (genvar index = 0; index < 2; index++) begin : g_descriptor
+    logic descriptor_clk;
+
+    lu_clock_gate u_descriptor_gate (
+      .clk       (lane_clk),
+      .enable    (reset_q && tap_close && load_bank == index[0]),
+      .scan_en   (scan_en),
+      .gated_clk (descriptor_clk)
+    );
+
+    always_ff @(posedge descriptor_clk) begin
+      bank_order[index]    <= tap_data[5:0];
+      bank_capacity[index] <= tap_data[13:10];
+      bank_expected[index] <= close_expected;
+    end
+  end
+
+  // factoring cycles left
+  lu_clock_gate u_remaining_gate (
+    .clk       (lane_clk),
+    .enable    (!reset_q || factor_begin || factor_done || remaining != 16'd0),
+    .scan_en   (scan_en),
+    .gated_clk (remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk) begin
+    if (!reset_q) begin
+      remaining <= 16'd0;
+    end else if (factor_begin) begin
+      remaining <= bank_expected[factor_bank];
+    end else if (factor_done) begin
+      remaining <= 16'd0;
+    end else begin
+      remaining <= remaining - 16'd1;
+    end
+  end
+
   // ==========================================================================
   // Matrix records: sequence, malformed, present, pivot flags
   // ==========================================================================
 
-  logic [15:0] record_sequence [2][8];
-  logic        record_malformed [2][8];
-  logic [7:0]  record_present [2];
-  logic [2:0]  record_flags [2][8];
-  logic [5:0]  record_first [2][8];
+  // The slots are packed so that every sequence bit keeps its netlist name
+  // (bank, then 16 slot + bit) now that each slot has its own gate.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0][15:0] record_sequence [2];
+  logic             record_malformed [2][8];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [7:0]       record_present [2];
+  logic [2:0]       record_flags [2][8];
+  logic [5:0]       record_first [2][8];
 
   logic        flag_valid;
   logic [2:0]  flag_slot;
@@ -278,11 +325,26 @@ module lu_lane #(
     end
   end
 
-  always_ff @(posedge lane_clk) begin
-    if (tap_meta) begin
-      record_sequence[load_bank][tap_addr[2:0]]  <= tap_data[15:0];
-      record_malformed[load_bank][tap_addr[2:0]] <= tap_data[16];
+  // sequence and malformed flag, one gate per slot
+  for (genvar bank = 0; bank < 2; bank++) begin : g_record_bank
+    for (genvar slot = 0; slot < 8; slot++) begin : g_record_slot
+      logic record_clk;
+
+      lu_clock_gate u_record_gate (
+        .clk       (lane_clk),
+        .enable    (tap_meta && load_bank == bank[0] && tap_addr[2:0] == 3'(slot)),
+        .scan_en   (scan_en),
+        .gated_clk (record_clk)
+      );
+
+      always_ff @(posedge record_clk) begin
+        record_sequence[bank][slot]  <= tap_data[15:0];
+        record_malformed[bank][slot] <= tap_data[16];
+      end
     end
+  end
+
+  always_ff @(posedge lane_clk) begin
     if (factor_start) begin
       for (int slot = 0; slot < 8; slot++) begin
         record_flags[factor_bank][slot] <= 3'd0;
