@@ -43,15 +43,22 @@ module lu_pivot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      first_q <= in_first;
-      last_q  <= in_last;
-      value_q <= in_value;
-      row_q   <= in_row;
-      phys_q  <= in_phys;
-      tag_q   <= in_tag;
-    end
+  logic capture_clk;
+
+  lu_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    first_q <= in_first;
+    last_q  <= in_last;
+    value_q <= in_value;
+    row_q   <= in_row;
+    phys_q  <= in_phys;
+    tag_q   <= in_tag;
   end
 
   // --------------------------------------------------------------------------
@@ -90,13 +97,23 @@ module lu_pivot (
   // ties keep the earlier row
   assign take = first_q || value_rank > best_rank;
 
+  logic best_clk;
+
+  lu_clock_gate u_best_gate (
+    .clk       (clk),
+    .enable    (valid_q && take),
+    .scan_en   (scan_en),
+    .gated_clk (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_rank  <= value_rank;
+    best_value <= value_q;
+    best_row   <= row_q;
+    best_phys  <= phys_q;
+  end
+
   always_ff @(posedge clk) begin
-    if (valid_q && take) begin
-      best_rank  <= value_rank;
-      best_value <= value_q;
-      best_row   <= row_q;
-      best_phys  <= phys_q;
-    end
     if (valid_q && first_q) begin
       head_phys <= phys_q;
     end
@@ -114,14 +131,21 @@ module lu_pivot (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_q && last_q) begin
-      pivot_value <= take ? value_q : best_value;
-      pivot_row   <= take ? row_q : best_row;
-      pivot_phys  <= take ? phys_q : best_phys;
-      first_phys  <= first_q ? phys_q : head_phys;
-      done_tag    <= tag_q;
-    end
+  logic result_clk;
+
+  lu_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (valid_q && last_q),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    pivot_value <= take ? value_q : best_value;
+    pivot_row   <= take ? row_q : best_row;
+    pivot_phys  <= take ? phys_q : best_phys;
+    first_phys  <= first_q ? phys_q : head_phys;
+    done_tag    <= tag_q;
   end
 
 endmodule
