@@ -147,24 +147,31 @@ module lu_lane_factor (
 
   assign order_words = 4'((order + 6'd3) >> 2);
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      n         <= order;
-      last_word <= 3'(order_words - 4'd1);
-      slots     <= capacity;
-      filled    <= present;
-      last_step <= 5'(order - 6'd2);
-      last_row  <= 5'(order - 6'd1);
-      wide_rows <= order_words > 4'd4;
-      if (order_words == 4'd1) begin
-        stride_log <= 2'd0;
-      end else if (order_words == 4'd2) begin
-        stride_log <= 2'd1;
-      end else if (order_words <= 4'd4) begin
-        stride_log <= 2'd2;
-      end else begin
-        stride_log <= 2'd3;
-      end
+  logic geometry_clk;
+
+  lu_clock_gate u_geometry_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk) begin
+    n         <= order;
+    last_word <= 3'(order_words - 4'd1);
+    slots     <= capacity;
+    filled    <= present;
+    last_step <= 5'(order - 6'd2);
+    last_row  <= 5'(order - 6'd1);
+    wide_rows <= order_words > 4'd4;
+    if (order_words == 4'd1) begin
+      stride_log <= 2'd0;
+    end else if (order_words == 4'd2) begin
+      stride_log <= 2'd1;
+    end else if (order_words <= 4'd4) begin
+      stride_log <= 2'd2;
+    end else begin
+      stride_log <= 2'd3;
     end
   end
 
@@ -223,6 +230,10 @@ module lu_lane_factor (
   // State declarations
   // ==========================================================================
 
+  // Descriptor fields and buffer entries load through gates of their own,
+  // each in a block of its own, which the linter reports as several drivers.
+  /* verilator lint_off MULTIDRIVEN */
+
   // The issue stage and the write-back history use only part of a
   // descriptor, and synthesis removes the unused fields.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -231,6 +242,17 @@ module lu_lane_factor (
   history_t    hist1;
   history_t    hist2;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  logic [7:0]   rowbase [2];
+  logic [4:0]   physrow [2];
+  logic [127:0] row_buffer [2];
+  logic [127:0] pivot_buffer [8];
+  logic [31:0]  fifo_value [8];
+  logic [31:0]  l_reg [2];
+  logic [127:0] write_word;
+
+  /* verilator lint_on MULTIDRIVEN */
+
   logic        rd_fresh;
 
   logic        searching;
@@ -238,24 +260,15 @@ module lu_lane_factor (
   logic [4:0]  search_row;
   logic [5:0]  search_sbase;
 
-  logic [7:0]  rowbase [2];
-  logic [4:0]  physrow [2];
-  logic [127:0] row_buffer [2];
-  logic [127:0] pivot_buffer [8];
-
   logic [7:0]  known;
   logic [1:0]  buffer_busy;
   logic [1:0]  buffer_go;
 
-  logic [31:0] fifo_value [8];
   logic [3:0]  alloc_ptr;
   logic [3:0]  req_ptr;
   logic [3:0]  resp_ptr;
   logic [3:0]  head_ptr;
   logic [31:0] r_cur;
-
-  logic [31:0] l_reg [2];
-  logic [127:0] write_word;
 
   read_t       rq;
   read_t       rq_next;
@@ -322,13 +335,32 @@ module lu_lane_factor (
     end
   end
 
+  // a response wins over an allocation of the same entry
+  for (genvar entry = 0; entry < 8; entry++) begin : g_fifo
+    logic alloc_hit;
+    logic resp_hit;
+    logic fifo_clk;
+
+    assign alloc_hit = fin_alloc && alloc_ptr[2:0] == 3'(entry);
+    assign resp_hit  = rcp_resp_valid && resp_ptr[2:0] == 3'(entry);
+
+    lu_clock_gate u_fifo_gate (
+      .clk       (clk),
+      .enable    (alloc_hit || resp_hit),
+      .scan_en   (scan_en),
+      .gated_clk (fifo_clk)
+    );
+
+    always_ff @(posedge fifo_clk) begin
+      if (resp_hit) begin
+        fifo_value[entry] <= rcp_resp_value;
+      end else begin
+        fifo_value[entry] <= pivot_value;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (fin_alloc) begin
-      fifo_value[alloc_ptr[2:0]] <= pivot_value;
-    end
-    if (rcp_resp_valid) begin
-      fifo_value[resp_ptr[2:0]] <= rcp_resp_value;
-    end
     rcp_req_value <= fifo_value[req_ptr[2:0]];
   end
 
@@ -377,21 +409,37 @@ module lu_lane_factor (
     if (!reset_n) begin
       searching <= 1'b0;
     end else if (start) begin
-      searching    <= 1'b1;
-      search_slot  <= 3'd0;
-      search_row   <= 5'd0;
-      search_sbase <= 6'd0;
+      searching  <= 1'b1;
+      search_row <= 5'd0;
     end else if (searching) begin
       if (search_row == last_row) begin
-        search_row   <= 5'd0;
-        search_slot  <= search_slot + 3'd1;
-        search_sbase <= search_sbase + n;
+        search_row <= 5'd0;
         if ({1'b0, search_slot} + 4'd1 == slots) begin
           searching <= 1'b0;
         end
       end else begin
         search_row <= search_row + 5'd1;
       end
+    end
+  end
+
+  // slot and base move on at the last row of each slot
+  logic search_clk;
+
+  lu_clock_gate u_search_gate (
+    .clk       (clk),
+    .enable    (reset_n && (start || (searching && search_row == last_row))),
+    .scan_en   (scan_en),
+    .gated_clk (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
+    if (start) begin
+      search_slot  <= 3'd0;
+      search_sbase <= 6'd0;
+    end else begin
+      search_slot  <= search_slot + 3'd1;
+      search_sbase <= search_sbase + n;
     end
   end
 
@@ -565,7 +613,6 @@ module lu_lane_factor (
       rd_fresh     <= 1'b0;
       head_ptr     <= 4'd0;
     end else if (start) begin
-      rd_desc      <= '0;
       rd_desc.kind <= KindWait;
       ld_desc.kind <= KindNone;
       hist1.kind   <= KindNone;
@@ -575,20 +622,16 @@ module lu_lane_factor (
     end else begin
       if (boundary) begin
         if (rd_update) begin
-          rd_desc  <= nb;
-          rd_fresh <= nb.kind == KindRow || nb.kind == KindPro;
+          rd_desc.kind <= nb.kind;
+          rd_fresh     <= nb.kind == KindRow || nb.kind == KindPro;
         end
         if (advance) begin
-          ld_desc <= rd_desc;
+          ld_desc.kind <= rd_desc.kind;
         end else begin
           ld_desc.kind <= KindNone;
         end
-        hist1.kind   <= ld_desc.kind;
-        hist1.slot   <= ld_desc.slot;
-        hist1.step   <= ld_desc.step;
-        hist1.filled <= ld_desc.filled;
-        hist1.addr   <= ld_desc.addr;
-        hist2        <= hist1;
+        hist1.kind <= ld_desc.kind;
+        hist2.kind <= hist1.kind;
         if (pop) begin
           head_ptr <= head_ptr + 4'd1;
         end
@@ -598,10 +641,70 @@ module lu_lane_factor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (boundary && pop) begin
-      r_cur <= fifo_value[head_ptr[2:0]];
+  // The kind field leads each descriptor and keeps its reset above. The
+  // fields below it hold through reset and load through these gates.
+  localparam int DescBody = $bits(desc_t) - 2;
+
+  logic descriptor_clk;
+  logic issue_clk;
+  logic history_clk;
+
+  lu_clock_gate u_descriptor_gate (
+    .clk       (clk),
+    .enable    (reset_n && (start || (boundary && rd_update))),
+    .scan_en   (scan_en),
+    .gated_clk (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    if (start) begin
+      rd_desc[DescBody-1:0] <= '0;
+    end else begin
+      rd_desc[DescBody-1:0] <= nb[DescBody-1:0];
     end
+  end
+
+  lu_clock_gate u_issue_gate (
+    .clk       (clk),
+    .enable    (reset_n && !start && boundary && advance),
+    .scan_en   (scan_en),
+    .gated_clk (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    ld_desc[DescBody-1:0] <= rd_desc[DescBody-1:0];
+  end
+
+  lu_clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (reset_n && !start && boundary),
+    .scan_en   (scan_en),
+    .gated_clk (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    hist1.slot   <= ld_desc.slot;
+    hist1.step   <= ld_desc.step;
+    hist1.filled <= ld_desc.filled;
+    hist1.addr   <= ld_desc.addr;
+    hist2.slot   <= hist1.slot;
+    hist2.step   <= hist1.step;
+    hist2.filled <= hist1.filled;
+    hist2.addr   <= hist1.addr;
+  end
+
+  // current reciprocal, taken at the first multiplier of a slot-step
+  logic reciprocal_clk;
+
+  lu_clock_gate u_reciprocal_gate (
+    .clk       (clk),
+    .enable    (boundary && pop),
+    .scan_en   (scan_en),
+    .gated_clk (reciprocal_clk)
+  );
+
+  always_ff @(posedge reciprocal_clk) begin
+    r_cur <= fifo_value[head_ptr[2:0]];
   end
 
   // no write-back pending and no word to issue at this boundary
@@ -668,10 +771,6 @@ module lu_lane_factor (
     end else if (start) begin
       pv_waiting  <= 1'b1;
       pv_loading  <= 1'b0;
-      pv_slot     <= 3'd0;
-      pv_step     <= 5'd0;
-      pv_sbase    <= 6'd0;
-      pv_pb       <= 1'b0;
       known       <= 8'd0;
       buffer_busy <= 2'b00;
       buffer_go   <= 2'b00;
@@ -698,10 +797,6 @@ module lu_lane_factor (
           buffer_go[pv_pb] <= 1'b1;
           pv_loading       <= 1'b0;
           pv_waiting       <= pv_next.exists;
-          pv_slot          <= pv_next.slot;
-          pv_step          <= pv_next.step;
-          pv_sbase         <= pv_next.sbase;
-          pv_pb            <= !pv_pb;
         end else begin
           pv_word <= pv_word + 3'd1;
         end
@@ -712,6 +807,30 @@ module lu_lane_factor (
         buffer_busy[ld_desc.pb] <= 1'b0;
         buffer_go[ld_desc.pb]   <= 1'b0;
       end
+    end
+  end
+
+  // slot-step of the next pivot row, after the last word of this one
+  logic loader_clk;
+
+  lu_clock_gate u_loader_gate (
+    .clk       (clk),
+    .enable    (reset_n && (start || (pv_issue && pv_word == last_word))),
+    .scan_en   (scan_en),
+    .gated_clk (loader_clk)
+  );
+
+  always_ff @(posedge loader_clk) begin
+    if (start) begin
+      pv_slot  <= 3'd0;
+      pv_step  <= 5'd0;
+      pv_sbase <= 6'd0;
+      pv_pb    <= 1'b0;
+    end else begin
+      pv_slot  <= pv_next.slot;
+      pv_step  <= pv_next.step;
+      pv_sbase <= pv_next.sbase;
+      pv_pb    <= !pv_pb;
     end
   end
 
@@ -818,15 +937,50 @@ module lu_lane_factor (
     rt_phys  <= table_entry;
     rt_slot  <= rq.slot;
     rt_sbase <= rq.sbase;
-    if (rq.valid && rq.dest == DestRow && rq.use_table) begin
-      rowbase[rq.par] <= row_start;
-      physrow[rq.par] <= table_entry;
+  end
+
+  // row base and words, one of each per row parity
+  for (genvar parity = 0; parity < 2; parity++) begin : g_row
+    logic base_clk;
+    logic row_clk;
+
+    lu_clock_gate u_base_gate (
+      .clk       (clk),
+      .enable    (rq.valid && rq.dest == DestRow && rq.use_table && rq.par == 1'(parity)),
+      .scan_en   (scan_en),
+      .gated_clk (base_clk)
+    );
+
+    always_ff @(posedge base_clk) begin
+      rowbase[parity] <= row_start;
+      physrow[parity] <= table_entry;
     end
-    if (rt_dest == DestRow) begin
-      row_buffer[rt_par] <= sram_rdata;
+
+    lu_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (rt_dest == DestRow && rt_par == 1'(parity)),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_buffer[parity] <= sram_rdata;
     end
-    if (rt_dest == DestPivot) begin
-      pivot_buffer[pivot_slot(rt_pb, rt_pword)] <= sram_rdata;
+  end
+
+  // pivot-row buffer words
+  for (genvar word = 0; word < 8; word++) begin : g_pivot
+    logic pivot_clk;
+
+    lu_clock_gate u_pivot_gate (
+      .clk       (clk),
+      .enable    (rt_dest == DestPivot && pivot_slot(rt_pb, rt_pword) == 3'(word)),
+      .scan_en   (scan_en),
+      .gated_clk (pivot_clk)
+    );
+
+    always_ff @(posedge pivot_clk) begin
+      pivot_buffer[word] <= sram_rdata;
     end
   end
 
@@ -941,16 +1095,35 @@ module lu_lane_factor (
   // Results: multipliers, write word, pivot compare
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (out_tag.mult) begin
-      l_reg[!out_tag.par] <= fma_result;
-    end
+  // a multiplier goes to the entry of the other parity
+  for (genvar parity = 0; parity < 2; parity++) begin : g_multiplier
+    logic multiplier_clk;
 
-    // one enable per element, so that no write uses a variable part-select
-    for (int element = 0; element < 4; element++) begin
-      if (out_tag.valid && out_tag.elem == 2'(element)) begin
-        write_word[32*element +: 32] <= out_tag.lpos ? l_reg[out_tag.par] : fma_result;
-      end
+    lu_clock_gate u_multiplier_gate (
+      .clk       (clk),
+      .enable    (out_tag.mult && out_tag.par != 1'(parity)),
+      .scan_en   (scan_en),
+      .gated_clk (multiplier_clk)
+    );
+
+    always_ff @(posedge multiplier_clk) begin
+      l_reg[parity] <= fma_result;
+    end
+  end
+
+  // write word, one gate per element
+  for (genvar element = 0; element < 4; element++) begin : g_element
+    logic element_clk;
+
+    lu_clock_gate u_element_gate (
+      .clk       (clk),
+      .enable    (out_tag.valid && out_tag.elem == 2'(element)),
+      .scan_en   (scan_en),
+      .gated_clk (element_clk)
+    );
+
+    always_ff @(posedge element_clk) begin
+      write_word[32*element +: 32] <= out_tag.lpos ? l_reg[out_tag.par] : fma_result;
     end
   end
 
