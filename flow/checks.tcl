@@ -133,12 +133,14 @@ proc check_fill {} {
 }
 
 # check_slack SETUP_FLOOR HOLD_FLOOR: setup at the setup corner and hold at
-# the hold corner no worse than these slacks, so that later stages can close
+# the hold corner, in every mode loaded, no worse than these slacks, so that
+# later stages can close
 proc check_slack {setup_floor hold_floor} {
-    set setup [worst_slack -max -scene $::setup_corner]
-    set hold  [worst_slack -min -scene $::hold_corner]
+    set setup [worst_of max $::setup_corner]
+    set hold  [worst_of min $::hold_corner]
     puts [format "Check: setup %.1f ps at %s, hold %.1f ps at %s" $setup $::setup_corner $hold $::hold_corner]
     if {$setup < $setup_floor || $hold < $hold_floor} {
         error "slack below the floors of $setup_floor ps for setup and $hold_floor ps for hold"
     }
 }
+

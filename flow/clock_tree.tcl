@@ -94,8 +94,11 @@ for {set count 0} {$count < $balance_limit} {incr count} {
 # Constraints again, against the built trees
 # ----------------------------------------------------------------------------
 
-# Port budgets now count from the mean arrival at the registers.
+# Port budgets now count from the mean arrival at the registers. The shift
+# mode joins, so that repair sees the gates' enables and the scan paths at
+# both corners of both modes.
 read_constraints
+read_shift_constraints
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
@@ -118,13 +121,7 @@ check_macros
 check_supplies 1
 
 estimate_parasitics -placement
-foreach corner $corners {
-    puts "Corner $corner"
-    report_checks -path_delay max -scenes $corner -format slack_only
-    report_checks -path_delay min -scenes $corner -format slack_only
-}
-report_tns -max
-report_tns -min
+report_corners "clock tree"
 report_design_area
 report_checks -path_delay max -scenes $setup_corner -group_path_count 40 -format end \
     > $report_dir/clock_tree_setup_ends.rpt

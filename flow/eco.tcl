@@ -7,6 +7,7 @@ source [file dirname [info script]]/checks.tcl
 open_stage route
 set ::clock_tree_built 1
 read_constraints
+read_shift_constraints
 wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -45,8 +46,8 @@ proc cell_state {} {
 
 # misses: setup and hold misses against the margins, and electrical misses
 proc misses {} {
-    set setup [worst_slack -max -scene $::setup_corner]
-    set hold  [worst_slack -min -scene $::hold_corner]
+    set setup [worst_of max $::setup_corner]
+    set hold  [worst_of min $::hold_corner]
     dict create \
         setup_ps  $setup \
         hold_ps   $hold \

@@ -7,6 +7,7 @@ source [file dirname [info script]]/checks.tcl
 open_stage clock_tree
 set ::clock_tree_built 1
 read_constraints
+read_shift_constraints
 wire_values
 set_dont_use $dont_use_cells
 

@@ -15,11 +15,14 @@ foreach corner $corners {
     # do. The later FF release of SIMPLE lacks some arcs.
     foreach vt $vt_flavours {
         foreach family $cell_families {
-            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_*.lib*]] 0]
+            set file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${corner}_nldm_*.lib*]] 0]
+            read_liberty -corner $corner $file
+            lappend liberty_files($corner) $file
         }
     }
     # The SRAM has a typical view only, which serves both corners.
     read_liberty -corner $corner $sram_lib
+    lappend liberty_files($corner) $sram_lib
 }
 
 # open_stage NAME: the database that stage NAME saved
@@ -39,15 +42,36 @@ proc master_area {master} {
     expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
 }
 
-# read_constraints: the functional SDC, failing on names that match nothing
-proc read_constraints {} {
+# read_mode_sdc MODE FILE: one mode's constraints, failing on names that
+# match nothing
+proc read_mode_sdc {mode file} {
     utl::teeStringBegin
-    read_sdc $::sdc_func
+    read_sdc -mode $mode $file
     set log [utl::teeStringEnd]
     set unmatched [regexp -all -line {not found} $log]
     if {$unmatched} {
-        error "$::sdc_func: $unmatched constraint names match nothing"
+        error "$file: $unmatched constraint names match nothing"
     }
+}
+
+# read_constraints: the functional SDC. The first mode of a session takes
+# over the corners' scenes.
+proc read_constraints {} {
+    set_mode func
+    read_mode_sdc func $::sdc_func
+}
+
+# read_shift_constraints: the shift SDC as a second mode, with a scene at
+# every corner (shift_SS, shift_FF), so that repair and reports time both
+# modes. Parasitics must be read or estimated after it.
+proc read_shift_constraints {} {
+    read_mode_sdc shift $::sdc_shift
+    if {![llength [get_scenes -modes shift]]} {
+        foreach corner $::corners {
+            define_scene shift_$corner -mode shift -liberty $::liberty_files($corner)
+        }
+    }
+    set_mode func
 }
 
 # wire_values: layer RC of the kit, with clocks estimated on M5. The kit
@@ -60,15 +84,29 @@ proc wire_values {} {
     set_layer_rc -layer M9 -resistance $::m9_resistance
 }
 
-# report_corners TITLE: setup and hold slack of each corner, then TNS
+# report_corners TITLE: setup and hold slack of each scene, every corner
+# of every mode loaded, then TNS
 proc report_corners {title} {
-    foreach corner $::corners {
-        puts "Corner $corner, $title"
-        report_checks -path_delay max -scenes $corner -format slack_only
-        report_checks -path_delay min -scenes $corner -format slack_only
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        puts "Scene $name, $title"
+        report_checks -path_delay max -scenes $name -format slack_only
+        report_checks -path_delay min -scenes $name -format slack_only
     }
     report_tns -max
     report_tns -min
+}
+
+# worst_of DELAY CORNER: worst max or min slack at a corner over the modes
+# loaded
+proc worst_of {delay corner} {
+    set slacks {}
+    foreach scene [get_scenes] {
+        if {[get_name $scene] in [list $corner shift_$corner]} {
+            lappend slacks [worst_slack -$delay -scene [get_name $scene]]
+        }
+    }
+    tcl::mathfunc::min {*}$slacks
 }
 
 # run_hook NAME: the tool's own step of that name, where its hook file

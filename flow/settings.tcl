@@ -9,6 +9,7 @@ set layout_dir    $::env(LAYOUT_DIR)
 set report_dir    $layout_dir/reports
 set netlist       $::env(NETLIST)
 set sdc_func      $::env(SDC_FUNC)
+set sdc_shift     [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "[file dirname $sdc_func]/shift.sdc"}]
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
