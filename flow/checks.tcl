@@ -144,3 +144,35 @@ proc check_slack {setup_floor hold_floor} {
     }
 }
 
+# check_gate_trees: the registers below each register-group gate and its
+# copies lie within the tree's own skew bound (cts_max_skew) at the setup
+# corner. Lane gates reach most of a lane, so their skew is the tree's and is
+# reported only.
+proc check_gate_trees {} {
+    set gates [clock_gates]
+    set copies 0
+    set worst_group 0.0
+    set worst_lane 0.0
+    set over {}
+    dict for {gate cells} $gates {
+        incr copies [expr {[llength $cells] - 1}]
+        set registers [dict get [gate_sinks $cells] registers]
+        if {[llength $registers] < 2} continue
+        set times [lmap pin $registers { lindex [pin_arrival $pin $::setup_corner] 1 }]
+        set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+        if {[llength $registers] > $::gate_group_limit} {
+            set worst_lane [expr {max($worst_lane, $skew)}]
+            continue
+        }
+        set worst_group [expr {max($worst_group, $skew)}]
+        if {$skew > $::cts_max_skew} {
+            lappend over [format "%s: %.1f ps among %d registers" $gate $skew [llength $registers]]
+        }
+    }
+    if {[llength $over]} {
+        puts [join $over "\n"]
+        error "[llength $over] register-group gates have more skew below them than the tree's $::cts_max_skew ps"
+    }
+    puts [format "Check: %d clock gates and %d copies, skew below a register-group gate at most %.1f ps, below a lane gate %.1f ps, at %s" \
+        [dict size $gates] $copies $worst_group $worst_lane $::setup_corner]
+}

@@ -10,6 +10,58 @@ wire_values
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
+# Clock gates beside their groups
+# ----------------------------------------------------------------------------
+
+# Global placement leaves a gate where its enable logic pulls it, often tens
+# of um from its registers. Each register-group gate is moved to the middle
+# of its registers, so that its enable is repaired for the place where the
+# tree builder will leave it or its copies.
+set block [ord::get_db_block]
+
+# group_registers NET: the flip-flops that a gated clock net reaches through
+# buffers and inverters, or nothing if it reaches any other cell
+proc group_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set below [group_registers [[$inst findITerm Y] getNet]]
+            if {![llength $below]} {
+                return {}
+            }
+            lappend registers {*}$below
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+            lappend registers $inst
+        } else {
+            return {}
+        }
+    }
+    return $registers
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set registers [group_registers [[$inst findITerm GCLK] getNet]]
+    if {![llength $registers] || [llength $registers] > $gate_group_limit} continue
+    set x 0.0
+    set y 0.0
+    foreach register $registers {
+        set box [$register getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    $inst setLocation [expr {round($x / [llength $registers] - [$master getWidth] / 2.0)}] \
+                      [expr {round($y / [llength $registers] - [$master getHeight] / 2.0)}]
+    incr moved
+}
+puts "Gates: $moved register-group gates moved to the middle of their registers"
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 

@@ -48,6 +48,7 @@ check_constraints
 check_macros
 check_supplies 1
 check_slack $route_setup_floor $route_hold_floor
+check_gate_trees
 
 report_corners "global route"
 report_design_area

@@ -145,6 +145,75 @@ proc flip_flops {} {
     return $flops
 }
 
+# clock_gates: every clock gate cell by the gate it stands for, as a dict of
+# gate name and cells. The tree builder names a copy clone_N_ followed by the
+# gate's name, in which each character but letters and digits becomes an
+# underscore.
+proc clock_gates {} {
+    set cells [get_cells -hierarchical -filter {ref_name =~ ICG*}]
+    set originals [dict create]
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {![regexp {^clone_\d+_} $name]} {
+            dict set originals [regsub -all {[^A-Za-z0-9]} $name _] $name
+        }
+    }
+    set gates [dict create]
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {[regexp {^clone_\d+_(.*)$} $name -> flat] && [dict exists $originals $flat]} {
+            set name [dict get $originals $flat]
+        }
+        dict lappend gates $name $cell
+    }
+    lsort -stride 2 -dictionary $gates
+}
+
+# clock_sinks PIN: the input pins that the clock on PIN reaches through
+# buffers and inverters
+proc clock_sinks {pin} {
+    set sinks {}
+    set front [list $pin]
+    while {[llength $front]} {
+        set next {}
+        foreach driver $front {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+                set cell [get_cells -of_objects $load]
+                if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
+                    lappend next [get_pins -of_objects $cell -filter "direction == output"]
+                } else {
+                    lappend sinks $load
+                }
+            }
+        }
+        set front $next
+    }
+    return $sinks
+}
+
+# gate_sinks CELLS: what the clock of a gate and its copies reaches, as a
+# dict of registers (clock pins of flip-flops and SRAMs), srams, gates
+# (clock gates below) and other (any other pin)
+proc gate_sinks {cells} {
+    set found [dict create registers {} srams 0 gates 0 other {}]
+    foreach cell $cells {
+        foreach sink [clock_sinks [get_pins -of_objects $cell -filter "direction == output"]] {
+            set master [get_property [get_cells -of_objects $sink] ref_name]
+            if {[string match ICG* $master]} {
+                dict incr found gates
+            } elseif {$master eq $::sram_master} {
+                dict incr found srams
+                dict lappend found registers $sink
+            } elseif {[get_property $sink is_register_clock]} {
+                dict lappend found registers $sink
+            } else {
+                dict lappend found other $sink
+            }
+        }
+    }
+    return $found
+}
+
 # capturing FLOPS PINS: names of the registers whose data pins PINS reach
 proc capturing {flops pins} {
     set found [dict create]
@@ -200,15 +269,18 @@ proc crossing_registers {flops} {
     list lite_clk $lite_side clk [dict keys $core]
 }
 
-# register_arrival CELL CORNER: clock and late rising arrival at the
-# register's clock pin
-proc register_arrival {cell corner} {
-    set pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+# pin_arrival PIN CORNER: clock and late rising arrival at a clock pin
+proc pin_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp {\((\S+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} {
         error "no rising clock arrival at [get_full_name $pin]"
     }
     list $clock $late
+}
+
+# register_arrival CELL CORNER: the same at the register's clock pin
+proc register_arrival {cell corner} {
+    pin_arrival [get_pins -of_objects $cell -filter "is_register_clock == 1"] $corner
 }
 
 # mean_arrival FLOPS NAMES CORNER: mean late arrival at these registers
