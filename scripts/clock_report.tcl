@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl  Insertion delay and skew at port and crossing registers
+# clock_report.tcl  Clock arrival at port, crossing and gated registers
 # ----------------------------------------------------------------------------
 
 # make clock-report passes REPORT_DB, REPORT_SPEF and REPORT_FILE. Without
@@ -11,9 +11,11 @@ source [file dirname [info script]]/../flow/open.tcl
 set report_file $::env(REPORT_FILE)
 file mkdir [file dirname $report_file]
 
+# Both modes are loaded before the parasitics, so that every scene gets them.
 read_db $::env(REPORT_DB)
 set ::clock_tree_built 1
 read_constraints
+read_shift_constraints
 if {[file exists $::env(REPORT_SPEF)]} {
     read_spef $::env(REPORT_SPEF)
     set wires "extracted"
@@ -23,8 +25,12 @@ if {[file exists $::env(REPORT_SPEF)]} {
     set wires "estimated from the placement"
 }
 
+set faults {}
+set handle [open $report_file w]
+puts $handle "# clock report of [file tail $::env(REPORT_DB)], wires $wires, ps, late rising edge"
+
 # ----------------------------------------------------------------------------
-# Registers
+# Port and crossing registers
 # ----------------------------------------------------------------------------
 
 set flops [flip_flops]
@@ -47,16 +53,10 @@ set crossing [crossing_registers $flops]
 dict set groups crossing_clk      [dict get $crossing clk]
 dict set groups crossing_lite_clk [dict get $crossing lite_clk]
 
-# ----------------------------------------------------------------------------
-# Arrivals
-# ----------------------------------------------------------------------------
-
 # A group that holds registers of both clocks is reported by clock. A
 # register without a tree shows an arrival of 0, or the delay of an ideal
 # net that drives thousands of pins.
-set faults {}
-set handle [open $report_file w]
-puts $handle "# clock arrival at port and crossing registers of [file tail $::env(REPORT_DB)], wires $wires, ps, late rising edge"
+puts $handle ""
 puts $handle [format "%-18s %-9s %-6s %6s %9s %9s %9s %8s" group clock corner flops earliest mean latest spread]
 set means [dict create]
 dict for {group names} $groups {
@@ -95,11 +95,116 @@ foreach corner $corners {
         lappend faults [format "crossing at %s: clk and lite_clk differ by %.1f ps, over %s ps" $corner $gap $balance_tolerance]
     }
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+set gates [clock_gates]
+set gate_cells [concat {*}[dict values $gates]]
+if {![llength $gate_cells]} {
+    lappend faults "clock gates: none found"
+}
+
+# Arrivals at the gate's own clock pins and at its registers. Registers
+# behind a further gate count with that gate, and the skew bound is the
+# tree's own.
+puts $handle ""
+puts $handle [format "%-52s %6s %5s %5s %5s %-6s %9s %9s %9s %9s %8s" \
+    gate copies flops srams gates corner clock_pin earliest mean latest skew]
+set gate_count 0
+dict for {gate cells} $gates {
+    set sinks     [gate_sinks $cells]
+    set registers [dict get $sinks registers]
+    set srams     [dict get $sinks srams]
+    set below     [dict get $sinks gates]
+    foreach sink [dict get $sinks other] {
+        lappend faults "$gate: its clock reaches [get_full_name $sink], which is no clock pin"
+    }
+    incr gate_count
+    foreach corner $corners {
+        set clock_pins {}
+        foreach cell $cells {
+            lappend clock_pins [lindex [pin_arrival [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] $corner] 1]
+        }
+        set times [lmap pin $registers { lindex [pin_arrival $pin $corner] 1 }]
+        if {[llength $times]} {
+            set low  [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set skew [expr {$high - $low}]
+            set row [format "%9.1f %9.1f %9.1f %8.1f" $low $mean $high $skew]
+            if {$skew > $cts_max_skew} {
+                lappend faults [format "%s at %s: skew %.1f ps among its %d registers, over %s ps" \
+                    $gate $corner $skew [llength $times] $cts_max_skew]
+            }
+        } else {
+            set row [format "%9s %9s %9s %8s" - - - -]
+        }
+        puts $handle [format "%-52s %6d %5d %5d %5d %-6s %9.1f %s" \
+            $gate [expr {[llength $cells] - 1}] [expr {[llength $registers] - $srams}] $srams $below $corner \
+            [tcl::mathfunc::max {*}$clock_pins] $row]
+    }
+    if {![llength $registers] && !$below} {
+        lappend faults "$gate: its clock reaches no register, SRAM or gate"
+    }
+}
+puts $handle "clock gates: $gate_count, [llength $gate_cells] cells with their copies"
+
+# ----------------------------------------------------------------------------
+# Enable slack
+# ----------------------------------------------------------------------------
+
+# Each gate's enable is timed against its own clock pin by the setup and hold
+# arcs of the cell. The timer counts these as data checks in the path group
+# of the gate's clock, not as clock gating checks, so they are read from
+# report_checks at the enable pins, in every scene of both modes. An enable
+# without a check in some scene fails.
+set enables [get_pins -of_objects $gate_cells -filter "lib_pin_name == ENA"]
+set enable_names [lmap pin $enables { get_full_name $pin }]
+puts $handle ""
+puts $handle [format "%-10s %-6s %-6s %6s %9s  %s" mode corner check gates worst pin]
+foreach scene [get_scenes] {
+    set scene_name [get_name $scene]
+    set mode  [expr {[string match shift_* $scene_name] ? "shift" : "func"}]
+    set corner [regsub {^shift_} $scene_name {}]
+    foreach {delay check} {max setup min hold} {
+        with_output_to_variable text {
+            report_checks -to $enables -path_delay $delay -scenes $scene_name -format end \
+                -group_path_count [expr {2 * [llength $enables]}] -endpoint_path_count 1 -no_line_splits
+        }
+        set slacks [dict create]
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+) \(ICG\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin slack]} {
+                dict set slacks $pin $slack
+            }
+        }
+        set missing [lmap name $enable_names { expr {[dict exists $slacks $name] ? [continue] : $name} }]
+        if {[llength $missing]} {
+            lappend faults "$mode $corner $check: [llength $missing] gate enables have no check, first [lindex $missing 0]"
+        }
+        if {![dict size $slacks]} {
+            puts $handle [format "%-10s %-6s %-6s %6d %9s  %s" $mode $corner $check 0 - -]
+            continue
+        }
+        lassign [lsort -real -stride 2 -index 1 $slacks] worst_pin worst
+        puts $handle [format "%-10s %-6s %-6s %6d %9.1f  %s" $mode $corner $check [dict size $slacks] $worst $worst_pin]
+        if {$worst < 0} {
+            lappend faults [format "%s %s %s: enable slack %.1f ps at %s" $mode $corner $check $worst $worst_pin]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+puts $handle ""
 foreach fault $faults {
     puts $handle "FAIL: $fault"
 }
 if {![llength $faults]} {
-    puts $handle "PASS: port and crossing registers within their bounds"
+    puts $handle "PASS: port, crossing and gated registers within their bounds, every gate enable met"
 }
 close $handle
 
