@@ -110,7 +110,9 @@ proc capture {inst} {
     return $ends
 }
 
-# path_class INST: scan, crossing, sram, port or other
+# path_class INST: scan, crossing, sram, gate enable, port or other. A clock
+# gate is no register of all_registers, so its enable and test enable pins
+# are named before the crossing test, which reads register clocks.
 proc path_class {inst} {
     lassign [launch $inst] kind source
     set classes [dict create]
@@ -122,6 +124,10 @@ proc path_class {inst} {
         lassign $end - cell pin master
         if {$master eq $::sram_master} {
             dict set classes "SRAM input pin" 1
+        } elseif {[string match ICG* $master] && $pin eq "ENA"} {
+            dict set classes "clock gate enable" 1
+        } elseif {[string match ICG* $master] && $pin eq "SE"} {
+            dict set classes "clock gate test enable" 1
         } elseif {$pin eq "SI"} {
             dict set classes "scan Q to SI" 1
         } elseif {$kind eq "cell" && [dict exists $::lite_registers $source] != [dict exists $::lite_registers $cell]
@@ -175,7 +181,12 @@ proc region {inst} {
 # Count
 # ----------------------------------------------------------------------------
 
+# Every class is listed, with a count of 0 where no buffer falls in it.
 set by_class  [dict create]
+foreach class {"SRAM input pin" "scan Q to SI" "clock gate enable" "clock gate test enable" "other register or gate"
+               "input port" "output port" "clk and lite_clk crossing"} {
+    dict set by_class $class 0
+}
 set by_region [dict create]
 set by_master [dict create]
 set total 0
@@ -189,6 +200,8 @@ foreach inst [$block getInsts] {
 
 set channel [open $report_file w]
 puts $channel "Hold buffers of [file tail $::env(REPORT_DB)]: $total"
+puts $channel "Registers by clock, through the clock gates: clk [llength [all_registers -cells -edge_triggered -clock clk]],\
+    lite_clk [dict size $lite_registers]"
 foreach {title table} [list "Path class" $by_class "Region" $by_region "Cell" $by_master] {
     puts $channel ""
     puts $channel [format "%-52s %7s %6s" $title count share]
