@@ -197,13 +197,37 @@ def clock_source(net, instances, drivers, known):
     return result
 
 
-def check_chain(chain, instances, drivers, clocks):
+def gates_behind(net, instances, drivers, known):
+    """The clock gates between a clock net and its port, nearest first."""
+    if not net:
+        return ()
+    if net in known:
+        return known[net]
+    known[net] = ()
+    driver = drivers.get(net)
+    result = ()
+    if driver is not None and driver[0] == "assign":
+        result = gates_behind(driver[1], instances, drivers, known)
+    elif driver is not None:
+        cell, pins = instances[driver[0]]
+        if BUFFER.match(cell) or INVERTER.match(cell):
+            result = gates_behind(pins.get("A"), instances, drivers, known)
+        elif CLOCK_GATE.match(cell):
+            result = (driver[0],) + gates_behind(pins.get("CLK"), instances, drivers, known)
+    known[net] = result
+    return result
+
+
+def check_chain(chain, instances, drivers, clocks, gates):
     """Links of one chain in the netlist against the report: inverters on the
-    links and every link that leads elsewhere."""
+    links, every link that leads elsewhere, and the flip-flops clocked
+    through gates."""
     index = chain["index"]
     members = chain["members"]
     inverters = 0
     faults = []
+    gated = 0
+    passed = set()
     expected_source = f"port scan_in[{index}]"
     for member in members:
         if member not in instances:
@@ -216,6 +240,10 @@ def check_chain(chain, instances, drivers, clocks):
         clock = clock_source(pins.get("CLK", ""), instances, drivers, clocks)
         if clock != chain["clock"]:
             faults.append(f"{member} is clocked from {clock}, not {chain['clock']}")
+        behind = gates_behind(pins.get("CLK", ""), instances, drivers, gates)
+        if behind:
+            gated += 1
+            passed.update(behind)
         source, count, _ = trace_back(pins.get("SI", ""), instances, drivers)
         inverters += count
         if source != expected_source:
@@ -225,7 +253,7 @@ def check_chain(chain, instances, drivers, clocks):
     inverters += count
     if source != expected_source:
         faults.append(f"scan_out[{index}] comes from {source}, not {expected_source}")
-    return inverters, faults
+    return inverters, faults, gated, passed
 
 
 # ----------------------------------------------------------------------------
@@ -292,12 +320,19 @@ def prepare(args):
     flops = sum(1 for cell, _ in instances.values() if SCAN_FLOP.match(cell))
     listed = sum(chain["length"] for chain in chains)
     clocks = {}
+    gates = {}
+    passed = set()
     for chain in chains:
-        link_inverters, faults = check_chain(chain, instances, drivers, clocks)
+        link_inverters, faults, gated, chain_gates = check_chain(chain, instances, drivers, clocks, gates)
         chain["link_inverters"] = link_inverters
         chain["inversions"] = chain["length"] + link_inverters + args.extra_inversions
         chain["faults"] = faults
+        chain["gated"] = gated
+        chain["gates"] = len(chain_gates)
+        passed |= chain_gates
         del chain["members"]
+    all_gates = sorted(name for name, (cell, _) in instances.items() if CLOCK_GATE.match(cell))
+    gates_off = [name for name in all_gates if name not in passed]
 
     # Stimulus and expected scan outputs, one row a cycle
     count = len(chains)
@@ -326,10 +361,11 @@ def prepare(args):
 
     with open(os.path.join(out, "chains.json"), "w") as handle:
         json.dump({"netlist": os.path.abspath(args.netlist), "chain_report": os.path.abspath(args.chains),
-                   "scan_flops": flops, "listed": listed, "cycles": cycles, "chains": chains},
+                   "scan_flops": flops, "listed": listed, "cycles": cycles, "clock_gates": len(all_gates),
+                   "gates_passed": len(passed), "gates_off": gates_off, "chains": chains},
                   handle, indent=1)
     print(f"scan shift: {len(chains)} chains, {listed} flip-flops listed, {flops} scan flip-flops "
-          f"in the netlist, {cycles} shift cycles")
+          f"in the netlist, {cycles} shift cycles, {len(passed)} of {len(all_gates)} clock gates on their clock paths")
     return 0
 
 
@@ -353,9 +389,14 @@ def report(args):
     lines.append(f"Netlist        {setup['netlist']}")
     lines.append(f"Chain report   {setup['chain_report']}")
     lines.append(f"Shift cycles   {setup['cycles']} at 5.0 ns on clk and lite_clk, scan_en = 1")
+    lines.append(f"Clock gates    {setup['gates_passed']} of {setup['clock_gates']} lie on the clock paths "
+                 "of the chains")
+    if setup["gates_off"]:
+        lines.append(f"               off them: {', '.join(setup['gates_off'][:6])}"
+                     + (f" and {len(setup['gates_off']) - 6} more" if len(setup["gates_off"]) > 6 else ""))
     lines.append("")
-    lines.append(f"{'chain':>5}  {'clock':<8} {'length':>6} {'inversions':>10} {'measured':>8} "
-                 f"{'checked':>7} {'errors':>6}  result")
+    lines.append(f"{'chain':>5}  {'clock':<8} {'length':>6} {'gated':>6} {'gates':>5} {'inversions':>10} "
+                 f"{'measured':>8} {'checked':>7} {'errors':>6}  result")
     for chain in setup["chains"]:
         index = chain["index"]
         result = results.get(index)
@@ -376,8 +417,8 @@ def report(args):
                 reasons.append("netlist")
             verdict = "pass" if not reasons else "FAIL (" + ", ".join(reasons) + ")"
         failed |= verdict != "pass"
-        lines.append(f"{index:>5}  {chain['clock']:<8} {chain['length']:>6} {chain['inversions']:>10} "
-                     f"{measured!s:>8} {checked!s:>7} {errors!s:>6}  {verdict}")
+        lines.append(f"{index:>5}  {chain['clock']:<8} {chain['length']:>6} {chain['gated']:>6} {chain['gates']:>5} "
+                     f"{chain['inversions']:>10} {measured!s:>8} {checked!s:>7} {errors!s:>6}  {verdict}")
     lines.append("")
 
     if setup["listed"] != setup["scan_flops"]:
