@@ -45,20 +45,36 @@ set row_height [expr {[$row_site getHeight] / double($dbu)}]
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
 set lane_step  [expr {$lanes * $site_width}]
 
-# The outline this netlist would derive, for comparison only
+# The outline this netlist would derive at the starting utilization, for
+# the next freeze. Its height is a whole number of rows, and its width a
+# whole number of lane steps (a site in each lane), so that every lane slice
+# and SRAM stands on the site grid. The power grid, the bump feed points, the
+# lane regions and the pins follow the outline and need no other grid.
 set derived_height [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization / $aspect_ratio) / $row_height) * $row_height}]
 set derived_width  [expr {ceil($aspect_ratio * $derived_height / $lane_step) * $lane_step}]
+set derived_die    [expr {($derived_width + 2 * $core_margin) * ($derived_height + 2 * $core_margin)}]
 
 set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+
+# column WIDTH: width of a lane column between its two SRAM halos in a core
+# of this width
+proc column {width} {
+    set sram [[[ord::get_db] findMaster $::sram_master] getWidth]
+    expr {$width / $::lanes - 2 * $sram / double([[ord::get_db_block] getDbUnitsPerMicron]) - 2 * $::sram_halo_x}
+}
 
 puts [format "Floorplan: %d flip-flops, cells %.0f um2 at scan size, macros %.0f um2" $flops $cell_area $macro_area]
 puts [format "Floorplan: frozen core %.3f x %.3f um, die %.3f x %.3f um (plan %s)" \
     $core_width $core_height $die_width $die_height [join $plan_core " x "]]
 puts [format "Floorplan: starting utilization %.2f%% in the frozen core, at most %.0f%%" \
     [expr {100 * $start_utilization}] [expr {100 * $utilization}]]
-puts [format "Floorplan: this netlist would derive a core of %.3f x %.3f um" $derived_width $derived_height]
+puts [format "Floorplan: this netlist would derive a core of %.3f x %.3f um (%d rows of %.3f um, %d lane steps of %.3f um), die %.0f um2" \
+    $derived_width $derived_height [expr {round($derived_height / $row_height)}] $row_height \
+    [expr {round($derived_width / $lane_step)}] $lane_step $derived_die]
+puts [format "Floorplan: to freeze it, set core_width %.3f and core_height %.3f (lane columns %.3f um wide, against %.3f um in the frozen core)" \
+    $derived_width $derived_height [column $derived_width] [column $core_width]]
 
 set rows  [expr {$core_height / $row_height}]
 set steps [expr {$core_width / $lane_step}]
