@@ -7,7 +7,7 @@ source [file dirname [info script]]/checks.tcl
 open_stage detail_place
 read_constraints
 wire_values
-set_dont_use $dont_use_cells
+set_dont_use $tree_dont_use
 
 set block [ord::get_db_block]
 

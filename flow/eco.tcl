@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints
 read_shift_constraints
 wire_values
-set_dont_use $dont_use_cells
+set_dont_use $tree_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 

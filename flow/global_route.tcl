@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints
 read_shift_constraints
 wire_values
-set_dont_use $dont_use_cells
+set_dont_use $tree_dont_use
 
 # Signals stay on M7 and below, since M8 and M9 carry the supply mesh.
 set_routing_layers -signal $signal_layers -clock $clock_layers

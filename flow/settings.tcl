@@ -95,14 +95,8 @@ set scan_band         5.4
 set place_density     0.62
 set lane_regions      1
 set band_density      0.5
-
-# Clock gates are kept out of SLVT. The tree builder sizes its copies of the
-# gates by load and would else take about 450 SLVT gates on a trial netlist
-# with 240 gates, against the release's bound on SLVT cells. LVT stays free,
-# since RVT gates alone made that tree 70 ps longer.
 set dont_use_cells    {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_*
-                       DFFASRHQN*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*
-                       ICG*_ASAP7_75t_SL}
+                       DFFASRHQN*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*}
 set tie_high          {TIEHIx1_ASAP7_75t_R H}
 set tie_low           {TIELOx1_ASAP7_75t_R L}
 set tap_cell          TAPCELL_ASAP7_75t_R
@@ -128,6 +122,14 @@ set balance_buffer    BUFx4_ASAP7_75t_R
 set balance_tolerance 25
 set balance_lead      65
 set balance_limit     30
+
+# From the tree on, clock gates are kept out of SLVT. The tree builder sizes
+# its copies of the gates by load and would else take about 450 SLVT gates on
+# a trial netlist with 240 gates, against the release's bound on SLVT cells.
+# LVT stays free, since RVT gates alone made that tree 70 ps longer. The bar
+# starts at the tree, so that placement, whose timing weights it would move,
+# stays as it was for a netlist without new gates.
+set tree_dont_use     [concat $dont_use_cells ICG*_ASAP7_75t_SL]
 
 # A gate whose clock reaches only flip-flops, and no more than this many,
 # gates one register group and is placed beside it before the tree. Lane
