@@ -195,6 +195,24 @@ foreach scene [get_scenes] {
     }
 }
 
+# An enable that an input port reaches within the cycle would move the port's
+# capture point to the gate's earlier clock pin. Such groups keep their
+# multiplexers, so any port found here fails.
+set enable_set [dict create]
+foreach name $enable_names {
+    dict set enable_set $name 1
+}
+set port_enables 0
+foreach port [all_inputs -no_clocks] {
+    foreach pin [get_fanout -from $port -endpoints_only] {
+        if {[dict exists $enable_set [get_full_name $pin]]} {
+            incr port_enables
+            lappend faults "input [get_full_name $port] reaches the enable [get_full_name $pin] within the cycle"
+        }
+    }
+}
+puts $handle "enables reached from input ports within the cycle: $port_enables"
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
