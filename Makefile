@@ -18,9 +18,9 @@ RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 SDC_FUNC     := constraints/func.sdc
 SDC_SHIFT    := constraints/shift.sdc
 NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
-FLOW_COMMON  := flow/settings.tcl flow/open.tcl flow/checks.tcl tools/tools.mk $(LAYOUT_HOOKS) $(SDC_FUNC)
+FLOW_COMMON  := flow/settings.tcl flow/open.tcl flow/checks.tcl tools/tools.mk $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT)
 
-export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC
+export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
 .DEFAULT_GOAL := all
 
