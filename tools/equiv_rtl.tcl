@@ -25,10 +25,9 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 # Registers as written
 # ----------------------------------------------------------------------------
 
-# Every register stays under its RTL name, so that the two releases pair
-# one to one. Bits of unpacked arrays are counted over the whole array,
-# because an array read by a variable index is named as a memory otherwise,
-# and a gated group written by constant indexes would not pair with it.
+# Every register stays under the name that synthesis gives it, so that the
+# two releases pair one to one. Arrays keep the default naming, as in the
+# netlist, because a group must keep its netlist name once it is gated.
 # Values that the language leaves open are fixed by one rule as the text is
 # read, because a free choice could fall differently in the two releases and
 # show as a difference in a state that reset never reaches.
@@ -36,7 +35,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros -keep_cells
 
-read_rtl -top $top -undefined fixed -arrays registers {*}$rtl_files
+read_rtl -top $top -undefined fixed {*}$rtl_files
 
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
