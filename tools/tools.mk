@@ -77,7 +77,7 @@ define lec_run
 		"budget_wall_s: $(LEC_WALL_S)" \
 		"report_json: report.json" \
 		> $(1)/job.yaml
-	(cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1); status=$$?; \
+	cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1; status=$$?; \
 		tail -n 20 lec.log; \
 		if [ $$status -ne 0 ]; then echo "equivalence: exit $$status, not proved"; exit 1; fi
 endef
@@ -126,7 +126,7 @@ define mutant_lec_run
 		"budget_wall_s: $(MUTANT_LEC_WALL_S)" \
 		"report_json: report.json" \
 		> $(1)/job.yaml
-	(cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1); status=$$?; \
+	cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1; status=$$?; \
 		grep -v 'search is at work' lec.log | tail -n 8; \
 		if [ $$status -ne 0 ]; then echo "mutant equivalence: exit $$status, not proved"; exit 1; fi
 endef
