@@ -138,7 +138,7 @@ endef
 
 # The golden is release 1.0's RTL, taken from its commit with that commit's
 # file list, and the candidate the RTL under RTL_ROOT. Both are written as
-# generic gates before any optimization, with every register under its RTL
+# generic gates before any optimization, with every register under its netlist
 # name, and compared in mode strict with registers paired one to one. A
 # library clock gate is read as the enable of the registers behind it, so a
 # group that trades its load multiplexer for a gate must load the same value
