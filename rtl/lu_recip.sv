@@ -42,7 +42,9 @@ module lu_recip #(
   // Request queues, two entries a lane
   // ==========================================================================
 
-  logic [31:0]      queue_entry [LANES][2];
+  // The entries are packed so that every bit keeps its netlist name (lane,
+  // then entry and bit counted from the top) now that each entry has a gate.
+  logic [0:1][31:0] queue_entry [LANES];
   logic [1:0]       queue_count [LANES];
   logic [LANES-1:0] queue_read;
   logic [LANES-1:0] queue_write;
