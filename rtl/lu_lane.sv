@@ -296,11 +296,14 @@ module lu_lane #(
   // Matrix records: sequence, malformed, present, pivot flags
   // ==========================================================================
 
-  // The slots are packed so that every sequence bit keeps its netlist name
-  // (bank, then 16 slot + bit) now that each slot has its own gate.
+  // Slots are packed in ascending order, so that every bit keeps the netlist
+  // name it had as a row of one memory (bank, then width (7 - slot) + bit)
+  // now that each slot is written under its own gate.
   /* verilator lint_off MULTIDRIVEN */
-  logic [7:0][15:0] record_sequence [2];
-  logic             record_malformed [2][8];
+  /* verilator lint_off ASCRANGE */
+  logic [0:7][15:0] record_sequence [2];
+  logic [0:7][0:0]  record_malformed [2];
+  /* verilator lint_on ASCRANGE */
   /* verilator lint_on MULTIDRIVEN */
   logic [7:0]       record_present [2];
   logic [2:0]       record_flags [2][8];
