@@ -379,8 +379,8 @@ equiv-release:
 # enable must fail the same proof as not equivalent. The target passes only
 # then, and the change stands in bad.patch of its work folder.
 EQUIV_BAD_DIR  := $(BUILD)/equiv_release_bad
-EQUIV_BAD_FILE ?= rtl/lu_lane.sv
-EQUIV_BAD_GATE ?= u_lane_gate
+EQUIV_BAD_FILE ?= rtl/lu_egress.sv
+EQUIV_BAD_GATE ?= u_count_low_gate
 
 equiv-release-bad:
 	rm -rf $(EQUIV_BAD_DIR)/copy && mkdir -p $(EQUIV_BAD_DIR)/copy
