@@ -38,11 +38,12 @@ set lanes             3
 set aspect_ratio      2.0
 set plan_core         {270.0 135.0}
 
-# Outline frozen at RTL freeze, derived from that netlist at the starting
-# utilization. A later netlist that starts above it in this core stops the
-# floorplan, so that the die of the hard macro never moves with the netlist.
-set core_width        289.008
-set core_height       144.450
+# Outline frozen at the RTL freeze of release 1.1, derived from that netlist
+# at the starting utilization. A later netlist that starts above it in this
+# core stops the floorplan, so that the die of the hard macro never moves
+# with the netlist. Release 1.0 had a core of 289.008 x 144.450 um.
+set core_width        277.668
+set core_height       138.780
 set core_margin       2.16
 set utilization       0.53
 
