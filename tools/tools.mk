@@ -145,6 +145,7 @@ endef
 # in every cycle from any state. scan_en is held at 0. EXPECT is equivalent,
 # or differs for a copy that must fail.
 RELEASE_COMMIT ?= ba19ab0
+EQUIV_PACKED   ?= tests/equiv/packed_arrays.txt
 EQUIV_WALL_S   ?= 600
 
 design_files = python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'
@@ -153,7 +154,7 @@ define equiv_gates
 	cd $(2) && DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 		$(SYNTH) $(CURDIR)/tools/equiv_rtl.tcl $(abspath $(1))/$(3).gates.v $$($(design_files)) \
 		> $(abspath $(1))/$(3).log 2>&1 || { tail -n 30 $(abspath $(1))/$(3).log; exit 1; }
-	python3 tools/register_names.py < $(1)/$(3).gates.v > $(1)/in/$(3).v
+	python3 tools/register_names.py $(4) < $(1)/$(3).gates.v > $(1)/in/$(3).v
 endef
 
 define equiv_release_run
@@ -161,7 +162,7 @@ define equiv_release_run
 	git cat-file -e $(RELEASE_COMMIT)^{commit}
 	git archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(1)/golden
 	$(call equiv_gates,$(1),$(1)/golden,golden)
-	$(call equiv_gates,$(1),$(2),candidate)
+	$(call equiv_gates,$(1),$(2),candidate,--packed $(EQUIV_PACKED))
 	printf '%s\n' \
 		"input_paths: ['in/golden.v', 'in/candidate.v']" \
 		"verilog_design1_top: $(DESIGN)" \
