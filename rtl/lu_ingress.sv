@@ -353,7 +353,7 @@ module lu_ingress #(
 
   logic [1:0]       free_banks_q [LANES];
   logic [4:0]       hold_q [LANES];
-  logic [15:0]      pending_q [LANES];
+  logic [0:LANES-1][15:0] pending_q;
   logic [1:0]       fresh_q [LANES];
 
   logic [LANES-1:0] candidate_q;

@@ -149,9 +149,9 @@ module lu_lane #(
   logic [2:0]  bank_state [2];
   // each entry is written under its own gate
   /* verilator lint_off MULTIDRIVEN */
-  logic [5:0]  bank_order [2];
-  logic [3:0]  bank_capacity [2];
-  logic [15:0] bank_expected [2];
+  logic [0:1][5:0]  bank_order;
+  logic [0:1][3:0]  bank_capacity;
+  logic [0:1][15:0] bank_expected;
   /* verilator lint_on MULTIDRIVEN */
   logic        load_bank;
   logic        factor_bank;
@@ -301,8 +301,8 @@ module lu_lane #(
   // now that each slot is written under its own gate.
   /* verilator lint_off MULTIDRIVEN */
   /* verilator lint_off ASCRANGE */
-  logic [0:7][15:0] record_sequence [2];
-  logic [0:7][0:0]  record_malformed [2];
+  logic [0:1][0:7][15:0] record_sequence;
+  logic [0:1][0:7]       record_malformed;
   /* verilator lint_on ASCRANGE */
   /* verilator lint_on MULTIDRIVEN */
   logic [7:0]       record_present [2];

@@ -320,7 +320,7 @@ module lu_lane_drain #(
 
   // each entry is written under its own gate
   /* verilator lint_off MULTIDRIVEN */
-  logic [137:0] fifo [Depth];
+  logic [0:Depth-1][137:0] fifo;
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   fifo_read;
   logic [1:0]   fifo_write;

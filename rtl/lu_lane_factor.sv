@@ -243,12 +243,12 @@ module lu_lane_factor (
   history_t    hist2;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [7:0]   rowbase [2];
-  logic [4:0]   physrow [2];
-  logic [127:0] row_buffer [2];
-  logic [127:0] pivot_buffer [8];
-  logic [31:0]  fifo_value [8];
-  logic [31:0]  l_reg [2];
+  logic [0:1][7:0]   rowbase;
+  logic [0:1][4:0]   physrow;
+  logic [0:1][127:0] row_buffer;
+  logic [0:7][127:0] pivot_buffer;
+  logic [0:7][31:0]  fifo_value;
+  logic [0:1][31:0]  l_reg;
   logic [127:0] write_word;
 
   /* verilator lint_on MULTIDRIVEN */

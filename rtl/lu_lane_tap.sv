@@ -31,7 +31,7 @@ module lu_lane_tap (
 
   // each entry is written under its own gate
   /* verilator lint_off MULTIDRIVEN */
-  logic [137:0] entries [2];
+  logic [0:1][137:0] entries;
   /* verilator lint_on MULTIDRIVEN */
   logic [1:0]   count;
   logic         read_ptr;

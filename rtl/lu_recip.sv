@@ -44,7 +44,7 @@ module lu_recip #(
 
   // The entries are packed so that every bit keeps its netlist name (lane,
   // then entry and bit counted from the top) now that each entry has a gate.
-  logic [0:1][31:0] queue_entry [LANES];
+  logic [0:LANES-1][0:1][31:0] queue_entry;
   logic [1:0]       queue_count [LANES];
   logic [LANES-1:0] queue_read;
   logic [LANES-1:0] queue_write;
