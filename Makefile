@@ -26,7 +26,7 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth floorplan place cts global-route route eco final views read-views picture signoff ci ci-flow \
         ci-signoff lec early check-floorplan vt-census clock-report leakage hold-buffers bump-sources scan-shift xcheck \
-        tables unit mutant-proofs mutant-proof clean FORCE
+        tables unit port-checks mutant-proofs mutant-proof clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views picture
@@ -335,6 +335,30 @@ tables: $(RTL) $(BENCH_FILES)
 	  grep -h '^FIGURE' $(TABLES_DIR)/workload.log $(TABLES_DIR)/mixed.log; \
 	  for run in $(TABLE_RUNS); do echo "$$run: $$(tail -n 1 $(TABLES_DIR)/$$run.log)"; done; } > $(TABLES_DIR)/tables.txt; \
 	cat $(TABLES_DIR)/tables.txt; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Port checks beside the locked testbench
+# ----------------------------------------------------------------------------
+
+# The twelve runs of the testbench, each with the port checker beside it. A
+# run passes on exit 0 with BENCH PASS as its last line. The clock gate's
+# cell model takes its primitives from the INVBUF file.
+PORT_DIR     := $(BUILD)/port_checks
+PORT_RUNS    := workload orders special errors backpressure mixed reset timeout config registers random:1 random:2
+
+port-checks: $(RTL) $(BENCH_FILES) tb/duiker_lu_port_checks.sv
+	@mkdir -p $(PORT_DIR)
+	printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(RTL) tb/fakeram_256x128.v tb/duiker_lu_tb.sv tb/duiker_lu_port_checks.sv > $(PORT_DIR)/files.f
+	@status=0; \
+	for run in $(PORT_RUNS); do \
+		test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
+		log=$(PORT_DIR)/$$test.$$seed.log; \
+		$(call sim_run,$(PORT_DIR)/files.f,duiker_lu_port_bench,$$seed) +test=$$test +seed=$$seed > $$log 2>&1; code=$$?; \
+		if [ $$code -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; \
+		then echo "$$test seed $$seed: pass"; else echo "$$test seed $$seed: FAIL (exit $$code)"; status=1; fi; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

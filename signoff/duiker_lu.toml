@@ -25,6 +25,17 @@ sdc  = ["constraints/shift.sdc"]
 name  = "fakeram_256x128"
 model = ["tb/fakeram_256x128.v"]
 
+# Port rules that the locked testbench does not check (outputs while valid
+# is low and after each reset, AXI4-Lite request and response order), read
+# from the signals that the testbench connects to the ports, in all of its
+# runs
+[[extra_bench]]
+top      = "duiker_lu_port_bench"
+files    = ["tb/fakeram_256x128.v", "tb/duiker_lu_tb.sv", "tb/duiker_lu_port_checks.sv"]
+plusargs = ["+test=workload", "+test=orders", "+test=special", "+test=errors",
+            "+test=backpressure", "+test=mixed", "+test=reset", "+test=timeout",
+            "+test=config", "+test=registers", "+test=random +seed=1", "+test=random +seed=2"]
+
 # Scan is stitched in layout, so the RTL lacks it
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -73,22 +84,19 @@ sources.VDD = [
 sources.VSS = [
     ["M9", 31.160, 29.500], ["M9", 31.160, 31.500], ["M9", 31.160, 33.500], ["M9", 31.160, 35.500], ["M9", 31.160, 37.500], ["M9", 31.160, 39.500], ["M9", 31.160, 41.500], ["M9", 31.160, 43.500], ["M9", 31.160, 45.500],
     ["M9", 31.160, 79.500], ["M9", 31.160, 81.500], ["M9", 31.160, 83.500], ["M9", 31.160, 85.500], ["M9", 31.160, 87.500], ["M9", 31.160, 89.500], ["M9", 31.160, 91.500], ["M9", 31.160, 93.500], ["M9", 31.160, 95.500],
-    ["M9", 31.160, 129.500], ["M9", 31.160, 131.500], ["M9", 31.160, 133.500], ["M9", 31.160, 135.500], ["M9", 31.160, 137.500], ["M9", 31.160, 139.500], ["M9", 31.160, 141.500], ["M9", 31.160, 143.500], ["M9", 31.160, 145.500],
+    ["M9", 31.160, 129.500], ["M9", 31.160, 131.500], ["M9", 31.160, 133.500], ["M9", 31.160, 135.500], ["M9", 31.160, 137.500], ["M9", 31.160, 139.500],
     ["M9", 81.160, 29.500], ["M9", 81.160, 31.500], ["M9", 81.160, 33.500], ["M9", 81.160, 35.500], ["M9", 81.160, 37.500], ["M9", 81.160, 39.500], ["M9", 81.160, 41.500], ["M9", 81.160, 43.500], ["M9", 81.160, 45.500],
     ["M9", 81.160, 79.500], ["M9", 81.160, 81.500], ["M9", 81.160, 83.500], ["M9", 81.160, 85.500], ["M9", 81.160, 87.500], ["M9", 81.160, 89.500], ["M9", 81.160, 91.500], ["M9", 81.160, 93.500], ["M9", 81.160, 95.500],
-    ["M9", 81.160, 129.500], ["M9", 81.160, 131.500], ["M9", 81.160, 133.500], ["M9", 81.160, 135.500], ["M9", 81.160, 137.500], ["M9", 81.160, 139.500], ["M9", 81.160, 141.500], ["M9", 81.160, 143.500], ["M9", 81.160, 145.500],
+    ["M9", 81.160, 129.500], ["M9", 81.160, 131.500], ["M9", 81.160, 133.500], ["M9", 81.160, 135.500], ["M9", 81.160, 137.500], ["M9", 81.160, 139.500],
     ["M9", 131.160, 29.500], ["M9", 131.160, 31.500], ["M9", 131.160, 33.500], ["M9", 131.160, 35.500], ["M9", 131.160, 37.500], ["M9", 131.160, 39.500], ["M9", 131.160, 41.500], ["M9", 131.160, 43.500], ["M9", 131.160, 45.500],
     ["M9", 131.160, 79.500], ["M9", 131.160, 81.500], ["M9", 131.160, 83.500], ["M9", 131.160, 85.500], ["M9", 131.160, 87.500], ["M9", 131.160, 89.500], ["M9", 131.160, 91.500], ["M9", 131.160, 93.500], ["M9", 131.160, 95.500],
-    ["M9", 131.160, 129.500], ["M9", 131.160, 131.500], ["M9", 131.160, 133.500], ["M9", 131.160, 135.500], ["M9", 131.160, 137.500], ["M9", 131.160, 139.500], ["M9", 131.160, 141.500], ["M9", 131.160, 143.500], ["M9", 131.160, 145.500],
+    ["M9", 131.160, 129.500], ["M9", 131.160, 131.500], ["M9", 131.160, 133.500], ["M9", 131.160, 135.500], ["M9", 131.160, 137.500], ["M9", 131.160, 139.500],
     ["M9", 181.160, 29.500], ["M9", 181.160, 31.500], ["M9", 181.160, 33.500], ["M9", 181.160, 35.500], ["M9", 181.160, 37.500], ["M9", 181.160, 39.500], ["M9", 181.160, 41.500], ["M9", 181.160, 43.500], ["M9", 181.160, 45.500],
     ["M9", 181.160, 79.500], ["M9", 181.160, 81.500], ["M9", 181.160, 83.500], ["M9", 181.160, 85.500], ["M9", 181.160, 87.500], ["M9", 181.160, 89.500], ["M9", 181.160, 91.500], ["M9", 181.160, 93.500], ["M9", 181.160, 95.500],
-    ["M9", 181.160, 129.500], ["M9", 181.160, 131.500], ["M9", 181.160, 133.500], ["M9", 181.160, 135.500], ["M9", 181.160, 137.500], ["M9", 181.160, 139.500], ["M9", 181.160, 141.500], ["M9", 181.160, 143.500], ["M9", 181.160, 145.500],
+    ["M9", 181.160, 129.500], ["M9", 181.160, 131.500], ["M9", 181.160, 133.500], ["M9", 181.160, 135.500], ["M9", 181.160, 137.500], ["M9", 181.160, 139.500],
     ["M9", 231.160, 29.500], ["M9", 231.160, 31.500], ["M9", 231.160, 33.500], ["M9", 231.160, 35.500], ["M9", 231.160, 37.500], ["M9", 231.160, 39.500], ["M9", 231.160, 41.500], ["M9", 231.160, 43.500], ["M9", 231.160, 45.500],
     ["M9", 231.160, 79.500], ["M9", 231.160, 81.500], ["M9", 231.160, 83.500], ["M9", 231.160, 85.500], ["M9", 231.160, 87.500], ["M9", 231.160, 89.500], ["M9", 231.160, 91.500], ["M9", 231.160, 93.500], ["M9", 231.160, 95.500],
-    ["M9", 231.160, 129.500], ["M9", 231.160, 131.500], ["M9", 231.160, 133.500], ["M9", 231.160, 135.500], ["M9", 231.160, 137.500], ["M9", 231.160, 139.500], ["M9", 231.160, 141.500], ["M9", 231.160, 143.500], ["M9", 231.160, 145.500],
-    ["M9", 281.160, 29.500], ["M9", 281.160, 31.500], ["M9", 281.160, 33.500], ["M9", 281.160, 35.500], ["M9", 281.160, 37.500], ["M9", 281.160, 39.500], ["M9", 281.160, 41.500], ["M9", 281.160, 43.500], ["M9", 281.160, 45.500],
-    ["M9", 281.160, 79.500], ["M9", 281.160, 81.500], ["M9", 281.160, 83.500], ["M9", 281.160, 85.500], ["M9", 281.160, 87.500], ["M9", 281.160, 89.500], ["M9", 281.160, 91.500], ["M9", 281.160, 93.500], ["M9", 281.160, 95.500],
-    ["M9", 281.160, 129.500], ["M9", 281.160, 131.500], ["M9", 281.160, 133.500], ["M9", 281.160, 135.500], ["M9", 281.160, 137.500], ["M9", 281.160, 139.500], ["M9", 281.160, 141.500], ["M9", 281.160, 143.500], ["M9", 281.160, 145.500],
+    ["M9", 231.160, 129.500], ["M9", 231.160, 131.500], ["M9", 231.160, 133.500], ["M9", 231.160, 135.500], ["M9", 231.160, 137.500], ["M9", 231.160, 139.500],
 ]
 # bump sources: end
 
