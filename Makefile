@@ -266,6 +266,27 @@ early: $(LAYOUT_DIR)/scan_stitch.def
 	signoff run $(SIGNOFF) --early $<
 
 # ----------------------------------------------------------------------------
+# Enable census
+# ----------------------------------------------------------------------------
+
+# Load-enable register groups of a synthesized netlist and the cost of their
+# multiplexers, with the power split of its signed-off layout. The inputs are
+# read where they lie and never rebuilt here. An empty CENSUS_SIGNOFF leaves
+# the power out, for a netlist that has no layout yet.
+CENSUS_NETLIST   ?= $(NETLIST)
+CENSUS_REGISTERS ?= $(SYNTH_DIR)/registers.tsv
+CENSUS_ROUTED    ?= $(LAYOUT_DIR)/finish.v
+CENSUS_SIGNOFF   ?= $(BUILD)/signoff/$(DESIGN)
+CENSUS_REPORT    ?= $(BUILD)/census/enable_census.txt
+
+.PHONY: census
+census: scripts/enable_census flow/settings.tcl
+	python3 scripts/enable_census $(CENSUS_NETLIST) --registers $(CENSUS_REGISTERS) --settings flow/settings.tcl \
+		$(if $(CENSUS_SIGNOFF),--routed $(CENSUS_ROUTED) --power $(CENSUS_SIGNOFF)/power/instances.tsv \
+		--signoff $(CENSUS_SIGNOFF)/report.json --activity $(CENSUS_SIGNOFF)/activity/activity.tcl \
+		--limits signoff/$(DESIGN).limits.toml) --out $(CENSUS_REPORT)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
