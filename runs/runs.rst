@@ -97,3 +97,14 @@ dash means the stage did not produce that figure. Each run has a record of its o
      - 0
      - 14,453
      - r06_closure_routed.rst
+   * - R07
+     - 3
+     - census of R06's netlists, no build
+     - 83,653
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,254
+     - r07_enable_census.rst
