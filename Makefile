@@ -251,6 +251,8 @@ signoff: final views bump-sources
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory read-views || status=1; \
+	$(MAKE) --no-print-directory equiv-release || status=1; \
+	$(MAKE) --no-print-directory port-checks || status=1; \
 	python3 scripts/vt_census $(LAYOUT_DIR)/finish.def --max-slvt-cells $(MAX_SLVT_CELLS) || status=1; \
 	python3 scripts/check_floorplan $(LAYOUT_DIR)/finish.def --chains $(LAYOUT_DIR)/scan_chains.txt || status=1; \
 	exit $$status
@@ -298,7 +300,7 @@ ci-flow: $(LAYOUT_DIR)/scan_stitch.odb
 ci-signoff:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants
 
-ci: ci-signoff unit xcheck ci-flow lec early check-floorplan
+ci: ci-signoff unit xcheck port-checks ci-flow lec early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/lec $(BUILD)/stamps $(BUILD)/read_views

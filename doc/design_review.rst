@@ -304,7 +304,65 @@ settled at its cause in run R06, as listed below.
 |      |                                    | changed.                           | (``eco_changes.rpt``).       |
 +------+------------------------------------+------------------------------------+------------------------------+
 
-5  Finding Not Taken
+5  Review of Release 1.1
+========================
+
+Release 1.1 clocks register groups through gates of their own in place of
+their load multiplexers (Duiker-LU Specification, Section 8.1). The plan of
+the change had one review pass before work, which read the plan, the
+specification and the released design's RTL, constraints and run records.
+Each finding was checked against those files, and the plan was changed as
+stated. Run R07 is the census of release 1.0 before the change, and run R08
+the routed and signed-off design of release 1.1.
+
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| ID    | Severity | Failing case                 | Fix                          | Covered by                 | Result                     |
++=======+==========+==============================+==============================+============================+============================+
+| R11-1 | serious  | The egress output stage      | A group whose load condition | The census before and      | {R11_1}                    |
+|       |          | loads on ``out_tready`` and  | reads an input port in the   | after, which names each    |                            |
+|       |          | the read data on             | same cycle keeps its         | kept group; sign-off port  |                            |
+|       |          | ``cfg_rready``. A registered | multiplexers. Every other    | timing of ``out_tready``,  |                            |
+|       |          | ready loses or repeats a     | enable is logic of registers | ``cfg_rready`` and         |                            |
+|       |          | beat, and a gate driven from | and is timed as a            | ``cfg_bready``; the clock  |                            |
+|       |          | the pin moves the capture to | clock-gating check.          | report, which fails on an  |                            |
+|       |          | the gate's earlier clock pin |                              | enable reached from a      |                            |
+|       |          | and adds its enable setup to |                              | port; |backpressure| and   |                            |
+|       |          | a budget of about 520 ps.    |                              | |registers|                |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R11-2 | serious  | A gate whose enable leaves   | The RTL of 1.1 is proved     | ``make equiv-release``     | {R11_2}                    |
+|       |          | out the reset term keeps     | equal to the RTL of 1.0,     | against commit ba19ab0,    |                            |
+|       |          | ``out_tuser`` at the last    | register by register, before | and ``make                 |                            |
+|       |          | beat's code after ``rst_n``, | the freeze. Port checks      | equiv-release-bad``; the   |                            |
+|       |          | where 1.0 shows 0. The       | beside the locked bench read | port checks in ``make      |                            |
+|       |          | netlist proofs compare 1.1   | the outputs after each reset | port-checks`` and in the   |                            |
+|       |          | with itself, and the bench   | and while valid is low.      | mutant check               |                            |
+|       |          | reads outputs only while     |                              |                            |                            |
+|       |          | valid is high.               |                              |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R11-3 | serious  | Removing the multiplexers    | Leakage is reported with its | Vt census and leakage of   | {R11_3}                    |
+|       |          | saves about 1.5 uW of        | expected change. The release | both databases in run R08, |                            |
+|       |          | 50.6 uW of leakage, while    | bars are fewer cells, less   | against R06                |                            |
+|       |          | R05 to R06 gained 2.3 uW     | workload power and no more   |                            |                            |
+|       |          | from 196 SLVT cells on the   | SLVT cells than the 3,378 of |                            |                            |
+|       |          | same RTL, so a leakage bar   | 1.0.                         |                            |                            |
+|       |          | would judge repair, not      |                              |                            |                            |
+|       |          | gating.                      |                              |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R11-4 | serious  | Moving each gated enable     | The locked bench stays as it | The sign-off mutant check  | {R11_4}                    |
+|       |          | into a gate moves the mutant | is. Added checks stand in a  | at both bars, with the     |                            |
+|       |          | draw, and a survivor in a    | new bench file bound to the  | port checks as an extra    |                            |
+|       |          | reset term changes outputs   | ports.                       | bench                      |                            |
+|       |          | only while valid is low.     |                              |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R11-5 | minor    | The savings were scaled from | The estimate is about 12,000 | Census of release 1.0's    | {R11_5}                    |
+|       |          | run R01's 21,700             | removable multiplexers and   | synthesized netlist before |                            |
+|       |          | multiplexers, before the     | about 72,000 cells.          | any change (run R07)       |                            |
+|       |          | pivot-row buffer was cut     |                              |                            |                            |
+|       |          | down, and counted registers  |                              |                            |                            |
+|       |          | that load in every cycle.    |                              |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+
+6  Finding Not Taken
 ====================
 
 One finding was not taken. It held that choosing LANES to come nearest 52,000

@@ -133,6 +133,14 @@ freeze an RTL change needs a reason from a report, a review or a failing test,
 and it is recorded with that reason. The floorplan, the constraints and the
 flow scripts can still change within the frozen outline.
 
+Release 1.0 froze its RTL at commit 60c9582. Release 1.1 changes the RTL once,
+to clock the register groups of Section 8.1 through their own gates, with the
+same function cycle for cycle. Its RTL is frozen at commit 7f9ff9d, where all
+twelve bench runs pass with the figures of release 1.0, the
+register-by-register proof against the RTL of release 1.0 (commit ba19ab0)
+passes, and the census of Section 8.1 was taken. The outline of Section 9.1
+was fixed again from that netlist.
+
 2  Data Formats
 ===============
 
@@ -582,6 +590,117 @@ gates are integrated clock-gating cells (``ICGx1_ASAP7_75t_R`` or a stronger
 one) inside ``lu_clock_gate``, and their test enable is tied to ``scan_en`` so
 that shift reaches every flip-flop.
 
+8.1  Register-Group Gates
+-------------------------
+
+The kit has no flip-flop with a load enable, so in release 1.0 every register
+that holds its value recirculates through a multiplexer and is clocked in
+every cycle. From release 1.1 a register group is clocked through a gate of
+its own instead. A group is the set of register bits of one module that load
+under exactly the same condition. The rule is as follows.
+
+- A group of 8 bits or more gets its own ``lu_clock_gate``, written in the
+  RTL beside the group, in place of its multiplexers. Narrower groups keep
+  their multiplexers.
+- The reset term is part of the gate's enable, so that a register with a
+  reset value reloads it through its gate (``enable = !reset_q || load``).
+- A group whose load condition depends on an input port in the same cycle
+  keeps its multiplexers. A gate there would move the port's capture point to
+  the gate's earlier clock pin and add its enable setup to the budget of
+  Section 11.1 (Duiker-LU Design Review, R11-1).
+- The gate's enable is logic of registers only. It is timed as a clock-gating
+  check against the gate's own clock pin, at SS and FF in both modes, and no
+  such check is excepted.
+- The test enable is ``scan_en``, so every gate is open in shift mode. Gates
+  of groups inside a lane take the lane's gated clock, so they stand below the
+  lane gate, and the lane and bank gates are unchanged.
+- Registers that load in every cycle, such as the FMA stages, have no
+  multiplexer and are unchanged.
+
+Every register of release 1.1 holds the value that the same register of
+release 1.0 holds, in every cycle. This is proved register by register
+against the RTL of release 1.0, taken from its commit, by ``make
+equiv-release``. The proof reads each gate as the enable of its registers, so
+it covers functional mode only. ``make equiv-release-bad`` removes the reset
+term from the enable of one gate (the egress low counter) in a copy of the
+RTL, and passes only when the proof then fails.
+
+The groups kept on multiplexers because an input port reaches their load
+condition are listed below.
+
+==============================  ===========  =======================
+Registers                       Unit         Port
+==============================  ===========  =======================
+``out_data_q``, ``out_user_q``,  egress       ``out_tready``
+``out_last_q``, ``out_valid_q``
+``r_data_q``, ``r_resp_q``,     registers    ``cfg_rready``
+``r_valid_q``
+``b_valid_q``                   registers    ``cfg_bready``
+``aw_word_q``, ``w_data_q``,    registers    ``cfg_awvalid``,
+``w_strb_q``, ``ar_word_q``                  ``cfg_wvalid``,
+                                             ``cfg_arvalid``
+``write_pointer_q``             ingress      ``in_tvalid``
+==============================  ===========  =======================
+
+The census before and after the change follows in Section 8.2.
+
+8.2  Census of Enable Groups
+----------------------------
+
+``make census`` reads a synthesized netlist and finds every flip-flop whose
+D input recirculates its own output through a hold multiplexer, groups those
+flip-flops by unit and hold condition, and counts the multiplexer cells and
+the clock gates. Run R07 took the census of release 1.0's netlist before any
+change, and the same script read the netlist of the frozen RTL of release
+1.1. Both are listed below.
+
+=====================================  ===================  ===================
+Figure                                 Release 1.0 (R07)    Release 1.1
+=====================================  ===================  ===================
+Cells without macros                   83,653               65,012
+Cell area at SS                        12,254 um²           10,585 um²
+Flip-flops                             18,972               18,972
+Recirculating through a multiplexer    15,093               3,737
+Multiplexer cells, with inverters      23,907               6,236
+Groups of 8 bits or more               222 (11,452 bits)    6 (63 bits)
+Narrow groups                          2,076 (3,423 bits)   1,661 (3,457 bits)
+Groups whose enable reads a port       14 (218 bits)        13 (217 bits)
+Clock gates                            9                    230
+Flip-flops behind a gate               14,994               17,435
+=====================================  ===================  ===================
+
+Release 1.1 adds 221 gates. The census groups follow the hold logic of the
+netlist, which does not always match the groups of the RTL: where synthesis
+folded part of an enable into the next-state logic, one RTL register falls
+into several census groups (the idle timeout of release 1.0 into three, for
+example), so the 222 candidate groups and the 221 gates are not paired one
+to one. The proof of Section 8.1 pairs the registers themselves. The six groups of 8 bits or more that the census still
+finds are fields of each lane's read descriptor that keep their value inside
+a descriptor load, as part of the next descriptor's value. They lie behind
+the descriptor's gate and have no load enable of their own. The remaining
+narrow groups are mostly the row tables, whose 5-bit entries each load under
+a condition of their own.
+
+The gates by unit are listed below, with the flip-flops that each unit's gates
+clock directly. Lane figures are for the three lanes together, and the lane
+row includes the three lane gates.
+
+=================================  =====  ==========
+Unit                               Gates  Flip-flops
+=================================  =====  ==========
+Lane records and ingress tap       63     7,173
+Drain                              18     1,758
+Egress bus tap                     6      828
+Factoring sequencer and buffers    99     5,940
+Pivot compare                      9      579
+Bank (SRAM clock)                  6      0
+Ingress                            15     611
+Egress                             6      338
+Reciprocal                         6      192
+Registers                          2      16
+Total                              230    17,435
+=================================  =====  ==========
+
 9  Floorplan
 ============
 
@@ -591,55 +710,56 @@ that shift reaches every flip-flop.
 The outline is a rectangle twice as wide as it is tall, fixed at RTL freeze
 from the synthesized netlist with scan flip-flops at the starting
 utilization of 53%, counted over standard cells and macros, and rounded to
-the row and site grid. The derivation below used the figures of run R04,
-read from its setup and floorplan logs. The frozen core and die are fixed
-figures of the floorplan settings, and the die area is a goal of the
-sign-off limits. The floorplan stage still derives an outline from each
-netlist and reports it beside the frozen one, and it stops when the netlist
-starts above 53% of the frozen core or when the frozen core is off the row
-and site grid.
+the row and site grid. The frozen core and die are fixed figures of the
+floorplan settings, and the sign-off limits hold the die area of release 1.0
+(43,639 um²) as a ceiling. The floorplan stage still derives an outline from
+each netlist and reports it beside the frozen one, and it stops when the
+netlist starts above 53% of the frozen core or when the frozen core is off
+the row and site grid. The floorplan check holds the placed and routed core
+to the frozen settings.
 
-After the setup stage the netlist holds 20,658 um² of cells and macros. The
-six SRAMs of 16.72 by 84 um take 6 × 16.72 × 84 = 8,426.9 um², which leaves
-12,231 um² of standard cells. Every flip-flop becomes a scan flip-flop before
-placement (``DFFHQNx1`` of 0.29 um² becomes ``SDFHx1`` of 0.36 um²), so the
-18,972 flip-flops add 1,383 um² and the standard cells count as 13,614 um².
-The derivation follows.
+Release 1.1 fixed the outline again from the netlist of its frozen RTL, which
+the floorplan stage of run R08 reads as 11,968 um² of standard cells at scan
+size (every ``DFFHQNx1`` of 0.29 um² counted as the ``SDFHx1`` of 0.36 um² that
+replaces it before placement) and the six SRAMs of 16.72 by 84 um. The
+derivation follows.
 
 ==================================  ==========================================
 Quantity                            Value
 ==================================  ==========================================
-Standard cells with scan            13,614 um²
+Standard cells with scan            11,968 um²
 SRAMs                               6 × 16.72 × 84 = 8,426.9 um²
-Total                               22,040.9 um²
-Core area at 53%                    22,040.9 / 0.53 = 41,586.6 um²
-Width at 2:1                        W = sqrt(2 × 41,586.6) = 288.40 um
-Height                              H = W / 2 = 144.20 um
-Height on the row grid              535 rows of 0.27 um = 144.450 um
-Width on the site grid              1,784 × 3 sites of 0.054 um = 289.008 um
-Core                                289.008 × 144.450 um = 41,747.2 um²
-Die, with a 2.16 um core margin     293.328 × 148.770 um
+Total                               20,394.9 um²
+Core area at 53%                    20,394.9 / 0.53 = 38,481 um²
+Width at 2:1                        W = sqrt(2 × 38,481) = 277.42 um
+Height                              H = W / 2 = 138.71 um
+Height on the row grid              514 rows of 0.27 um = 138.780 um
+Width on the lane-step grid         1,714 steps of 3 sites of 0.054 um
+                                    = 277.668 um
+Core                                277.668 × 138.780 um = 38,534.8 um²
+Die, with a 2.16 um core margin     281.988 × 143.100 um = 40,352 um²
 ==================================  ==========================================
 
 The flow rounds the height up to whole rows, and then rounds twice the height
-up to a multiple of three sites, so that each lane's slice starts on the site
-grid. The rounding brings the starting utilization to 22,040.9 / 41,747.2 =
-52.8%. After routing, run R04 stood at 55.8%, run R05 at 55.7% and run R06
-at 55.1%, with their hold and repair buffers and tap cells. The outline is larger than the plan's first estimate of 270 by
-135 um because the design has 18,972 registers against the estimated 13,400,
-even though it has three lanes and not four.
+up to whole steps of three sites, so that each lane's slice starts on the
+site grid. The rounding brings the starting utilization to 20,394.9 /
+38,534.8 = 52.9%. The core of release 1.0 was 289.008 × 144.450 um (die
+293.328 × 148.770 um, 43,638 um²), so the die of release 1.1 is 7.5% smaller.
+Its height falls by 5.67 um, all of it in the north strip, since the SRAM row
+keeps its height.
 
 9.2  Macro Row and Lane Columns
 -------------------------------
 
 The six SRAMs stand upright in one row along the south edge, which carries no
-signal pins. Each lane occupies a slice W / LANES = 289.008 / 3 = 96.336 um
+signal pins. Each lane occupies a slice W / LANES = 277.668 / 3 = 92.556 um
 wide. Its bank A is mirrored so that its pins face east, and its bank B is
 unmirrored so that its pins face west. The column between them is meant for
 the lane's FMA, compare and bank port logic, and bank B of one lane stands
 back to back with bank A of the next. The column is
-96.336 − 2 × 16.72 = 62.896 um wide and 84 um tall beside the macros, about
-5,280 um², and a keep-out of 2.16 um surrounds every SRAM.
+92.556 − 2 × 16.72 = 59.116 um wide and 84 um tall beside the macros, about
+4,966 um², and a keep-out of 2.16 um surrounds every SRAM (62.896 um and
+5,280 um² in release 1.0).
 
 The SRAM pins lie on M4 along one edge. Address, write enable, chip enable and
 clock are at the top (78 to 84 um from the macro's base), write data in the
@@ -666,7 +786,8 @@ the column of lane 1, which ended at 56%.
 9.3  North Strip
 ----------------
 
-The north strip, H − 84 = 60.45 um tall over the full width, carries both
+The north strip, H − 84 = 54.78 um tall over the full width (60.45 um in
+release 1.0), carries both
 128-bit buses from west to east. Each bus is registered at each lane tap. The
 egress taps are elastic stages of two entries with a registered ready, so that
 backpressure stops the bus without losing a beat and no path, forward or back,
@@ -681,9 +802,10 @@ own slice, below the band.
 --------------------
 
 The pins are placed on the edges below. The side edges carry their streams
-above the macro row and its keep-out, from 88.32 to 146.61 um above the die's
-base, where 139 pins in 58.3 um need one pin every 0.42 um, about every ninth
-track of M4.
+above the macro row and its keep-out, from 88.32 um above the die's base to
+the top of the core. In run R08 the ``in_*`` pins span 88.48 to 140.32 um and
+the ``out_*`` pins 88.48 to 114.97 um above the die's base. The pin order and
+edges are those of release 1.0, and the positions follow the smaller die.
 
 ======  ===================================================  =====
 Edge    Pins                                                 Count
