@@ -318,48 +318,59 @@ the routed and signed-off design of release 1.1.
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 | ID    | Severity | Failing case                 | Fix                          | Covered by                 | Result                     |
 +=======+==========+==============================+==============================+============================+============================+
-| R11-1 | serious  | The egress output stage      | A group whose load condition | The census before and      | {R11_1}                    |
-|       |          | loads on ``out_tready`` and  | reads an input port in the   | after, which names each    |                            |
-|       |          | the read data on             | same cycle keeps its         | kept group; sign-off port  |                            |
-|       |          | ``cfg_rready``. A registered | multiplexers. Every other    | timing of ``out_tready``,  |                            |
-|       |          | ready loses or repeats a     | enable is logic of registers | ``cfg_rready`` and         |                            |
-|       |          | beat, and a gate driven from | and is timed as a            | ``cfg_bready``; the clock  |                            |
-|       |          | the pin moves the capture to | clock-gating check.          | report, which fails on an  |                            |
-|       |          | the gate's earlier clock pin |                              | enable reached from a      |                            |
-|       |          | and adds its enable setup to |                              | port; |backpressure| and   |                            |
-|       |          | a budget of about 520 ps.    |                              | |registers|                |                            |
+| R11-1 | serious  | The egress output stage      | A group whose load condition | The census before and      | Kept on multiplexers as    |
+|       |          | loads on ``out_tready`` and  | reads an input port in the   | after, which names each    | the census names them (14  |
+|       |          | the read data on             | same cycle keeps its         | kept group; sign-off port  | groups, 218 bits, in R07,  |
+|       |          | ``cfg_rready``. A registered | multiplexers. Every other    | timing of ``out_tready``,  | 13 groups in 1.1,          |
+|       |          | ready loses or repeats a     | enable is logic of registers | ``cfg_rready`` and         | Specification 8.2). Port   |
+|       |          | beat, and a gate driven from | and is timed as a            | ``cfg_bready``; the clock  | timing met in R08 (116.5   |
+|       |          | the pin moves the capture to | clock-gating check.          | report, which fails on an  | ps least setup margin,     |
+|       |          | the gate's earlier clock pin |                              | enable reached from a      | in_tvalid). No enable      |
+|       |          | and adds its enable setup to |                              | port; |backpressure| and   | reached from a port. Both  |
+|       |          | a budget of about 520 ps.    |                              | |registers|                | runs pass.                 |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
-| R11-2 | serious  | A gate whose enable leaves   | The RTL of 1.1 is proved     | ``make equiv-release``     | {R11_2}                    |
-|       |          | out the reset term keeps     | equal to the RTL of 1.0,     | against commit ba19ab0,    |                            |
-|       |          | ``out_tuser`` at the last    | register by register, before | and ``make                 |                            |
-|       |          | beat's code after ``rst_n``, | the freeze. Port checks      | equiv-release-bad``; the   |                            |
-|       |          | where 1.0 shows 0. The       | beside the locked bench read | port checks in ``make      |                            |
-|       |          | netlist proofs compare 1.1   | the outputs after each reset | port-checks`` and in the   |                            |
-|       |          | with itself, and the bench   | and while valid is low.      | mutant check               |                            |
-|       |          | reads outputs only while     |                              |                            |                            |
-|       |          | valid is high.               |                              |                            |                            |
+| R11-2 | serious  | A gate whose enable leaves   | The RTL of 1.1 is proved     | ``make equiv-release``     | Equivalent, 18,978         |
+|       |          | out the reset term keeps     | equal to the RTL of 1.0,     | against commit ba19ab0,    | registers paired and       |
+|       |          | ``out_tuser`` at the last    | register by register, before | and ``make                 | proved. The bad copy ends  |
+|       |          | beat's code after ``rst_n``, | the freeze. Port checks      | equiv-release-bad``; the   | not equivalent (32         |
+|       |          | where 1.0 shows 0. The       | beside the locked bench read | port checks in ``make      | registers). Port checks    |
+|       |          | netlist proofs compare 1.1   | the outputs after each reset | port-checks`` and in the   | pass in all twelve runs    |
+|       |          | with itself, and the bench   | and while valid is low.      | mutant check               | and fail on a copy whose   |
+|       |          | reads outputs only while     |                              |                            | TUSER keeps its value      |
+|       |          | valid is high.               |                              |                            | through rst_n.             |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
-| R11-3 | serious  | Removing the multiplexers    | Leakage is reported with its | Vt census and leakage of   | {R11_3}                    |
-|       |          | saves about 1.5 uW of        | expected change. The release | both databases in run R08, |                            |
-|       |          | 50.6 uW of leakage, while    | bars are fewer cells, less   | against R06                |                            |
-|       |          | R05 to R06 gained 2.3 uW     | workload power and no more   |                            |                            |
-|       |          | from 196 SLVT cells on the   | SLVT cells than the 3,378 of |                            |                            |
-|       |          | same RTL, so a leakage bar   | 1.0.                         |                            |                            |
-|       |          | would judge repair, not      |                              |                            |                            |
-|       |          | gating.                      |                              |                            |                            |
+| R11-3 | serious  | Removing the multiplexers    | Leakage is reported with its | Vt census and leakage of   | Routed leakage 40.2 uW in  |
+|       |          | saves about 1.5 uW of        | expected change. The release | both databases in run R08, | R08 against 50.6 uW in     |
+|       |          | 50.6 uW of leakage, while    | bars are fewer cells, less   | against R06                | R06. RVT cells give 0.8 uW |
+|       |          | R05 to R06 gained 2.3 uW     | workload power and no more   |                            | less, near the 1.5 uW      |
+|       |          | from 196 SLVT cells on the   | SLVT cells than the 3,378 of |                            | expected from the          |
+|       |          | same RTL, so a leakage bar   | 1.0.                         |                            | multiplexers. SLVT gives   |
+|       |          | would judge repair, not      |                              |                            | 12.1 uW less (2,432 cells  |
+|       |          | gating.                      |                              |                            | against 3,378) and LVT 2.5 |
+|       |          |                              |                              |                            | uW more, from repair's     |
+|       |          |                              |                              |                            | choices. All three release |
+|       |          |                              |                              |                            | bars are met.              |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
-| R11-4 | serious  | Moving each gated enable     | The locked bench stays as it | The sign-off mutant check  | {R11_4}                    |
-|       |          | into a gate moves the mutant | is. Added checks stand in a  | at both bars, with the     |                            |
-|       |          | draw, and a survivor in a    | new bench file bound to the  | port checks as an extra    |                            |
-|       |          | reset term changes outputs   | ports.                       | bench                      |                            |
-|       |          | only while valid is low.     |                              |                            |                            |
+| R11-4 | serious  | Moving each gated enable     | The locked bench stays as it | The sign-off mutant check  | Both bars pass, 93.3% and  |
+|       |          | into a gate moves the mutant | is. Added checks stand in a  | at both bars, with the     | 90.0% by the locked bench  |
+|       |          | draw, and a survivor in a    | new bench file bound to the  | port checks as an extra    | alone. Four survivors,     |
+|       |          | reset term changes outputs   | ports.                       | bench                      | listed in the R08 record   |
+|       |          | only while valid is low.     |                              |                            | and the Integration Notes: |
+|       |          |                              |                              |                            | two of release 1.0 and two |
+|       |          |                              |                              |                            | new (an FMA shift compare  |
+|       |          |                              |                              |                            | bit, the reset value of    |
+|       |          |                              |                              |                            | the cadence phase). None   |
+|       |          |                              |                              |                            | was given a new check in   |
+|       |          |                              |                              |                            | this release.              |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
-| R11-5 | minor    | The savings were scaled from | The estimate is about 12,000 | Census of release 1.0's    | {R11_5}                    |
-|       |          | run R01's 21,700             | removable multiplexers and   | synthesized netlist before |                            |
-|       |          | multiplexers, before the     | about 72,000 cells.          | any change (run R07)       |                            |
-|       |          | pivot-row buffer was cut     |                              |                            |                            |
-|       |          | down, and counted registers  |                              |                            |                            |
-|       |          | that load in every cycle.    |                              |                            |                            |
+| R11-5 | minor    | The savings were scaled from | The estimate is about 12,000 | Census of release 1.0's    | R07: 11,436 multiplexers   |
+|       |          | run R01's 21,700             | removable multiplexers and   | synthesized netlist before | (17,717 cells with their   |
+|       |          | multiplexers, before the     | about 72,000 cells.          | any change (run R07)       | inverters) in 222 groups   |
+|       |          | pivot-row buffer was cut     |                              |                            | of 8 bits or more, and     |
+|       |          | down, and counted registers  |                              |                            | about 66,000 cells         |
+|       |          | that load in every cycle.    |                              |                            | predicted. The frozen RTL  |
+|       |          |                              |                              |                            | synthesizes to 65,018      |
+|       |          |                              |                              |                            | cells.                     |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 
 6  Finding Not Taken

@@ -17,22 +17,48 @@ permutation and a status word to the refinement unit at its east edge. Its
 registers sit on an AXI4-Lite port at the north edge. It has three lanes and
 six 256x128 SRAMs, which stand in one row along the south edge.
 
-These notes describe release 1.0, whose figures come from run R06 (its record
-stands in ``runs/``). The outline was fixed at RTL freeze (Duiker-LU
-Specification, Section 9.1) and is a fixed setting of the floorplan, so it
-does not move with the netlist.
+These notes describe release 1.1, whose figures come from run R08 (its record
+stands in ``runs/``). The outline was fixed at the RTL freeze of release 1.1
+(Duiker-LU Specification, Section 9.1) and is a fixed setting of the
+floorplan, so it does not move with the netlist.
 
 ==================  ===================================================
 Item                Value
 ==================  ===================================================
-Die                 293.328 x 148.770 um (43,638 um²)
-Core                289.008 x 144.450 um, 2.16 um inside the die edge
-Utilization         52.85% at the floorplan, 55.1% after routing
-Cells               83,659 from synthesis, 18,972 of them registers, and
-                    91,165 after routing without fill, tap and decap cells
+Die                 281.988 x 143.100 um (40,352 um²)
+Core                277.668 x 138.780 um, 2.16 um inside the die edge
+Utilization         52.93% at the floorplan, 55.8% after routing
+Cells               65,018 from synthesis, 18,972 of them registers, and
+                    72,661 after routing without fill, tap and decap
+                    cells
+Clock gates         230: 3 lane gates, 6 SRAM gates and 221 register-group
+                    gates
 SRAMs               6 ``fakeram_256x128``, 16.72 x 84 um each, with a
                     2.16 um keep-out
 ==================  ===================================================
+
+1.1  Changes From Release 1.0
+-----------------------------
+
+Release 1.1 has the function, ports, pin order, pin edges and layers of
+release 1.0, and its RTL is proved register by register equal to release
+1.0's. For the top level the changes are listed below.
+
+- The die is 281.988 x 143.100 um, against 293.328 x 148.770 um, so the LEF's
+  SIZE, the obstructions and the GDS outline change. The top level's
+  placement of the 96 engines must use the new size.
+- The pins keep their edges, layers and order. The west and east stream pins
+  still start 88.32 um above the die's base, above the SRAM row, and the north
+  pins follow the narrower die, so every pin position in the LEF moves. Nets
+  to the neighbours must be routed again to the new positions.
+- The M9 supply straps follow the smaller die (11 ``VDD`` and 11 ``VSS`` straps, against 11 and 12), and the bump feed
+  points of the IR-drop analysis with them (18 ``VDD`` and 15 ``VSS`` bumps at the 50 um pitch, against 18 and 18).
+- The clock insertion delay rises, because register groups now sit below
+  their own gates. At SS the clk view spans 363 to 453 ps against 303 to
+  362 ps, and the ingress registers' mean is 409.6 ps against 342.8 ps. The
+  top level must balance its tree to the new latency (Section 2). The port
+  timing of the views and the power change as listed in Sections 4 and 5. The 30 ps limit between the two
+  clock pins and the port budgets are unchanged.
 
 The LEF abstract blocks every routing layer over the whole die, M1 to M7 for
 signals and M8 and M9 for the supply, so the top level routes no wire and
@@ -55,9 +81,9 @@ Pin           Period    Source
 on every other rising edge of clk. The block times the two as related clocks
 and has no synchronizer between them, so every path between the domains is a
 single-cycle path of 1.111 ns, with hold checked at the common edges. The
-block balances its two trees against each other, and in run R06 the clk tree
-reaches the crossing registers 15.9 ps after the lite_clk tree at SS and
-13.3 ps after it at FF.
+block balances its two trees against each other, and in run R08 the clk tree
+reaches the crossing registers 17.4 ps after the lite_clk tree at SS and
+12.6 ps after it at FF.
 
 The rising edges of ``clk`` and ``lite_clk`` must reach the pins within 30 ps
 of each other, in either order, at every corner. The block's crossing paths
@@ -69,7 +95,7 @@ balanced against the clk tree to the pins, and the skew between the pins
 checked in the top level's own timing.
 
 The insertion delay from each pin to the block's registers is listed below,
-as the clock report of run R06 measured it on the extracted layout, at the
+as the clock report of run R08 measured it on the extracted layout, at the
 mean of the port registers. The Liberty views carry the block's clock tree as
 the latency of each clock pin, and the top level balances its own tree with
 it. The range in the views runs from the earliest register to the latest,
@@ -78,10 +104,10 @@ with the 5% derate of the constraints.
 ================  ============================  ============================
 Clock             Port registers, mean, SS/FF   Liberty view, SS / TT / FF
 ================  ============================  ============================
-``clk``           342.8 / 184.9 ps (ingress)    303 to 362 / 215 to 255 /
-                                                164 to 195 ps
-``lite_clk``      324.0 / 169.6 ps (AXI4-Lite)  300 to 309 / 209 to 216 /
-                                                157 to 162 ps
+``clk``           409.6 / 219.2 ps (ingress)    363 to 453 / 258 to 318 /
+                                                198 to 243 ps
+``lite_clk``      388.8 / 204.2 ps (AXI4-Lite)  358 to 372 / 251 to 260 /
+                                                189 to 196 ps
 ================  ============================  ============================
 
 3  Resets
@@ -121,7 +147,7 @@ East    ``out_*``, facing the refinement unit                 M4     139
 North   ``cfg_*``, ``clk``, ``lite_clk``, ``rst_n``,          M5     127
         ``lite_rst_n``, ``scan_*``
 South   none                                                  \-     0
-Top     ``VDD`` (11 straps) and ``VSS`` (12 straps)           M9     \-
+Top     ``VDD`` (11 straps) and ``VSS`` (11 straps)           M9     \-
 ======  ====================================================  =====  =====
 
 Every output comes from a register at the block edge, and every input but a
@@ -145,9 +171,9 @@ the block's SDC.
 
 An input may change at the clock pin's edge, since the minimum input delay is
 0 ps. Read back from the views (``make read-views``), the smallest hold margin
-left at an input at that delay is 15.6 ps at FF (``in_tdata[111]``), and the
-smallest setup margin against the budgets above is 132.9 ps at SS
-(``scan_en``).
+left at a port at that delay is 11.9 ps at FF (``scan_out[3]``, 30.5 ps at
+``out_tready`` at SS), and the smallest setup margin against the budgets above
+is 116.5 ps at SS (``in_tvalid``).
 
 5  Power
 ========
@@ -156,7 +182,8 @@ M8 and M9 carry only power inside the block, and the block's supply pins are
 its M9 straps. The top level connects its bumps to them and must keep signals
 off M8 and M9 over the block.
 
-The power of the bench's workload run is 56.3 mW at TT (run R06), with the
+The power of the bench's workload run is 44.8 mW at TT (run R08, against
+56.3 mW in release 1.0), with the
 activity of that run's gate-level simulation without cell delays, so glitch
 power is left out. Each SRAM is counted at 3 mW spread over its footprint,
 since the macros carry no power data, so the power figures rest on that model.
@@ -164,9 +191,9 @@ since the macros carry no power data, so the power figures rest on that model.
 The block's static drop is held within 2% of the supply on each rail, 14 mV at
 0.7 V, counted from feed points on its M9 straps to every cell. The feed points
 model the accelerator's bumps at a pitch of 50 um on each rail, each bump as
-points along the M9 straps under its 16 um pad, in three rows of six bumps a
-rail. In run R06 the worst drop is 0.93% on VDD (6.54 mV) and 1.06% on VSS
-(7.44 mV). The drop in the accelerator's bumps, redistribution and package
+points along the M9 straps under its 16 um pad, in three rows of six ``VDD``
+bumps and three rows of five ``VSS`` bumps. In run R08 the worst drop is
+0.91% on VDD (6.39 mV) and 1.51% on VSS (10.6 mV). The drop in the accelerator's bumps, redistribution and package
 adds to the block's share, so the top level budgets its own share on top of
 it, and the block's figure holds only where the bumps lie over the block at
 that pitch.
@@ -185,19 +212,22 @@ output (Duiker-LU Interface, Section 2).
 =====  ================  ==========  ======  ==========  ================
 Chain  Ports             Clock       Length  Inversions  scan_out in shift
 =====  ================  ==========  ======  ==========  ================
-0      ``scan_in[0]``,   clk         2,695   2,713       inverted
+0      ``scan_in[0]``,   clk         2,695   2,699       inverted
        ``scan_out[0]``
-1      bit 1             clk         2,695   2,719       inverted
-2      bit 2             clk         2,695   2,723       inverted
-3      bit 3             clk         2,695   2,723       inverted
-4      bit 4             clk         2,695   2,711       inverted
-5      bit 5             clk         2,695   2,731       inverted
-6      bit 6             clk         2,695   2,703       inverted
-7      bit 7             lite_clk    107     109         inverted
+1      bit 1             clk         2,695   2,699       inverted
+2      bit 2             clk         2,695   2,701       inverted
+3      bit 3             clk         2,695   2,705       inverted
+4      bit 4             clk         2,695   2,699       inverted
+5      bit 5             clk         2,695   2,705       inverted
+6      bit 6             clk         2,695   2,705       inverted
+7      bit 7             lite_clk    107     111         inverted
 =====  ================  ==========  ======  ==========  ================
 
-The scan shift simulation of run R06 shifted a known pattern through every
-chain of the routed netlist and read it back. It uses cell models without
+The scan shift simulation of run R08 shifted a known pattern through every
+chain of the routed netlist and read it back. With ``scan_en`` high every
+clock gate passes the clock, and 871 of the 877 gate cells (the 230 gates
+and the copies that the clock tree made of them) lie on the clock paths of
+the chains. The other six are the SRAM gates, which clock no flip-flop. It uses cell models without
 delays, so it shows connection and polarity only. The shift timing is that of
 the sign-off command's ``shift`` mode. No ATPG patterns are delivered.
 
@@ -244,7 +274,7 @@ Section 4 of these notes, with the insertion delay taken at whichever end of
 its range is less favourable. Its report is written to ``build/read_views/read_views.rpt``. It
 fails on a pin or arc that is missing, a pin on the wrong edge or layer, a
 clock pin not marked as a clock in the LEF, an SDC command that cannot be
-read, or a budget that the view leaves no room for. On the views of run R06
+read, or a budget that the view leaves no room for. On the views of run R08
 it found nothing. It does not read the LEF's obstructions, antenna data, pin
 spacing or pin capacitance, nor the GDS, the netlist or the SPEF, and it
 checks no power or area figure.
@@ -255,17 +285,20 @@ checks no power or area figure.
 The census of the final netlist counts every standard cell but fill, tap and
 decap cells, by the threshold of its master. The leakage is that of the
 standard cells at TT, 25 C, without the SRAMs. Both are written beside the
-netlist by ``make views``, and the figures of run R06 are listed below.
+netlist by ``make views``, and the figures of run R08 are listed below.
 
 =================================  =======  =====  =====  =================
 Database                           RVT      LVT    SLVT   Leakage at TT
 =================================  =======  =====  =====  =================
-First timing-clean, clock tree     89.6%    7.0%   3.4%   50.1 uW
-Final, routed                      89.8%    6.5%   3.7%   50.6 uW
+First timing-clean, clock tree     86.3%    10.0%  3.7%   43.8 uW
+Final, routed                      87.7%    9.0%   3.3%   40.2 uW
 =================================  =======  =====  =====  =================
 
 The limits are SLVT at most 32% and RVT at least 30% (Duiker-LU Specification,
-Section 12). SLVT cells give 68% of the leakage.
+Section 12), and release 1.1 holds no more than the 3,378 SLVT cells of
+release 1.0 (2,432 routed). SLVT cells give 55% of the leakage. Release 1.0
+had 50.6 uW routed, and the fall is mostly repair's Vt choices, not the
+multiplexers that the gates removed (Duiker-LU Design Review, R11-3).
 
 9  Latency
 ==========
@@ -273,10 +306,10 @@ Section 12). SLVT cells give 68% of the leakage.
 The latency table below gives, for each order from 4 to 32, the cycles of clk
 from the last ingress beat of a lone matrix, sent with ``in_tuser[6]`` set to
 an idle block, to its status beat, with the slot capacity S(n) of its bank.
-Bench run ``+test=orders`` measured it at LANES = 3 at commit ba19ab0,
-release 1.0 (``make tables``), sending each order twice, and the second
-latency equalled the first for every order. Every figure equals that
-measured at commit 6e2244c.
+Bench run ``+test=orders`` measured it at LANES = 3 at commit 418cdfb, whose
+RTL is the frozen RTL of release 1.1 (``make tables``), sending each order
+twice, and the second latency equalled the first for every order. Every
+figure equals that of release 1.0 (commit ba19ab0).
 
 =======  ==========  ================
 Order n  Slots S(n)  Latency (cycles)
@@ -321,7 +354,8 @@ eight 8x8.
 ==============
 
 The sustained throughput of the three lanes, measured by bench run
-``+test=workload`` at commit ba19ab0 (``make tables``), is listed below. Each
+``+test=workload`` at commit 418cdfb (``make tables``), is listed below. The
+figures equal those of release 1.0. Each
 figure is the largest spacing the bench saw in a stream of one order, so the mean is no
 slower.
 
@@ -346,16 +380,26 @@ group (bench run ``+test=mixed``).
 11  Known Limits
 ================
 
-The limits of release 1.0 are listed below. None is a sign-off item.
+The limits of release 1.1 are listed below. None is a sign-off item.
 
 - The SRAM has a typical timing view only. Paths through it are timed at
   every corner with that view and twice the derate of the cells (10%), so
   their slack is an estimate, and its power is the 3 mW model of Section 5.
 - The scan shift simulation uses cell models without delays and shows the
   chains' connection and polarity only.
-- Three mutants of the RTL survive the mutant check, whose bars pass. No
-  bench case can show them at the ports, and an equivalence proof of each
-  against the RTL was undecided within its budget (``make mutant-proofs``).
+- Four mutants of the RTL survive the mutant check of run R08, whose bars
+  pass (93.3% and 90.0%). Two are those of release 1.0 (the drain's order
+  bit and the factoring read enable). Two are new in the draw of release
+  1.1: an inverted bit in the FMA's alignment shift compare, and the reset
+  value of the factoring cadence phase. No bench case or port check shows
+  them, and they were not analysed further in this release. The proof
+  patches of release 1.0's survivors (``make mutant-proofs``) were not run
+  again.
+- The register-by-register proof against release 1.0 holds ``scan_en`` at 0
+  and reads each gate as an enable, so it covers functional mode. Shift mode
+  through the gates is covered by the scan shift simulation.
+- Hold buffers rose from 1,459 to 2,039, mostly on scan paths between
+  registers below different gates (run R08).
 - Both SDC files count the port budgets from reference registers inside the
   block and name the kit's SS library for their driving cells. A top level
   that reads them with the block as a Liberty cell applies the port delays at
@@ -375,18 +419,20 @@ each run and whose records give its reports, or from a named bench run
 =========================  ==========================  ===========================  ==========================
 Figure                     Target                      Measured                     Run
 =========================  ==========================  ===========================  ==========================
-Die                        2:1 at 53%, frozen          293.3 x 148.8 um             R06
-Cells                      about 52,000 (estimate)     83,659                       R06 synthesis
+Die                        2:1 at 53%, frozen          282.0 x 143.1 um             R08
+Cells                      about 52,000 (estimate)     65,012                       R08 synthesis
 Lane cycles, one 32x32     13,000                      12,117                       ``+test=workload``
 Lane cycles, eight 8x8     2,000                       1,689                        ``+test=workload``
 Mixed orders, a group      8,600 at three lanes        7,359                        ``+test=mixed``
-SLVT share                 at most 32%                 3.7%                         R06, routed
-RVT share                  at least 30%                89.8%                        R06, routed
-Static drop per rail       within 2%                   VDD 0.93%, VSS 1.06%         R06, sign-off
-Setup and hold slack       met                         +46.4 ps, +6.6 ps            R06, sign-off
-Leakage at TT, 25 C        reported                    50.6 uW                      R06, routed
-Hold buffers               reported                    1,459                        R06, routed
+SLVT share                 at most 32%, 3,378 cells    3.3%, 2,432 cells            R08, routed
+RVT share                  at least 30%                87.7%                        R08, routed
+Static drop per rail       within 2%                   VDD 0.91%, VSS 1.51%         R08, sign-off
+Setup and hold slack       met                         +39.0 ps, +3.2 ps            R08, sign-off
+Workload power             below release 1.0           44.8 mW                      R08, sign-off
+Leakage at TT, 25 C        reported                    40.2 uW                      R08, routed
+Hold buffers               reported                    2,039                        R08, routed
+Clock gates                groups of 8 bits or more    230                          R08 synthesis
 =========================  ==========================  ===========================  ==========================
 
-Run R06 ended in SIGNOFF PASS, and the project's own checks pass on it (its
+Run R08 ended in SIGNOFF PASS, and the project's own checks pass on it (its
 record stands in ``runs/``).

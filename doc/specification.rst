@@ -628,19 +628,21 @@ RTL, and passes only when the proof then fails.
 The groups kept on multiplexers because an input port reaches their load
 condition are listed below.
 
-==============================  ===========  =======================
-Registers                       Unit         Port
-==============================  ===========  =======================
-``out_data_q``, ``out_user_q``,  egress       ``out_tready``
-``out_last_q``, ``out_valid_q``
-``r_data_q``, ``r_resp_q``,     registers    ``cfg_rready``
+=================================  ===========  =======================
+Registers                          Unit         Port
+=================================  ===========  =======================
+``out_data_q``, ``out_user_q``,    egress       ``out_tready``
+``out_last_q``, ``out_valid_q``,
+``entry_valid_q``
+``r_data_q``, ``r_resp_q``,        registers    ``cfg_rready``
 ``r_valid_q``
-``b_valid_q``                   registers    ``cfg_bready``
-``aw_word_q``, ``w_data_q``,    registers    ``cfg_awvalid``,
-``w_strb_q``, ``ar_word_q``                  ``cfg_wvalid``,
-                                             ``cfg_arvalid``
-``write_pointer_q``             ingress      ``in_tvalid``
-==============================  ===========  =======================
+``b_valid_q``                      registers    ``cfg_bready``
+``aw_word_q``, ``w_data_q``,       registers    ``cfg_awvalid``,
+``w_strb_q``, ``ar_word_q``,                    ``cfg_wvalid``,
+``aw_full_q``, ``w_full_q``,                    ``cfg_arvalid``
+``ar_full_q``
+``write_pointer_q``                ingress      ``in_tvalid``
+=================================  ===========  =======================
 
 The census before and after the change follows in Section 8.2.
 
@@ -776,10 +778,12 @@ edge up to a band along the north edge that takes the shared units.
 Synthesis keeps the names of registers only, so each unnamed cell joins the
 lane that most of its neighbours on nets of up to 24 pins belong to, and
 cells that reach no lane stay with the shared units. The band is sized for
-the shared units at 50% density, 11.61 um tall in runs R05 and R06. The
+the shared units at 50% density, 11.61 um tall in runs R05 and R06 and
+11.34 um in run R08. The
 regions are removed after global placement, so the clock tree, repair and hold
-buffers are placed freely. In run R06 the three columns stand at 43%, 43% and
-44% after scan stitching and at 45%, 45% and 45% after routing. In run R04,
+buffers are placed freely. In run R08 the three columns stand at 42%, 42% and
+42% after scan stitching and at 44%, 45% and 46% after routing, in the
+narrower columns of release 1.1 (run R06: 43%, 43%, 44% and 45%, 45%, 45%). In run R04,
 without regions, the timing-driven placement had put the FMA of lane 0 in
 the column of lane 1, which ended at 56%.
 
@@ -833,10 +837,13 @@ run, with feed points that model the accelerator's bumps. Each rail's bumps lie
 50 um apart, and each bump is modelled as a set of points along the M9 straps
 under its 16 um pad rather than as one point, because a point feed concentrates
 the current and overstates the drop beside it. Over the outline of run R04 the
-sign-off configuration places 18 bumps of each rail, in three rows of six.
+sign-off configuration placed 18 bumps of each rail, in three rows of six.
+Over the outline of release 1.1 it places 18 ``VDD`` bumps in rows of six and
+15 ``VSS`` bumps in rows of five, since the last ``VSS`` column of release 1.0
+falls beyond the last ground strap of the narrower die.
 
 The SRAMs carry no power data, so each is counted as 3 mW spread over its
-footprint, which is 2.1 W/mm² locally and 18 mW for the six. Over the 289 by
+footprint, which is 2.1 W/mm² locally and 18 mW for the six. Over the 278 by
 84 um macro band that is 0.74 W/mm², and with the flip-flop clock power of the
 band (at most the 9 mW that the plan estimated for four lanes) the band carries
 about 1.1 W/mm² (estimate). A point-fed grid at 1.6 W/mm² gave 2.7%
@@ -846,8 +853,10 @@ of the accelerator's own grid and package adds to this share (Duiker-LU
 Integration Notes, Section 5).
 
 The sign-off command measures the static drop with the workload's activity
-and these bumps as sources. In run R06 the worst drop is 0.93% on VDD
-(6.54 mV) and 1.06% on VSS (7.44 mV), at 56.3 mW. An earlier vectorless
+and these bumps as sources. In run R08 the worst drop is 0.91% on VDD
+(6.39 mV) and 1.51% on VSS (10.6 mV), at 44.8 mW (0.93% and 1.06% at 56.3 mW
+in run R06). The ground drop rose because the narrower die has three fewer
+ground bumps. An earlier vectorless
 estimate in the layout flow, on the routed database before run R04, had given
 12% at the worst cell, at about three times the power.
 
@@ -958,8 +967,9 @@ Stage  Work
 =====  ==================================================================
 
 The split is the plan's, and the stage delays above are not measured one by
-one. In run R06 sign-off timing meets setup at the slow corner with +46.4 ps
-to spare and 3.7% of the cells in SLVT (Section 12).
+one. In run R08 sign-off timing meets setup at the slow corner with +39.0 ps
+to spare and 3.3% of the cells in SLVT (Section 12), against +46.4 ps and
+3.7% in run R06.
 
 12  Threshold-Voltage Mix
 =========================
@@ -974,16 +984,19 @@ still fail, aiming at 20% of the block or less. The Vt census is taken at every
 placed and routed database, and the standard-cell leakage at TT, 25 C, is
 reported for the first timing-clean database and for the final one.
 
-The census of the routed database of run R06 is listed below.
+Release 1.1 may not spend the area that the gates recover on SLVT repair, so
+its routed database may hold no more SLVT cells than the 3,378 of release
+1.0 (run R06). The census of the routed database of run R08 is listed below,
+beside that of run R06.
 
-=========  =======  ======  ==============
-Flavour    Cells    Share   Limit
-=========  =======  ======  ==============
-RVT        81,856   89.8%   at least 30%
-LVT        5,931    6.5%
-SLVT       3,378    3.7%    at most 32%
-Total      91,165
-=========  =======  ======  ==============
+=========  ===============  ===============  ========================
+Flavour    R08 cells        R06 cells        Limit
+=========  ===============  ===============  ========================
+RVT        63,721 (87.7%)   81,856 (89.8%)   at least 30%
+LVT        6,508 (9.0%)     5,931 (6.5%)
+SLVT       2,432 (3.3%)     3,378 (3.7%)     at most 32%, and 3,378
+Total      72,661           91,165
+=========  ===============  ===============  ========================
 
 13  Hand-off Views
 ==================
@@ -1016,30 +1029,43 @@ The project's own scripts measure utilization, pin sides, keep-outs, macro
 orientation, routing layers, the scan chains (by a shift simulation through
 each chain), the Vt census, leakage at TT, port-register skew and insertion
 delay, and the latency table by order. A short four-state simulation checks
-that no control output is unknown after reset. The state of each check on the
-routed database of run R06 is listed below.
+that no control output is unknown after reset. The proof against release
+1.0 and the port checks of Section 8.1 stand beside them. The state of each
+check on the routed database of run R08 is listed below.
 
 ==============================  ============================================
 Check                           State
 ==============================  ============================================
 Floorplan and scan targets      8 of 8 pass after scan stitching and after
-                                routing, lane columns at 45%, 45% and 45%,
+                                routing, lane columns at 44%, 45% and 46%,
                                 the core equal to the frozen outline
-Vt census                       within limits (Section 12)
-Leakage at TT, 25 C             50.1 uW after the clock tree (first
-                                timing-clean database) and 50.6 uW after
-                                routing, of which SLVT cells give 34.3 uW
-Port-register skew and          every group within 8.6 ps at SS, and the
-insertion delay                 two clocks 15.9 ps apart at the crossing
+Vt census                       within limits, 2,432 SLVT cells against the
+                                3,378 of release 1.0 (Section 12)
+Leakage at TT, 25 C             43.8 uW after the clock tree (first
+                                timing-clean database) and 40.2 uW after
+                                routing, of which SLVT cells give 22.2 uW
+Port-register skew and          every group within 23.5 ps at SS, and the
+insertion delay                 two clocks 17.4 ps apart at the crossing
                                 registers at SS, within bounds
+Clock gates                     230 gates in 877 cells with the tree's
+                                copies, skew below a gate at most 25.9 ps
+                                at SS, worst enable setup +98.8 ps at SS and
+                                hold +62.6 ps at FF, in both modes, and no
+                                enable reached from an input port
 Hand-off views read back        every pin, clock and port arc of the views
                                 within the port budgets (``make
                                 read-views``), 0 findings
 Latency table by order          bench run ``+test=orders``, every order
-                                identical on repeat
+                                identical on repeat and to release 1.0
 Scan shift simulation           all eight chains shift, 7 x 2,695 on clk
-                                and 107 on lite_clk (zero-delay cell
-                                models, so connection and polarity only)
+                                and 107 on lite_clk, through every gate
+                                (zero-delay cell models, so connection and
+                                polarity only)
 Four-state simulation           pass, no control output unknown after
                                 reset
+Proof against release 1.0       equivalent, 18,978 registers and macros
+                                paired and proved (``make equiv-release``),
+                                and not equivalent on a copy without one
+                                gate's reset term
+Port checks                     all twelve runs pass (``make port-checks``)
 ==============================  ============================================
