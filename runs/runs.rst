@@ -13,7 +13,7 @@ Duiker-LU run log
 Each row is one run of the flow that decided something. Slack is in ps at
 the slow corner (setup) and the fast corner (hold), in func mode, with ideal
 clocks before the clock tree and propagated clocks after it. Area is the
-standard-cell area without taps and fill. The slack of R04 to R06 is the
+standard-cell area without taps and fill. The slack of R04 to R06 and R08 is the
 sign-off command's, after extraction, and the earlier rows are the flow's. A
 dash means the stage did not produce that figure. Each run has a record of its own beside this file.
 
@@ -108,3 +108,14 @@ dash means the stage did not produce that figure. Each run has a record of its o
      - -
      - 12,254
      - r07_enable_census.rst
+   * - R08
+     - 3
+     - routed, GDS, sign-off
+     - 65,012
+     - +39.0
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 12,942
+     - r08_gated_release.rst

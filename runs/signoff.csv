@@ -2,15 +2,15 @@ name,figure,value
 duiker_lu,bench_lane_cycles_32,12117
 duiker_lu,bench_lane_cycles_8x8,1689
 duiker_lu,bench_mixed_group_cycles,7359
-duiker_lu,cell_area_um2,14453.4
-duiker_lu,core_area_um2,41747.2
-duiker_lu,die_area_um2,43638.4
+duiker_lu,cell_area_um2,12942.1
+duiker_lu,core_area_um2,38534.8
+duiker_lu,die_area_um2,40352.5
 duiker_lu,excepted_endpoints,0
 duiker_lu,exceptions,1
-duiker_lu,hold_slack_ns,0.006566
+duiker_lu,hold_slack_ns,0.003232
 duiker_lu,period_ns,1.111
-duiker_lu,power_mw,56.3129
-duiker_lu,setup_slack_ns,0.04636
-duiker_lu,synth_cells,83653
-duiker_lu,timed_endpoints,96928
-duiker_lu,wire_length_um,700482
+duiker_lu,power_mw,44.8347
+duiker_lu,setup_slack_ns,0.039031
+duiker_lu,synth_cells,65012
+duiker_lu,timed_endpoints,99485
+duiker_lu,wire_length_um,652650
