@@ -188,6 +188,10 @@ the Duiker-LU Specification, Section 4, and the malformed flag by Section 3.1.
 The banks of a lane are used alternately from bank 0 after ``rst_n``, and the
 matrices of a bank take slots 0, 1, 2 and onwards in arrival order.
 
+While ``out_tvalid`` is low, ``out_tuser`` and ``out_tlast`` keep the values of
+the last beat shown, and they are 0 from the first cycle after ``rst_n`` ends
+until the first beat. ``out_tdata`` is not defined while ``out_tvalid`` is low.
+
 4  Order and Latency
 ====================
 
@@ -313,6 +317,10 @@ until its read response has been taken, so one read is handled at a time.
 ``cfg_rdata`` and ``cfg_rvalid`` are registered one lite_clk cycle after the AR
 handshake and hold until ``cfg_rready`` takes them. ``cfg_bready`` and
 ``cfg_rready`` drive the load enables of the response registers directly.
+While ``cfg_bvalid`` is low, ``cfg_bresp`` keeps the last write response, and
+while ``cfg_rvalid`` is low, ``cfg_rdata`` and ``cfg_rresp`` keep the last read
+response. All three are 0 from the first cycle after ``lite_rst_n`` ends until
+their channel's first response.
 
 A read returns the value held just before the edge that loads ``cfg_rdata``.
 A written value leaves the register block at its commit edge and passes one
