@@ -15,9 +15,10 @@ release 1.0 with its register groups clocked through gates of their own in
 place of their load multiplexers, in a new, smaller outline. Every register
 holds the value that the same register of release 1.0 holds, in every cycle,
 and the ports, the bench, its cases and its figures are unchanged. It is
-the commit that carries these notes, built by ``make signoff`` from a clean
-checkout. Its recorded run R08 ended in SIGNOFF PASS with 28 checks passed,
-and the release run with the release bars is recorded beside it in ``runs/``.
+commit c2858f6, built by ``make signoff`` from a clean checkout. Its recorded
+run R08 ended in SIGNOFF PASS with 28 checks passed, and its release run with
+the release bars ended in SIGNOFF PASS with 29 checks passed, the record check
+among them (run R08's record in ``runs/``).
 
 2  Changes From Release 1.0
 ===========================

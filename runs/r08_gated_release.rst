@@ -238,3 +238,20 @@ Not run, or weak
   them on their own.
 - The proof against release 1.0 covers functional mode, with each gate read
   as an enable.
+
+Release run
+===========
+
+Release 1.1 is commit c2858f6. It was built and signed off from a clean clone
+of that commit with an empty build folder, as one command, ``make signoff
+SIGNOFF_FLAGS="-j 4 --release"``, in 90 minutes. Between the recorded commit
+and the release commit only documents, the record of this run, and the
+make signoff additions (the proof against release 1.0 and the port checks)
+changed. Its synthesized netlist and routed DEF are byte-identical to this
+run's. It ended in SIGNOFF PASS with 29 checks passed, the record check among
+them (17 of 17 figures equal to ``signoff.csv``), goals 6 of 6 and the release
+bars met. Every check of the project's own passed on it, the proof against
+release 1.0 (equivalent, 18,978 registers) and the twelve port-check runs
+among them. Its lines are in ``r08_release_excerpt.txt``.
+
+A clean clone of main ran ``.ci/run`` in 19 minutes and passed.

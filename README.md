@@ -31,8 +31,11 @@ every register equal to release 1.0's in every cycle, and its outline is
 7.5% smaller. Run R08, `make signoff SIGNOFF_FLAGS="-j 4 --record"` from a
 clean clone with an empty build folder, ended in SIGNOFF PASS with 28 checks
 passed and the release goals met, and every check of the project's own passed
-on it. The release run with the release bars is recorded beside it in
-`runs/`. The release notes are
+on it. The release commit is c2858f6. Its release run, `make signoff
+SIGNOFF_FLAGS="-j 4 --release"` from a clean clone with an empty build
+folder, ended in SIGNOFF PASS with 29 checks passed and the release bars met,
+every check of the project's own passed on it, and it rebuilt the routed
+database of run R08 byte for byte. The release notes are
 [doc/release_notes.rst](doc/release_notes.rst), and the integration notes
 for the top level are [doc/integration.rst](doc/integration.rst). Release
 1.0 is commit ba19ab0.
