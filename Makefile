@@ -477,3 +477,27 @@ unit: $(UNIT_DIR)/fma_vectors.hex $(UNIT_DIR)/recip_vectors.hex $(LANE_SUITES:%=
 	$(foreach suite,$(LANE_SUITES),$(call unit_run,lane_$(suite),tests/unit/lane.f,lane_tb,+cases=$(UNIT_DIR)/lane_$(suite).txt);) \
 	$(call unit_run,lane_stress,tests/unit/lane.f,lane_tb,+cases=$(UNIT_DIR)/lane_function.txt $(LANE_STRESS)); \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.2: functional ECO on the final database of release 1.1
+# ----------------------------------------------------------------------------
+
+# The patches of eco/ apply to a copy of the RTL, the benches and the unit
+# benches under ECO_SRC, whose design.json names the copy's files from the
+# project's root.
+ECO_DIR      := $(BUILD)/eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_COPIED   := rtl tb tests/unit design.json
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/design.json
+
+$(STAMPS)/eco_source: $(ECO_PATCHES) eco/relocate.py $(RTL) $(wildcard tb/*.sv tb/*.v tests/unit/*) design.json FORCE
+	$(stamp)
+
+$(ECO_SRC)/design.json: $(STAMPS)/eco_source
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb design.json $(ECO_SRC)/ && cp -r tests/unit $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	python3 eco/relocate.py $(ECO_SRC)/design.json $(ECO_SRC)
