@@ -235,8 +235,8 @@ lite_clk domain. Their reset values are given at LANES = 3.
 Offset   Name            Access  Reset       Fields
 =======  ==============  ======  ==========  ==================================================
 0x000    ID              RO      0x444C5531  block identifier
-0x004    PARAMS          RO      0x00020403  [7:0] LANES, [15:8] FMA latency (4),
-                                             [23:16] banks per lane (2)
+0x004    PARAMS          RO      0x01020403  [7:0] LANES, [15:8] FMA latency (4),
+                                             [23:16] banks per lane (2), [31:24] revision (1)
 0x008    CONTROL         RW      0x00000700  [3:0] slot_limit, [12:8] lane_enable
 0x00C    IDLE_TIMEOUT    RW      0x00000040  [15:0] idle cycles of clk, 0 disables
 0x010    STATUS          RO      0x00000000  [4:0] lane busy, [8] ingress busy,
@@ -247,6 +247,8 @@ Offset   Name            Access  Reset       Fields
 0x02C    FLAGGED         RO      0x00000000  results with bit 24, 25 or 26 of the
                                              status beat set
 0x030    TIMEOUT_CLOSES  RO      0x00000000  banks closed by the idle timeout
+0x034    FACTOR_CYCLES   RO      0x00000000  lane-cycles with a bank in the factoring state
+0x038    RECIP_WAITS     RO      0x00000000  lane-cycles of waiting at the shared reciprocal
 =======  ==============  ======  ==========  ==================================================
 
 The fields act as follows.
@@ -289,7 +291,24 @@ RESULTS_OUT         the handshake of a status beat at the east pins
 MALFORMED           the ingress finishes loading a matrix with the malformed flag
 FLAGGED             the handshake of a status beat with bit 24, 25 or 26 set
 TIMEOUT_CLOSES      the idle timeout closes a bank
+FACTOR_CYCLES       a clk cycle, which adds the number of lanes that have a bank in
+                    the factoring state in that cycle
+RECIP_WAITS         a clk cycle, which adds the number of lanes whose reciprocal
+                    request is pending and not taken in that cycle
 ==================  ==============================================================
+
+The revision field of PARAMS is 1 from release 1.2, which adds FACTOR_CYCLES
+and RECIP_WAITS, and was 0 before. A bank is in the factoring state from the
+edge at which its lane starts to factor it, with the first search read, until
+the edge at which its last write-back completes. Each lane factors one bank at a time, so
+FACTOR_CYCLES adds 0 to LANES in a cycle. The number of cycles that one bank
+spends in the factoring state is its factor time, which Section 5.1 gives as a
+function of the order and the slot capacity.
+
+The shared reciprocal takes one pending request in every cycle in which any is
+pending, in round-robin order from the lane after the last one taken. A request
+therefore waits only while another lane's request is taken, and RECIP_WAITS
+adds 0 to LANES − 1 in a cycle. A lane that factors alone never waits.
 
 The access rules are these. The register is selected by address bits 11 to 2,
 and bits 1 and 0 are ignored. Reserved bits, and lane_enable bits of lanes that
@@ -329,6 +348,22 @@ commit edge takes the new slot_limit, and one that opens from the third takes
 the new lane_enable, because the lane choice passes one more register. The
 idle count is compared with a new IDLE_TIMEOUT from the second clk edge after
 the commit edge, and a close that this causes happens at the third.
+
+FACTOR_CYCLES and RECIP_WAITS are read as the other counters are. Two reads in
+a row return counts taken at their own data load edges, so while lanes factor
+the second read is larger by the lane-cycles between those edges. A read in
+the first lite_clk cycle after ``lite_rst_n`` ends returns the counts as they
+stand, since the counters belong to the core. After ``rst_n`` both read 0 until
+a lane factors again, as Section 6 gives for every counter.
+
+5.1  Factor Time
+----------------
+
+A bank runs the full schedule of its order n and slot capacity S whatever it
+holds (Duiker-LU Specification, Section 6.2), so its factor time F(n, S) is
+fixed. A lone matrix of order n sent with ``in_tuser[6]`` set to an idle block
+adds exactly F(n, S) to FACTOR_CYCLES and 0 to RECIP_WAITS, where S is S(n)
+when slot_limit is 0 and min(S(n), slot_limit) otherwise.
 
 6  Resets
 =========
