@@ -370,10 +370,12 @@ tables: $(RTL) $(BENCH_FILES)
 PORT_DIR     := $(BUILD)/port_checks
 PORT_RUNS    := workload orders special errors backpressure mixed reset timeout config registers random:1 random:2
 
-port-checks: $(RTL) $(BENCH_FILES) tb/duiker_lu_port_checks.sv
+PORT_BENCH   := tb/fakeram_256x128.v tb/duiker_lu_tb.sv tb/duiker_lu_port_checks.sv
+
+port-checks: $(RTL) $(PORT_BENCH)
 	@mkdir -p $(PORT_DIR)
 	printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-		$(RTL) tb/fakeram_256x128.v tb/duiker_lu_tb.sv tb/duiker_lu_port_checks.sv > $(PORT_DIR)/files.f
+		$(RTL) $(PORT_BENCH) > $(PORT_DIR)/files.f
 	@status=0; \
 	for run in $(PORT_RUNS); do \
 		test=$${run%%:*}; seed=$${run#*:}; [ "$$seed" = "$$run" ] && seed=1; \
@@ -501,3 +503,190 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco_source
 	cp -r rtl tb design.json $(ECO_SRC)/ && cp -r tests/unit $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	python3 eco/relocate.py $(ECO_SRC)/design.json $(ECO_SRC)
+
+# Synthesis of the patched copy, with the functional constraints of 1.1
+ECO_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
+ECO_NETLIST  := $(ECO_DIR)/synth/$(DESIGN).v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# The bench patch does not reach synthesis.
+$(STAMPS)/eco_synth: eco/rtl.patch eco/relocate.py $(RTL) design.json $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_DIR)/synth
+	rm -rf $(ECO_DIR)/synth/stages
+	$(call synth_run,$(ECO_DIR)/synth,$(SDC_FUNC),$(ECO_RTL))
+
+# The cones of the new and changed registers, as edits of the final database
+ECO_LAYOUT   := $(ECO_DIR)/layout
+ECO_EDITS    := $(ECO_LAYOUT)/edits.tsv
+ECO_SETTINGS := eco/settings.tcl
+ECO_COMMON   := $(FLOW_COMMON) $(ECO_SETTINGS)
+ECO_CHANGED  = $(shell sed -n 's/^set eco_changed_registers *{\(.*\)}/\1/p' $(ECO_SETTINGS))
+
+$(STAMPS)/eco_edits: $(ECO_NETLIST) $(NETLIST) eco/cones.py $(ECO_SETTINGS) FORCE
+	$(stamp)
+
+$(ECO_EDITS): $(STAMPS)/eco_edits
+	@mkdir -p $(@D)/reports
+	python3 eco/cones.py $(ECO_NETLIST) $(NETLIST) --lef $(CELL_LEFS) --changed $(ECO_CHANGED) \
+		--edits $@ --report $(@D)/reports/cones.rpt
+
+# $(call eco_run,SCRIPT,LOG): a layout script of the ECO, with its paths
+eco_run = LAYOUT_DIR=$(ECO_LAYOUT) NETLIST=$(ECO_NETLIST) ECO_START=$(LAYOUT_DIR)/finish.odb ECO_EDITS=$(ECO_EDITS) \
+	ECO_START_SPEF=$(LAYOUT_DIR)/finish.spef \
+	ECO_START_CHAINS=$(LAYOUT_DIR)/scan_chains.txt $(call pnr_run,$(1),$(2))
+
+$(STAMPS)/eco_edit: $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/scan_chains.txt $(ECO_EDITS) eco/edit.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+
+$(ECO_LAYOUT)/eco_edit.odb: $(STAMPS)/eco_edit
+	@mkdir -p $(ECO_LAYOUT)/logs
+	$(call eco_run,eco/edit.tcl,$(ECO_LAYOUT)/logs/eco_edit.log)
+
+$(ECO_LAYOUT)/scan_chains.txt: $(ECO_LAYOUT)/eco_edit.odb ;
+
+.PHONY: eco-edit
+eco-edit: $(ECO_LAYOUT)/eco_edit.odb
+
+# Repair of the touched paths, fill and incremental routing, then the
+# block's own ECO and final stages on the ECO's folder
+$(STAMPS)/eco_route: $(ECO_LAYOUT)/eco_edit.odb $(LAYOUT_DIR)/finish.spef eco/route.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+
+$(ECO_LAYOUT)/route.odb: $(STAMPS)/eco_route
+	$(call eco_run,eco/route.tcl,$(ECO_LAYOUT)/logs/route.log)
+
+$(ECO_LAYOUT)/eco_placed.odb: $(ECO_LAYOUT)/route.odb ;
+
+$(STAMPS)/eco_repair: $(ECO_LAYOUT)/route.odb flow/eco.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+
+$(ECO_LAYOUT)/eco.odb: $(STAMPS)/eco_repair
+	$(call eco_run,flow/eco.tcl,$(ECO_LAYOUT)/logs/eco.log)
+
+$(STAMPS)/eco_finish: $(ECO_LAYOUT)/eco.odb flow/finish.tcl $(ECO_COMMON) FORCE
+	$(stamp)
+
+$(ECO_LAYOUT)/finish.odb: $(STAMPS)/eco_finish
+	$(call eco_run,flow/finish.tcl,$(ECO_LAYOUT)/logs/finish.log)
+
+$(ECO_LAYOUT)/finish.def $(ECO_LAYOUT)/finish.v $(ECO_LAYOUT)/finish.sdc $(ECO_LAYOUT)/finish.spef: $(ECO_LAYOUT)/finish.odb ;
+
+.PHONY: eco-final
+eco-final: $(ECO_LAYOUT)/finish.odb
+
+# ----------------------------------------------------------------------------
+# Release 1.2: hand-off views of the ECO database
+# ----------------------------------------------------------------------------
+
+ECO_VIEWS    := $(ECO_DIR)/views
+ECO_VIEW_SET := $(ECO_VIEWS)/$(DESIGN).gds $(ECO_VIEWS)/$(DESIGN).lef \
+                $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(DESIGN)_$(corner).lib) \
+                $(ECO_VIEWS)/$(DESIGN).v $(ECO_VIEWS)/$(DESIGN).spef $(ECO_VIEWS)/$(DESIGN).sdc \
+                $(ECO_VIEWS)/$(DESIGN)_shift.sdc $(ECO_VIEWS)/$(DESIGN)_vt_census.txt $(ECO_VIEWS)/$(DESIGN)_leakage.txt
+
+.PHONY: eco-views
+eco-views: $(ECO_VIEW_SET)
+
+$(ECO_VIEWS)/$(DESIGN).gds: $(ECO_LAYOUT)/finish.odb flow/merge_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_KLAYOUT) flow/merge_gds.py $(ECO_LAYOUT)/finish.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(CELL_LEFS) --gds $(CELL_GDS) > $(ECO_LAYOUT)/logs/merge_gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_LAYOUT)/logs/merge_gds.log; exit 1; }
+
+$(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_LAYOUT)/finish.odb flow/views.tcl $(ECO_COMMON)
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* VIEWS_DIR=$(ECO_VIEWS) $(call eco_run,flow/views.tcl,$(ECO_LAYOUT)/logs/views_$*.log)
+
+$(ECO_VIEWS)/$(DESIGN).lef: $(ECO_VIEWS)/$(DESIGN)_SS.lib ;
+
+$(ECO_VIEWS)/$(DESIGN).v $(ECO_VIEWS)/$(DESIGN).spef $(ECO_VIEWS)/$(DESIGN).sdc: $(ECO_VIEWS)/$(DESIGN).%: $(ECO_LAYOUT)/finish.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_LAYOUT)/finish_shift.sdc: $(ECO_LAYOUT)/finish.odb flow/shift_sdc.tcl $(ECO_COMMON) $(SDC_SHIFT)
+	SDC_SHIFT=$(SDC_SHIFT) $(call eco_run,flow/shift_sdc.tcl,$(ECO_LAYOUT)/logs/shift_sdc.log)
+
+$(ECO_VIEWS)/$(DESIGN)_shift.sdc: $(ECO_LAYOUT)/finish_shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/$(DESIGN)_vt_census.txt: $(ECO_VIEWS)/$(DESIGN).v scripts/vt_census
+	python3 scripts/vt_census $< > $@; status=$$?; cat $@; exit $$status
+
+# Leakage at TT of the start database and of the ECO's final one
+$(ECO_LAYOUT)/reports/leakage_finish.rpt: $(ECO_LAYOUT)/finish.odb scripts/leakage.tcl $(ECO_COMMON)
+	REPORT_DB=$< REPORT_FILE=$@ $(call eco_run,scripts/leakage.tcl,$(ECO_LAYOUT)/logs/leakage_finish.log)
+
+$(ECO_VIEWS)/$(DESIGN)_leakage.txt: $(LAYOUT_DIR)/reports/leakage_finish.rpt $(ECO_LAYOUT)/reports/leakage_finish.rpt
+	@mkdir -p $(@D)
+	{ echo "# final database of release 1.1"; cat $(word 1,$^); \
+	  echo; echo "# final database of the ECO"; cat $(word 2,$^); } > $@
+
+# ----------------------------------------------------------------------------
+# Release 1.2: sign-off of the ECO and its own checks
+# ----------------------------------------------------------------------------
+
+ECO_SIGNOFF  := signoff/$(DESIGN)_eco.toml
+ECO_REPORTS  := $(ECO_LAYOUT)/reports
+ECO_FILES    = $(ECO_RTL) $(addprefix $(ECO_SRC)/,$(PORT_BENCH))
+
+# The bump feed points follow the power grid of release 1.1, and the
+# [frozen] table follows the ECO's record of removed cells and new sinks.
+.PHONY: eco-bump-sources eco-frozen eco-clock-report eco-hold-buffers eco-scan-shift eco-xcheck \
+        eco-port-checks eco-read-views eco-check-floorplan eco-signoff
+
+eco-bump-sources: $(LAYOUT_DIR)/power_grid.def
+	python3 scripts/bump_sources $< --update $(ECO_SIGNOFF)
+
+eco-frozen: $(ECO_LAYOUT)/eco_edit.odb eco/frozen_except.py
+	python3 eco/frozen_except.py $(ECO_REPORTS)/eco_edit.rpt --start $(LAYOUT_DIR)/finish.def --update $(ECO_SIGNOFF)
+
+# Clock report of the placed ECO, with the start layout's parasitics and
+# new nets estimated, and of its final database with extracted ones
+eco-clock-report: $(ECO_LAYOUT)/eco_placed.odb $(ECO_LAYOUT)/finish.odb scripts/clock_report.tcl
+	REPORT_DB=$(ECO_LAYOUT)/eco_placed.odb REPORT_SPEF=none REPORT_SPEF_BASE=$(LAYOUT_DIR)/finish.spef \
+		REPORT_FILE=$(ECO_REPORTS)/clock_report_eco_placed.rpt \
+		$(call eco_run,scripts/clock_report.tcl,$(ECO_LAYOUT)/logs/clock_report_eco_placed.log)
+	REPORT_DB=$(ECO_LAYOUT)/finish.odb REPORT_SPEF=$(ECO_LAYOUT)/finish.spef REPORT_FILE=$(ECO_REPORTS)/clock_report_finish.rpt \
+		$(call eco_run,scripts/clock_report.tcl,$(ECO_LAYOUT)/logs/clock_report_finish.log)
+	@cat $(ECO_REPORTS)/clock_report_eco_placed.rpt $(ECO_REPORTS)/clock_report_finish.rpt
+
+eco-hold-buffers: $(ECO_LAYOUT)/finish.odb scripts/hold_buffers.tcl
+	REPORT_DB=$(ECO_LAYOUT)/finish.odb REPORT_FILE=$(ECO_REPORTS)/hold_buffers_finish.rpt \
+		$(call eco_run,scripts/hold_buffers.tcl,$(ECO_LAYOUT)/logs/hold_buffers_finish.log)
+	@cat $(ECO_REPORTS)/hold_buffers_finish.rpt
+
+eco-scan-shift: $(ECO_LAYOUT)/finish.v $(ECO_LAYOUT)/scan_chains.txt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_LAYOUT)/finish.v SCAN_CHAINS=$(ECO_LAYOUT)/scan_chains.txt \
+		SCAN_DIR=$(ECO_DIR)/scan
+
+eco-xcheck: eco-source
+	$(MAKE) --no-print-directory xcheck RTL="$(ECO_RTL)" XCHECK_DIR=$(ECO_DIR)/xcheck
+
+eco-port-checks: eco-source
+	$(MAKE) --no-print-directory port-checks RTL="$(ECO_RTL)" PORT_BENCH="$(addprefix $(ECO_SRC)/,$(PORT_BENCH))" \
+		PORT_DIR=$(ECO_DIR)/port_checks
+
+eco-read-views: $(ECO_VIEW_SET)
+	$(MAKE) --no-print-directory read-views READ_VIEWS_DIR=$(ECO_VIEWS) READ_DIR=$(ECO_DIR)/read_views SIGNOFF=$(ECO_SIGNOFF)
+
+eco-check-floorplan: $(ECO_LAYOUT)/finish.def $(ECO_LAYOUT)/scan_chains.txt
+	python3 scripts/check_floorplan $(ECO_LAYOUT)/finish.def --chains $(ECO_LAYOUT)/scan_chains.txt
+
+eco-signoff: eco-final eco-views eco-bump-sources eco-frozen eco-source
+	status=0; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-clock-report || status=1; \
+	$(MAKE) --no-print-directory eco-hold-buffers || status=1; \
+	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
+	$(MAKE) --no-print-directory eco-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco-read-views || status=1; \
+	$(MAKE) --no-print-directory eco-port-checks || status=1; \
+	python3 scripts/vt_census $(ECO_LAYOUT)/finish.def --max-slvt-cells $(MAX_SLVT_CELLS) || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	exit $$status

@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # make clock-report passes REPORT_DB, REPORT_SPEF and REPORT_FILE. Without
-# the SPEF the wires are estimated from the placement. The bounds are the
+# the SPEF the wires are estimated from the placement. A placed ECO passes
+# the parasitics of its start layout as REPORT_SPEF_BASE, which then stand
+# for every net that they name. The bounds are the
 # flow's own tree targets, cts_max_skew and balance_tolerance.
 
 source [file dirname [info script]]/../flow/open.tcl
@@ -16,7 +18,12 @@ read_db $::env(REPORT_DB)
 set ::clock_tree_built 1
 read_constraints
 read_shift_constraints
-if {[file exists $::env(REPORT_SPEF)]} {
+if {[info exists ::env(REPORT_SPEF_BASE)]} {
+    wire_values
+    estimate_parasitics -placement
+    read_spef $::env(REPORT_SPEF_BASE)
+    set wires "extracted where routed before, new nets estimated from the placement"
+} elseif {[file exists $::env(REPORT_SPEF)]} {
     read_spef $::env(REPORT_SPEF)
     set wires "extracted"
 } else {
