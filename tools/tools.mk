@@ -132,20 +132,22 @@ define mutant_lec_run
 endef
 
 # ----------------------------------------------------------------------------
-# Release 1.0 against the RTL, register by register:
+# A release against the RTL, register by register:
 # $(call equiv_release_run,WORK_DIR,RTL_ROOT,EXPECT)
 # ----------------------------------------------------------------------------
 
-# The golden is release 1.0's RTL, taken from its commit with that commit's
-# file list, and the candidate the RTL under RTL_ROOT. Both are written as
-# generic gates before any optimization, with every register under its netlist
-# name, and compared in mode strict with registers paired one to one. A
-# library clock gate is read as the enable of the registers behind it, so a
-# group that trades its load multiplexer for a gate must load the same value
-# in every cycle from any state. scan_en is held at 0. EXPECT is equivalent,
-# or differs for a copy that must fail.
+# The golden is the RTL of the release at RELEASE_COMMIT, taken with that
+# commit's file list, and the candidate the RTL under RTL_ROOT. Both are
+# written as generic gates before any optimization, with every register under
+# its netlist name, and compared in mode strict with registers paired one to
+# one. A library clock gate is read as the enable of the registers behind it,
+# so a group that trades its load multiplexer for a gate must load the same
+# value in every cycle from any state. scan_en is held at 0. EXPECT is
+# equivalent, or differs for a copy that must fail. An empty EQUIV_PACKED
+# renames no packed array.
 RELEASE_COMMIT ?= ba19ab0
 EQUIV_PACKED   ?= tests/equiv/packed_arrays.txt
+EQUIV_UNPAIRED ?=
 EQUIV_WALL_S   ?= 600
 
 design_files = python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'
@@ -158,11 +160,12 @@ define equiv_gates
 endef
 
 define equiv_release_run
-	rm -rf $(1)/in $(1)/golden $(1)/job.yaml $(1)/report.json $(1)/registers.txt && mkdir -p $(1)/in $(1)/golden
+	rm -rf $(1)/in $(1)/golden $(1)/job.yaml $(1)/report.json $(1)/registers.txt $(1)/job_pairing.yaml $(1)/pairing.* \
+		&& mkdir -p $(1)/in $(1)/golden
 	git cat-file -e $(RELEASE_COMMIT)^{commit}
 	git archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(1)/golden
 	$(call equiv_gates,$(1),$(1)/golden,golden)
-	$(call equiv_gates,$(1),$(2),candidate,--packed $(EQUIV_PACKED))
+	$(call equiv_gates,$(1),$(2),candidate,$(if $(EQUIV_PACKED),--packed $(EQUIV_PACKED)))
 	printf '%s\n' \
 		"input_paths: ['in/golden.v', 'in/candidate.v']" \
 		"verilog_design1_top: $(DESIGN)" \
@@ -182,10 +185,26 @@ define equiv_release_run
 		"max_reported_differences: 1000" \
 		"report_json: report.json" \
 		> $(1)/job.yaml
+	$(if $(EQUIV_UNPAIRED),$(call equiv_pairing_run,$(1)))
 	(cd $$(realpath $(1)) && $(LEC) --config job.yaml > lec.log 2>&1); status=$$?; \
 		grep -v 'search is at work' $(1)/lec.log | tail -n 3; \
 		python3 tools/register_verdicts.py --report $(1)/report.json --golden $(1)/in/golden.v \
-			--candidate $(1)/in/candidate.v --status $$status --expect $(3) --out $(1)/registers.txt
+			--candidate $(1)/in/candidate.v --status $$status --expect $(3) --out $(1)/registers.txt \
+			$(if $(EQUIV_UNPAIRED),--unpaired $(EQUIV_UNPAIRED) --pairing $(1)/pairing.json \
+			--pairing-status $$(cat $(1)/pairing.status))
+endef
+
+# With EQUIV_UNPAIRED, registers of the candidate alone are allowed where the
+# file lists them. eqcheck stops at the pairing under no_guess when a register
+# has no partner, so the job first runs as it is, which names every register
+# without a partner that no port rests on, and then without no_guess, which
+# compares the rest. register_verdicts.py holds both reports to the list.
+define equiv_pairing_run
+	sed 's/^report_json: .*/report_json: pairing.json/' $(1)/job.yaml > $(1)/job_pairing.yaml
+	(cd $$(realpath $(1)) && $(LEC) --config job_pairing.yaml > pairing.log 2>&1; echo $$? > pairing.status)
+	grep -v 'search is at work' $(1)/pairing.log | tail -n 1 | cut -c 1-240
+	sed -i 's/^no_guess: true$$/no_guess: false/' $(1)/job.yaml
+	grep -q '^no_guess: false$$' $(1)/job.yaml
 endef
 
 # ----------------------------------------------------------------------------
