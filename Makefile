@@ -504,6 +504,55 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco_source
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	python3 eco/relocate.py $(ECO_SRC)/design.json $(ECO_SRC)
 
+# ----------------------------------------------------------------------------
+# Equivalence of release 1.2 with release 1.1
+# ----------------------------------------------------------------------------
+
+# The reads of PARAMS, FACTOR_CYCLES and RECIP_WAITS change by design, so the
+# proof takes a copy of the patched RTL whose read entries for them are those
+# of release 1.1. The copy is proved against release 1.1 register by
+# register, with no renaming of packed arrays on either side, and only the
+# registers that EQUIV_ECO_UNPAIRED lists may go without a partner. The
+# restored copy's changes stand in restored.patch of the work folder.
+EQUIV_ECO_DIR      := $(BUILD)/equiv_eco
+EQUIV_ECO_COMMIT   := c2858f6
+EQUIV_ECO_UNPAIRED := tests/equiv/eco_unpaired.txt
+EQUIV_ECO_WORDS    := WORD_FACTOR_CYCLES WORD_RECIP_WAITS
+
+.PHONY: equiv-eco equiv-eco-bad
+
+equiv-eco equiv-eco-bad: RELEASE_COMMIT := $(EQUIV_ECO_COMMIT)
+equiv-eco equiv-eco-bad: EQUIV_PACKED :=
+equiv-eco equiv-eco-bad: EQUIV_UNPAIRED := $(EQUIV_ECO_UNPAIRED)
+
+# $(call eco_restored_copy,WORK_DIR) copies the patched RTL with a design.json
+# that names its files from the copy, and restores the reads.
+define eco_restored_copy
+	rm -rf $(1)/copy && mkdir -p $(1)/copy
+	cp -r $(ECO_SRC)/rtl $(1)/copy/
+	sed 's#"$(ECO_SRC)/#"#' $(ECO_SRC)/design.json > $(1)/copy/design.json
+	python3 tests/equiv/restore_reads.py $(1)/copy/rtl/lu_csr.sv $(EQUIV_ECO_WORDS)
+	cd $(1) && diff -ru $(abspath $(ECO_SRC))/rtl copy/rtl > restored.patch; test $$? -eq 1
+endef
+
+equiv-eco: $(ECO_SRC)/design.json tests/equiv/restore_reads.py $(EQUIV_ECO_UNPAIRED)
+	$(call eco_restored_copy,$(EQUIV_ECO_DIR))
+	$(call equiv_release_run,$(EQUIV_ECO_DIR),$(EQUIV_ECO_DIR)/copy,equivalent)
+
+# The same proof must end not equivalent on a restored copy that also drops
+# the reset term from the enable of an existing gate (EQUIV_BAD_FILE,
+# EQUIV_BAD_GATE, by default the low halves of the egress counters), whose
+# registers are outside the list. The target passes only then, and the change
+# stands in bad.patch of its work folder.
+EQUIV_ECO_BAD_DIR  := $(BUILD)/equiv_eco_bad
+
+equiv-eco-bad: $(ECO_SRC)/design.json tests/equiv/restore_reads.py tests/equiv/drop_reset_term.py $(EQUIV_ECO_UNPAIRED)
+	$(call eco_restored_copy,$(EQUIV_ECO_BAD_DIR))
+	rm -rf $(EQUIV_ECO_BAD_DIR)/restored && cp -r $(EQUIV_ECO_BAD_DIR)/copy/rtl $(EQUIV_ECO_BAD_DIR)/restored
+	python3 tests/equiv/drop_reset_term.py $(EQUIV_ECO_BAD_DIR)/copy/$(EQUIV_BAD_FILE) $(EQUIV_BAD_GATE)
+	cd $(EQUIV_ECO_BAD_DIR) && diff -ru restored copy/rtl > bad.patch; test $$? -eq 1
+	$(call equiv_release_run,$(EQUIV_ECO_BAD_DIR),$(EQUIV_ECO_BAD_DIR)/copy,differs)
+
 # Synthesis of the patched copy, with the functional constraints of 1.1
 ECO_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
 ECO_NETLIST  := $(ECO_DIR)/synth/$(DESIGN).v

@@ -105,7 +105,10 @@ the floorplan check. `make signoff` builds the routed design, the GDS and the
 hand-off views from a clean checkout and runs the whole sign-off and the
 project's own checks, among them the register-by-register proof of the RTL
 against release 1.0 (`make equiv-release`, which needs the release commit in
-the clone's history). `make census` counts the enable groups, multiplexers and
+the clone's history). `make equiv-eco` proves a copy of the release 1.2 RTL,
+with the register reads of release 1.1, against release 1.1 in the same way,
+and `make equiv-eco-bad` shows that proof failing on a copy with one more
+change. `make census` counts the enable groups, multiplexers and
 clock gates of a netlist, `make tables` measures the latency and throughput
 tables with the bench, and `make hold-buffers` counts the hold buffers of a
 database by path class. `make views` writes the hand-off views (GDS, LEF,
