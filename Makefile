@@ -10,6 +10,8 @@ SYNTH_DIR    := $(BUILD)/synth
 LAYOUT_DIR   := $(BUILD)/layout
 VIEWS_DIR    := $(BUILD)/views
 STAMPS       := $(BUILD)/stamps
+ECO_DIR      := $(BUILD)/eco
+ECO_LAYOUT   := $(ECO_DIR)/layout
 SIGNOFF      := signoff/$(DESIGN).toml
 
 include tools/tools.mk
@@ -24,12 +26,12 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
 .DEFAULT_GOAL := all
 
-.PHONY: all synth floorplan place cts global-route route eco final views read-views picture signoff ci ci-flow \
+.PHONY: all synth floorplan place cts global-route route eco final views read-views picture signoff ci ci-flow eco-ci-signoff \
         ci-signoff lec early check-floorplan vt-census clock-report leakage hold-buffers bump-sources scan-shift xcheck \
         tables unit port-checks mutant-proofs mutant-proof clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views picture
+all: final views eco-final eco-views picture
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -181,13 +183,16 @@ read-views: views scripts/read_views.tcl scripts/check_views
 # Layout pictures
 # ----------------------------------------------------------------------------
 
-# Both pictures are drawn from the final DEF. The placed DEF would leave out
-# the clock tree, the hold buffers and the fill, and the final one shows the
-# cells where they were signed off.
+# The pictures are drawn from the final DEF of the release, which is the
+# ECO's since release 1.2. The placed DEF would leave out the clock tree,
+# the hold buffers and the fill, and the final one shows the cells where they
+# were signed off. The third picture marks the cells that the ECO added to
+# the layout of release 1.1.
 PICTURE_DIR   ?= doc
-PICTURE_DEF   ?= $(LAYOUT_DIR)/finish.def
+PICTURE_DEF   ?= $(ECO_LAYOUT)/finish.def
+PICTURE_START ?= $(ECO_LAYOUT)/eco_start.tsv
 PICTURE_WIDTH ?= 700
-PICTURES      := $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/placement.png
+PICTURES      := $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/placement.png $(PICTURE_DIR)/eco_cells.png
 
 picture: $(PICTURES)
 
@@ -196,6 +201,7 @@ $(PICTURES) &: $(PICTURE_DEF) flow/picture.py
 	rm -f $(PICTURES)
 	$(PYTHON_KLAYOUT) flow/picture.py $(PICTURE_DEF) --lef $(CELL_LEFS) --width $(PICTURE_WIDTH) \
 		--routing $(PICTURE_DIR)/layout.png --placement $(PICTURE_DIR)/placement.png \
+		--change $(PICTURE_DIR)/eco_cells.png --start $(PICTURE_START) \
 		> $(LAYOUT_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
 	@for png in $(PICTURES); do test -s $$png || { echo "picture: $$png not written"; exit 1; }; done
 
@@ -235,8 +241,9 @@ hold-buffers: $(REPORT_DB) scripts/hold_buffers.tcl
 		$(call pnr_run,scripts/hold_buffers.tcl,$(LAYOUT_DIR)/logs/hold_buffers_$(REPORT_STAGE).log)
 	@cat $(LAYOUT_DIR)/reports/hold_buffers_$(REPORT_STAGE).rpt
 
-# Sign-off of the final layout, then the project's own reports on it. A
-# release run adds --record to the flags.
+# Sign-off of the final layout, then the project's own reports on it, and
+# then the same for the ECO of release 1.2. A release run adds --release to
+# the flags, after a run with --record.
 SIGNOFF_FLAGS ?= -j 4
 
 # Release 1.1 may not spend its savings on SLVT repair: no more SLVT cells
@@ -255,6 +262,7 @@ signoff: final views bump-sources
 	$(MAKE) --no-print-directory port-checks || status=1; \
 	python3 scripts/vt_census $(LAYOUT_DIR)/finish.def --max-slvt-cells $(MAX_SLVT_CELLS) || status=1; \
 	python3 scripts/check_floorplan $(LAYOUT_DIR)/finish.def --chains $(LAYOUT_DIR)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # The bump feed points of the IR-drop analysis follow the power grid.
@@ -300,7 +308,11 @@ ci-flow: $(LAYOUT_DIR)/scan_stitch.odb
 ci-signoff:
 	signoff run $(SIGNOFF) --only lock,design,bench,mutants
 
-ci: ci-signoff unit xcheck port-checks ci-flow lec early check-floorplan
+# The ECO's configuration names the patched copy, which make applies first.
+eco-ci-signoff: eco-source
+	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/$(DESIGN)_eco_ci
+
+ci: ci-signoff eco-ci-signoff unit xcheck port-checks ci-flow lec early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/lec $(BUILD)/stamps $(BUILD)/read_views
@@ -487,7 +499,6 @@ unit: $(UNIT_DIR)/fma_vectors.hex $(UNIT_DIR)/recip_vectors.hex $(LANE_SUITES:%=
 # The patches of eco/ apply to a copy of the RTL, the benches and the unit
 # benches under ECO_SRC, whose design.json names the copy's files from the
 # project's root.
-ECO_DIR      := $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PATCHES  := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_COPIED   := rtl tb tests/unit design.json
@@ -570,7 +581,6 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_SRC)/design.json
 	$(call synth_run,$(ECO_DIR)/synth,$(SDC_FUNC),$(ECO_RTL))
 
 # The cones of the new and changed registers, as edits of the final database
-ECO_LAYOUT   := $(ECO_DIR)/layout
 ECO_EDITS    := $(ECO_LAYOUT)/edits.tsv
 ECO_SETTINGS := eco/settings.tcl
 ECO_COMMON   := $(FLOW_COMMON) $(ECO_SETTINGS)
@@ -736,6 +746,8 @@ eco-signoff: eco-final eco-views eco-bump-sources eco-frozen eco-source
 	$(MAKE) --no-print-directory eco-xcheck || status=1; \
 	$(MAKE) --no-print-directory eco-read-views || status=1; \
 	$(MAKE) --no-print-directory eco-port-checks || status=1; \
+	$(MAKE) --no-print-directory equiv-eco || status=1; \
+	$(MAKE) --no-print-directory equiv-eco-bad || status=1; \
 	python3 scripts/vt_census $(ECO_LAYOUT)/finish.def --max-slvt-cells $(MAX_SLVT_CELLS) || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	exit $$status

@@ -453,6 +453,45 @@ def placement_picture(design, macros, group, path, width):
     print("Placement groups: " + ", ".join(f"{key} {counts[key]}" for key in sorted(counts)))
 
 
+def change_picture(design, macros, start, path, width):
+    """Cells that a change added to a start layout, over the start's cells"""
+    picture = Picture(design, width)
+    frame = Frame(design, macros)
+    frame.draw_bodies(picture)
+    dbu = design["dbu"]
+    kept = picture.layer(0xc8c8c8)
+    added = picture.layer(0xd62728)
+    counts = collections.Counter()
+    boxes = []
+    for name, master, x, y, orient in design["components"]:
+        if macros[master]["block"] or FILL.match(master):
+            continue
+        width_um, height_um = macros[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width_um, height_um = height_um, width_um
+        box = db.Box(x, y, x + round(width_um * dbu), y + round(height_um * dbu))
+        if name in start:
+            picture.painter(kept)(box)
+            counts["kept"] += 1
+        else:
+            boxes.append(box)
+            counts["added"] += 1
+    # the added cells are drawn last and at least a few pixels wide, so that
+    # each shows over its neighbours
+    least = picture.pixels(3)
+    for box in boxes:
+        grow_x = max(0, (least - box.width()) // 2)
+        grow_y = max(0, (least - box.height()) // 2)
+        picture.painter(added)(box.enlarged(grow_x, grow_y))
+    frame.draw_over(picture)
+    srams, pins = frame.legend_entries(picture)
+    entries = [(picture.painter(added), f"Added cells ({counts['added']})"),
+               (picture.painter(kept), "Start cells")]
+    bottom = picture.legend([entries, srams, pins])
+    picture.save(path, bottom)
+    print(f"Change: {counts['added']} cells added, {counts['kept']} start cells")
+
+
 def routing_picture(design, macros, widths, path, width):
     # The wires are drawn at three times the size and shrunk into the
     # picture, because every wire is at least a pixel wide and at the
@@ -500,6 +539,8 @@ def main():
     parser.add_argument("--placement", required=True)
     parser.add_argument("--routing", required=True)
     parser.add_argument("--width", type=int, default=700)
+    parser.add_argument("--change", help="picture of the cells added to a start layout")
+    parser.add_argument("--start", help="start layout's cells, one name first on each line, for --change")
     args = parser.parse_args()
 
     macros, widths = read_lef(args.lef)
@@ -510,6 +551,12 @@ def main():
     group = assign_groups(design, macros)
     placement_picture(design, macros, group, args.placement, args.width)
     routing_picture(design, macros, widths, args.routing, args.width)
+    if args.change:
+        if not args.start:
+            sys.exit("picture: --change needs --start")
+        with open(args.start) as handle:
+            start = {line.split("\t")[0] for line in handle if line.strip()}
+        change_picture(design, macros, start, args.change, args.width)
 
 
 if __name__ == "__main__":
