@@ -751,3 +751,50 @@ eco-signoff: eco-final eco-views eco-bump-sources eco-frozen eco-source
 	python3 scripts/vt_census $(ECO_LAYOUT)/finish.def --max-slvt-cells $(MAX_SLVT_CELLS) || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	exit $$status
+
+# Release 1.2: factor time of a bank
+# ----------------------------------------------------------------------------
+
+# The bench measures every order and slot capacity alone, and sweeps the
+# send offset of banks that factor on two or three lanes at once, all on the
+# patched copy. Its table is committed, and the model's test holds the
+# factor time formula and the sharing bounds to it. The runs are
+# independent, so make -j4 runs four at a time with one thread each.
+FACTOR_DIR   := $(BUILD)/factor
+FACTOR_TABLE := model/factor_table.txt
+FACTOR_RUNS  := orders two32_0 two32_1 two32_2 two32_3 two16_single two8_single two16 two8 two4 \
+                three32 three8
+
+factor_orders       := +test=orders
+factor_two32_0      := +test=shared +order=32 +first=0 +last=274
+factor_two32_1      := +test=shared +order=32 +first=275 +last=549
+factor_two32_2      := +test=shared +order=32 +first=550 +last=824
+factor_two32_3      := +test=shared +order=32 +first=825 +last=1100
+factor_two16_single := +test=shared +order=16 +limit=1 +first=0 +last=400
+factor_two8_single  := +test=shared +order=8 +limit=1 +first=0 +last=200
+factor_two16        := +test=shared +order=16 +count=4 +first=0 +last=300
+factor_two8         := +test=shared +order=8 +count=8 +first=0 +last=300
+factor_two4         := +test=shared +order=4 +count=8 +first=0 +last=200
+factor_three32      := +test=shared +order=32 +lanes=3 +first=0 +last=400 +step=2
+factor_three8       := +test=shared +order=8 +count=8 +lanes=3 +first=0 +last=200
+
+.PHONY: factor-table
+
+$(FACTOR_DIR)/files.f: $(ECO_SRC)/design.json tests/factor/factor_time_tb.sv
+	@mkdir -p $(@D)
+	{ printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json; \
+	  printf '%s\n' $(ECO_SRC)/tb/fakeram_256x128.v tests/factor/factor_time_tb.sv; } > $@
+
+$(FACTOR_DIR)/%.log: SIM_THREADS := 1
+$(FACTOR_DIR)/%.log: $(FACTOR_DIR)/files.f
+	$(call sim_run,$<,factor_time_tb,1) $(factor_$*) > $@.run 2>&1; status=$$?; \
+		echo "factor run $*: exit $$status, $$(tail -n 1 $@.run)"; \
+		[ $$status -eq 0 ] && [ "$$(tail -n 1 $@.run)" = "PASS" ] && mv $@.run $@
+
+factor-table: $(FACTOR_RUNS:%=$(FACTOR_DIR)/%.log) scripts/factor_table.py
+	python3 scripts/factor_table.py \
+		--commit "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- rtl eco tests/factor || echo ', with changes to the RTL or bench')" \
+		$(FACTOR_RUNS:%=$(FACTOR_DIR)/%.log) > $(FACTOR_TABLE).next
+	mv $(FACTOR_TABLE).next $(FACTOR_TABLE)
+	PYTHONDONTWRITEBYTECODE=1 python3 model/test_model.py FactorTime
