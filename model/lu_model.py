@@ -48,6 +48,73 @@ def capacity(n, slot_limit):
     return s
 
 
+# ----------------------------------------------------------------------------
+# Factor time of a bank
+# ----------------------------------------------------------------------------
+
+# request register to response, with the reciprocal free
+RECIP_RETURN = 10
+
+
+def factor_schedule(order, slots):
+    """First-row issue cycle of every slot-step, and the factor time.
+
+    Cycle 0 is the first factoring cycle. Slot-step j is step j // slots of
+    slot j % slots. Each slot-step has the time its pivot is known, its
+    reciprocal request and return, the start of its first row in the issue
+    stage and the end of its last word slot there.
+    """
+    words = words_per_row(order)
+    count = slots * (order - 1)
+    known = [0] * count
+    request = [0] * count
+    back = [0] * count
+    starts = []
+
+    # step 0 of every slot, found by the search
+    for slot in range(slots):
+        known[slot] = (slot + 1) * order + 4
+    request[0] = known[0] + 2
+    back[0] = request[0] + RECIP_RETURN
+    first = max(order + 22, slots * order + 10)
+
+    for index in range(count):
+        step = index // slots
+        width = words - step // 4
+        end = first + 4 * (order - 1 - step) * width
+        starts.append(first)
+
+        # next pivot of this slot, from column step + 1 of the last row
+        last_row = end - 4 * width
+        if step + 1 <= order - 2:
+            column = 4 * ((step + 1) // 4 - step // 4) + (step + 1) % 4
+            known[index + slots] = last_row + column + 7
+        if index + 1 == count:
+            return starts, end + 14
+
+        # one request a cycle, two outstanding
+        after = index + 1
+        request[after] = max(known[after] + 2, request[index] + 1)
+        if index >= 1:
+            request[after] = max(request[after], back[index - 1] + 2)
+        back[after] = request[after] + RECIP_RETURN
+        usable = back[after] + 1
+
+        # early multiplier in the last row, else a prologue
+        if slots >= 2 and usable <= last_row - 5:
+            first = end
+            continue
+        leave = max(end - 1 if slots >= 2 else end + 7, usable)
+        if leave < end + 11:
+            leave += (end - 1 - leave) % 4
+        first = leave + 5
+
+
+def factor_cycles(order, slots):
+    """Cycles a bank of this order and slot capacity spends factoring."""
+    return factor_schedule(order, slots)[1]
+
+
 def perm_beats(n):
     return (n + 15) // 16
 

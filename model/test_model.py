@@ -413,5 +413,77 @@ class Dealing(unittest.TestCase):
         self.assertEqual(ends, sorted(ends))
 
 
+class FactorTime(unittest.TestCase):
+    """The factor time formula against the table measured on the RTL."""
+
+    TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "factor_table.txt")
+
+    @classmethod
+    def setUpClass(cls):
+        cls.alone = []
+        cls.steps = {}
+        cls.shared = []
+        with open(cls.TABLE) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                values = [int(field) for field in fields[1:]]
+                if fields[0] == "factor":
+                    cls.alone.append(values)
+                elif fields[0] == "step":
+                    n, s, _, step, slot, start = values
+                    cls.steps.setdefault((n, s), {})[(step, slot)] = start
+                elif fields[0] == "shared":
+                    cls.shared.append(values)
+                else:
+                    raise ValueError("factor_table.txt: cannot read " + line)
+
+    def test_every_pair_measured_both_ways(self):
+        pairs = [(n, s) for n in range(4, 33) for s in range(1, lu_model.slots(n) + 1)]
+        expected = sorted([(n, s, 1) for n, s in pairs] + [(n, s, s) for n, s in pairs])
+        measured = sorted((n, s, count) for n, s, _, count, _, _, _, _ in self.alone)
+        self.assertEqual(measured, expected)
+
+    def test_formula_matches_every_bank(self):
+        for n, s, limit, count, lane, cycles, factor, waits in self.alone:
+            expected = lu_model.factor_cycles(n, s)
+            self.assertEqual(cycles, expected, "order %d slots %d matrices %d" % (n, s, count))
+            self.assertEqual(factor, expected)
+            self.assertEqual(waits, 0)
+            self.assertEqual(lu_model.capacity(n, limit), s)
+
+    def test_schedule_matches_every_slot_step(self):
+        pairs = [(n, s) for n in range(4, 33) for s in range(1, lu_model.slots(n) + 1)]
+        self.assertEqual(sorted(self.steps), pairs)
+        for (n, s), measured in self.steps.items():
+            starts, _ = lu_model.factor_schedule(n, s)
+            expected = {(index // s, index % s): start for index, start in enumerate(starts)}
+            self.assertEqual(measured, expected, "order %d slots %d" % (n, s))
+
+    def test_known_figures(self):
+        self.assertEqual(lu_model.factor_cycles(32, 1), 12116)
+        self.assertEqual(lu_model.factor_cycles(8, 8), 1688)
+        self.assertEqual(lu_model.factor_cycles(4, 1), 109)
+
+    def test_sharing_within_bounds(self):
+        self.assertTrue(self.shared)
+        for entry in self.shared:
+            n, limit, count, lanes = entry[:4]
+            cycles = entry[6:6 + lanes]
+            waits = entry[9:9 + lanes]
+            factor, total_waits = entry[12:14]
+            alone = lu_model.factor_cycles(n, lu_model.capacity(n, limit))
+            requests = lu_model.capacity(n, limit) * (n - 1)
+            self.assertEqual(factor, sum(cycles))
+            self.assertEqual(total_waits, sum(waits))
+            for lane in range(lanes):
+                self.assertGreaterEqual(cycles[lane], alone, entry)
+                self.assertLessEqual(cycles[lane], alone + 4 * waits[lane], entry)
+                self.assertLessEqual(waits[lane], (lanes - 1) * requests, entry)
+            self.assertGreaterEqual(factor, lanes * alone, entry)
+            self.assertLessEqual(factor, lanes * alone + 4 * total_waits, entry)
+
+
 if __name__ == "__main__":
     unittest.main()
