@@ -431,10 +431,11 @@ the bank about 5 cycles after the cadence. Step 0 starts with the search, whose
 32 reads put the last compared element at cycle 32, so the cadence starts at
 32 + 16 + 4 = 52. The total is 52 + 11,616 + 316 + 5 = 11,989 cycles. When
 lanes request the reciprocal in the same cycle, a request can wait up to
-LANES − 1 cycles more, which adds at most 31 × 2 = 62 cycles at LANES = 3. A
-bound that takes no credit for the overlap, and charges 32 cycles to the search
-and L + 16 + 2 = 22 to each of the 31 steps, gives 11,616 + 32 + 682 = 12,330
-cycles.
+LANES − 1 cycles more, and each such wait can cost the bank up to one word slot
+of 4 cycles (Section 6.7), at most 31 × 4 = 124 cycles. A bound that takes no
+credit for the overlap, and charges 32 cycles to the search and L + 16 + 2 = 22
+to each of the 31 steps, gives 11,616 + 32 + 682 = 12,330 cycles. The exact
+factor time, 12,116 cycles, is derived in Section 6.7.
 
 **Eight 8x8 a lane.** The matrices fill one bank (S = 8). Step k of a slot has
 7 − k rows of 2 − floor(k/4) words, which gives 14, 12, 10, 8, 3, 2 and 1 word
@@ -521,6 +522,155 @@ Figure                      Measured  Limit or bound       Bench run
 ``lane_cycles_8x8``         1,689     2,000                ``+test=workload``
 ``mixed_group_cycles``      7,359     8,600 at LANES = 3   ``+test=mixed``
 ==========================  ========  ===================  ======================
+
+6.7  Exact Factor Time
+----------------------
+
+The factor time F(n, S) of a bank is the number of clk cycles that it spends
+in the factoring state, from the edge that sets the state to the edge that sets
+it done. It depends only on the order n and the slot capacity S (Section 6.2),
+and it is what the bank's lane adds to FACTOR_CYCLES. The budgets of Section
+6.5 are estimates. The rules of the sequencer below give F exactly, for a bank
+whose reciprocal requests meet none from other lanes.
+
+Cycles are counted from the first factoring cycle, cycle 0. A bank of capacity
+S has J = S (n − 1) slot-steps, taken in the order of Section 6.3, so that
+slot-step j is step k = floor(j / S) of slot s = j mod S. Step k has n − 1 − k
+rows of W(k) = ceil(n/4) − floor(k/4) words, which fill m(k) = (n − 1 − k) W(k)
+word slots of four cycles each. The sequencer follows these rules.
+
+* **Search.** The sequencer requests one row a cycle from cycle 1, slot by slot.
+  The pivot of step 0 of slot s is known in cycle pd = (s + 1) n + 4, after the
+  request register, the SRAM read and the compare's input and result
+  registers.
+* **Reciprocal.** A known pivot is allocated at the end of its cycle, and the
+  request register loads one cycle later. Requests leave in slot-step order, one
+  a cycle and at most two outstanding, so q(j) = max(pd(j) + 2, q(j − 1) + 1,
+  r(j − 2) + 2). The unit answers r(j) = q(j) + 10, after its request queue, its
+  issue register, seven recurrence stages and its response register. The
+  sequencer can use the answer from u(j) = r(j) + 1.
+* **Word slots.** A word is read in one word slot, issued to the FMA in the next
+  and written back two slots later. The read-stage descriptor changes only at a
+  word-slot boundary, the last cycle of a slot. While nothing is in flight and
+  the read stage waits, the sequencer holds the phase, and every cycle is then a
+  boundary.
+* **First slot-step.** The prologue of slot-step 0 enters the read stage once
+  the search has ended and moves to the issue stage one word slot later, when
+  its reciprocal is usable. After its own word slot the first row issues at
+  R(0) = max(n + 22, S n + 10).
+* **Rows.** A slot-step issues its word slots without a gap, from R(j) to
+  E(j) = R(j) + 4 m(k). Its last row starts at E(j) − 4 W(k) and issues column
+  k + 1 after a(k) = 4 (floor((k + 1)/4) − floor(k/4)) + ((k + 1) mod 4) cycles.
+  The compare knows the next pivot of the same slot 7 cycles later, after the
+  operand register, the four FMA stages and its own two registers, so
+  pd(j + S) = E(j) − 4 W(k) + a(k) + 7.
+* **Early multiplier.** With two slots or more, the last row of slot-step j
+  enters the read stage at the boundary E(j) − 4 W(k) − 5. If the reciprocal of
+  slot-step j + 1 is usable by then, its first multiplier takes the free
+  position k of that row, and slot-step j + 1 follows without a gap,
+  R(j + 1) = E(j).
+* **Prologue.** Otherwise slot-step j + 1 starts with a prologue, which enters
+  the read stage as the last word of slot-step j leaves it, at E(j) − 5. With
+  one slot it enters at E(j) + 3, because the rows of a slot are not read while
+  a row of the same slot is in the read or issue stage. The prologue moves to
+  the issue stage at the first boundary that is one word slot or more after its
+  entry and at which its reciprocal is usable. Boundaries fall at E(j) − 1 + 4i
+  until E(j) + 11, the first boundary with the last write-back of slot-step j
+  out of the pipeline, and in every cycle after that. A prologue that leaves at
+  boundary b issues in the next word slot, and the first row at
+  R(j + 1) = b + 5.
+* **End.** The read stage is empty from E(J − 1) − 4. The sequencer then
+  counts 16 cycles, which cover the last write-back and the last pivot compare,
+  and the lane sets the bank done at the edge after cycle E(J − 1) + 13.
+
+Written as one recurrence over the slot-steps, the factor time is the
+following, where grid(y) is y for y ≥ E(j) + 11 and otherwise the least
+E(j) − 1 + 4i at or above y.
+
+::
+
+    R(0)     = max(n + 22, S n + 10)
+    E(j)     = R(j) + 4 m(k)
+    R(j + 1) = E(j)                              if S ≥ 2 and u(j + 1) ≤ E(j) − 4 W(k) − 5
+             = grid(max(e(j), u(j + 1))) + 5     otherwise, e(j) = E(j) − 1 for S ≥ 2
+                                                 and E(j) + 7 for S = 1
+    F(n, S)  = E(J − 1) + 14
+
+The reference model implements it as ``factor_cycles(order, slots)``.
+
+Three rules of the sequencer never change F for any order and capacity, and the
+recurrence leaves them out. A first row waits at a boundary until two words of
+its pivot row are loaded, but the load always ends in time, since the
+recurrence gives every measured R(j) without that rule. A prologue enters the
+read stage only after its pivot is known, but its reciprocal becomes usable 13
+cycles after that, which sets the later time. With two slots or more the rule
+against reading a slot's rows early delays neither an early multiplier nor a
+prologue.
+
+The formula was compared with the release 1.2 RTL for every order and every
+capacity from 1 to S(n), 95 pairs, each with one matrix and with every slot
+filled (run ``make factor-table``, whose table the reference model's test
+reads). The factoring time of every bank and the growth of FACTOR_CYCLES equal
+F to the cycle, and RECIP_WAITS stays at 0. The issue stage of the lane gave
+the first-row times R(j) of all 2,544 slot-steps of the 95 pairs exactly as
+the recurrence does. Note that the lane's own load table (Section 6.1) was measured on the
+lane unit testbench, whose reciprocal answers two cycles later than the
+block's, and its factoring part differs from F(n, S(n)) by −1 to +26 cycles.
+It only balances the load.
+
+The exact figures compare with the estimates of Section 6.5 as below.
+
++--------------------------+--------------+--------------+--------------+--------------+
+| Term                     | One 32x32,   | One 32x32,   | Eight 8x8,   | Eight 8x8,   |
+|                          | estimate     | exact        | estimate     | exact        |
++==========================+==============+==============+==============+==============+
+| First row issued, R(0)   | 52           | 54           | 84           | 74           |
++--------------------------+--------------+--------------+--------------+--------------+
+| Word slots of the rows   | 11,616       | 11,616       | 1,600        | 1,600        |
++--------------------------+--------------+--------------+--------------+--------------+
+| Between slot-steps       | 316          | 432          | 0            | 0            |
++--------------------------+--------------+--------------+--------------+--------------+
+| End                      | 5            | 14           | 5            | 14           |
++--------------------------+--------------+--------------+--------------+--------------+
+| Factor time              | 11,989       | 12,116       | 1,689        | 1,688        |
++--------------------------+--------------+--------------+--------------+--------------+
+
+The 32x32 loses more between steps than the estimate allowed, because its
+prologue cannot enter the read stage until the step's last row has left the
+issue stage. Each of steps 0 to 18 therefore costs 12 cycles rather than 6.
+From step 19 the reciprocal sets the gap, which grows from 16 to 23 cycles.
+The eight 8x8 start earlier than estimated, because the first reciprocal
+returns during the search of 64 rows, and every later slot-step takes its
+multiplier early. Both keep their limits of Section 6.5 with the same margins.
+
+**Sharing the reciprocal.** The unit takes one pending request a cycle in
+round-robin order, so a request waits at most LANES − 1 cycles, and only while
+another lane's request is taken. RECIP_WAITS counts those lane-cycles. In the
+schedule of a bank alone a lane's requests are 4 cycles or more apart, so a
+request waits for other lanes only. A late reciprocal costs its slot-step at most one word
+slot, either because the early multiplier is missed and a prologue is added, or
+because a prologue leaves at a later boundary. A bank that shares the unit
+therefore takes between F(n, S) and F(n, S) + 4 w cycles, where w is the count
+of its lane's waits while it factors. With two lanes factoring, a lane that
+waits is taken in the next cycle and each of its waits is a grant to the other
+lane, so the waits of each lane are at most the smaller of the two banks'
+request counts, S (n − 1) each. The same run sweeps the send offset of the
+second and third bank cycle by cycle, 2,908 runs in all, and every run holds
+these bounds. The largest figures are listed below.
+
+==================================  ======  ==============  ================
+Banks at once                       Runs    Most waits      Most cycles lost
+                                            (RECIP_WAITS)   by one bank
+==================================  ======  ==============  ================
+Two 32x32                           1,101   2               4
+Two 16x16 of one slot               401     1               4
+Two 8x8 of one slot                 201     1               1
+Two banks of four 16x16             301     4               0
+Two banks of eight 8x8              301     7               0
+Two banks of eight 4x4              201     6               0
+Three 32x32                         201     3               4
+Three banks of eight 8x8            201     16              4
+==================================  ======  ==============  ================
 
 7  Clocks and Resets
 ====================
