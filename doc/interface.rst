@@ -212,8 +212,8 @@ determine the timing.
   Section 6.1, and at the idle timeout of Section 5 below.
 * A result can also wait for a free bank, for the banks queued before it in
   its lane, for the results ahead of it in arrival order and for
-  ``out_tready``. A bank of one slot can lose up to LANES − 1 cycles a step when
-  lanes request the reciprocal in the same cycle.
+  ``out_tready``. A bank loses up to 4 cycles for each cycle that its lane
+  waits at the shared reciprocal (Section 5.1).
 * For a lone matrix with ``in_tuser[6]`` set, sent to an idle block, the
   latency from its last ingress beat to its status beat depends on n and the
   slot capacity, and the lane changes it by a few cycles at most, because a
@@ -299,9 +299,11 @@ RECIP_WAITS         a clk cycle, which adds the number of lanes whose reciprocal
 
 The revision field of PARAMS is 1 from release 1.2, which adds FACTOR_CYCLES
 and RECIP_WAITS, and was 0 before. A bank is in the factoring state from the
-edge at which its lane starts to factor it, with the first search read, until
-the edge at which its last write-back completes. Each lane factors one bank at a time, so
-FACTOR_CYCLES adds 0 to LANES in a cycle. The number of cycles that one bank
+edge at which its lane starts to factor it, the cycle before its first search
+read request, until the edge at which the lane marks it done. That edge comes 14
+cycles after the bank's last word slot at the FMA ends, when its last write-back
+is complete. Each lane factors one bank at a time, so FACTOR_CYCLES adds 0 to
+LANES in a cycle. The number of cycles that one bank
 spends in the factoring state is its factor time, which Section 5.1 gives as a
 function of the order and the slot capacity.
 
@@ -364,6 +366,64 @@ holds (Duiker-LU Specification, Section 6.2), so its factor time F(n, S) is
 fixed. A lone matrix of order n sent with ``in_tuser[6]`` set to an idle block
 adds exactly F(n, S) to FACTOR_CYCLES and 0 to RECIP_WAITS, where S is S(n)
 when slot_limit is 0 and min(S(n), slot_limit) otherwise.
+
+F(n, S) follows from the sequencer's schedule, which the Duiker-LU
+Specification, Section 6.7 derives. Cycle 0 is the first factoring cycle, and
+slot-step j = 0 to S (n − 1) − 1 is step k = floor(j / S) of slot j mod S, with
+W(k) = ceil(n/4) − floor(k/4) words in each of its n − 1 − k rows. The pivot of
+step 0 of slot s is known at pd(s) = (s + 1) n + 4, and that of step k + 1 at
+pd(j + S) = E(j) − 4 W(k) + a(k) + 7, with a(k) = 4 (floor((k + 1)/4) −
+floor(k/4)) + ((k + 1) mod 4). Its reciprocal is requested at
+q(j) = max(pd(j) + 2, q(j − 1) + 1, r(j − 2) + 2), returns at r(j) = q(j) + 10
+and is usable from u(j) = r(j) + 1. The first row of slot-step j issues at R(j)
+and its last word slot ends at E(j), as below.
+
+::
+
+    R(0)     = max(n + 22, S n + 10)
+    E(j)     = R(j) + 4 (n − 1 − k) W(k)
+    R(j + 1) = E(j)                              if S ≥ 2 and u(j + 1) ≤ E(j) − 4 W(k) − 5
+             = grid(max(e(j), u(j + 1))) + 5     otherwise, e(j) = E(j) − 1 for S ≥ 2
+                                                 and E(j) + 7 for S = 1
+    F(n, S)  = E(S (n − 1) − 1) + 14
+
+Here grid(y) is y for y ≥ E(j) + 11, and otherwise the least E(j) − 1 + 4i at or
+above y. The factor time of a full bank (slot_limit 0) is listed below by order.
+
+=====  =====  ==========  =====  =====  ==========  =====  =====  ==========
+Order  S(n)   F(n, S(n))  Order  S(n)   F(n, S(n))  Order  S(n)   F(n, S(n))
+=====  =====  ==========  =====  =====  ==========  =====  =====  ==========
+4      8      248         14     4      4,940       24     1      5,380
+5      8      704         15     4      5,556       25     1      6,899
+6      8      1,000       16     4      6,184       26     1      7,357
+7      8      1,328       17     1      2,499       27     1      7,820
+8      8      1,688       18     1      2,749       28     1      8,288
+9      7      2,831       19     1      3,004       29     1      10,343
+10     6      2,944       20     1      3,264       30     1      10,929
+11     5      2,911       21     1      4,327       31     1      11,520
+12     5      3,376       22     1      4,673       32     1      12,116
+13     4      4,336       23     1      5,024
+=====  =====  ==========  =====  =====  ==========  =====  =====  ==========
+
+When banks on several lanes factor at once, their reciprocal requests can meet.
+The Duiker-LU Specification, Section 6.7 derives the bounds below, and a
+testbench can check them at the counters.
+
+* A bank of order n and capacity S makes R = S (n − 1) reciprocal requests, one
+  for each slot-step, including those of empty slots.
+* Each bank factors in at least F(n, S) and at most F(n, S) + 4 w cycles, where
+  w is the number of cycles its lane waited at the reciprocal while the bank
+  factored. FACTOR_CYCLES grows by the sum of the banks' factor times.
+* With banks A and B factoring on two lanes at once, each lane waits at most
+  min(R_A, R_B) cycles, so RECIP_WAITS grows by at most 2 min(R_A, R_B).
+  FACTOR_CYCLES grows by at least F_A + F_B and at most F_A + F_B + 4 times the
+  growth of RECIP_WAITS.
+* With three lanes, each lane waits at most 2 R cycles for its own bank's R
+  requests, and at most the other banks' requests together.
+
+For two 32x32 banks on lanes 0 and 1, RECIP_WAITS therefore grows by at most
+62, and FACTOR_CYCLES by 24,232 to 24,232 + 4 times the growth of RECIP_WAITS,
+which is at most 24,480.
 
 6  Resets
 =========
@@ -456,7 +516,7 @@ order is free as stated.
 | The reciprocal requested by    | served one a cycle in round-robin order, each lane       |
 | several lanes at once          | receiving its responses in its own request order, so the |
 |                                | values and the result order do not change and only the   |
-|                                | timing of a one-slot bank can move (Section 4)           |
+|                                | timing can move, within the bounds of Section 5.1        |
 +--------------------------------+----------------------------------------------------------+
 | Egress backpressure during a   | no beat is lost or repeated, and the lanes hold their    |
 | drain                          | beats                                                    |
