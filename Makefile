@@ -312,7 +312,7 @@ ci-signoff:
 eco-ci-signoff: eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/$(DESIGN)_eco_ci
 
-ci: ci-signoff eco-ci-signoff unit xcheck port-checks ci-flow lec early check-floorplan
+ci: ci-signoff eco-ci-signoff unit eco-unit xcheck port-checks ci-flow lec early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/lec $(BUILD)/stamps $(BUILD)/read_views
@@ -575,7 +575,7 @@ eco-synth: $(ECO_NETLIST)
 $(STAMPS)/eco_synth: eco/rtl.patch eco/relocate.py $(RTL) design.json $(SDC_FUNC) tools/synth.tcl tools/tools.mk FORCE
 	$(stamp)
 
-$(ECO_NETLIST): $(STAMPS)/eco_synth $(ECO_SRC)/design.json
+$(ECO_NETLIST): $(STAMPS)/eco_synth | $(ECO_SRC)/design.json
 	@mkdir -p $(ECO_DIR)/synth
 	rm -rf $(ECO_DIR)/synth/stages
 	$(call synth_run,$(ECO_DIR)/synth,$(SDC_FUNC),$(ECO_RTL))
@@ -746,6 +746,7 @@ eco-signoff: eco-final eco-views eco-bump-sources eco-frozen eco-source
 	$(MAKE) --no-print-directory eco-xcheck || status=1; \
 	$(MAKE) --no-print-directory eco-read-views || status=1; \
 	$(MAKE) --no-print-directory eco-port-checks || status=1; \
+	$(MAKE) --no-print-directory eco-unit || status=1; \
 	$(MAKE) --no-print-directory equiv-eco || status=1; \
 	$(MAKE) --no-print-directory equiv-eco-bad || status=1; \
 	python3 scripts/vt_census $(ECO_LAYOUT)/finish.def --max-slvt-cells $(MAX_SLVT_CELLS) || status=1; \
@@ -798,3 +799,21 @@ factor-table: $(FACTOR_RUNS:%=$(FACTOR_DIR)/%.log) scripts/factor_table.py
 		$(FACTOR_RUNS:%=$(FACTOR_DIR)/%.log) > $(FACTOR_TABLE).next
 	mv $(FACTOR_TABLE).next $(FACTOR_TABLE)
 	PYTHONDONTWRITEBYTECODE=1 python3 model/test_model.py FactorTime
+
+# The unit benches that release 1.2 changes, on the copy. Their file lists
+# name files from the project's root and are rewritten to name the copy's.
+ECO_UNIT_DIR := $(ECO_DIR)/unit
+
+.PHONY: eco-unit
+eco-unit: $(ECO_SRC)/design.json $(UNIT_DIR)/recip_vectors.hex
+	@mkdir -p $(ECO_UNIT_DIR)
+	@status=0; \
+	for bench in recip csr; do \
+		sed -E 's#^(rtl|tests)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tests/unit/$$bench.f > $(ECO_UNIT_DIR)/$$bench.f; \
+		log=$(ECO_UNIT_DIR)/$$bench.log; start=$$(date +%s%N); \
+		$(call sim_run,$(ECO_UNIT_DIR)/$$bench.f,$${bench}_tb,1) +vectors=$(UNIT_DIR)/recip_vectors.hex > $$log 2>&1; code=$$?; \
+		if [ $$code -eq 0 ] && grep -q '^PASS' $$log && ! grep -q '^ERROR\|^FATAL' $$log; \
+		then result=pass; else result=FAIL; status=1; fi; \
+		printf '%-18s %s, exit %d, %d ms\n' $$bench $$result $$code $$(( ($$(date +%s%N) - start) / 1000000 )); \
+	done; \
+	exit $$status
