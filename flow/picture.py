@@ -555,7 +555,7 @@ def main():
         if not args.start:
             sys.exit("picture: --change needs --start")
         with open(args.start) as handle:
-            start = {line.split("\t")[0] for line in handle if line.strip()}
+            start = {line.split("\t")[0].replace("\\", "") for line in handle if line.strip()}
         change_picture(design, macros, start, args.change, args.width)
 
 
