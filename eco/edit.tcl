@@ -51,13 +51,14 @@ proc touch {net} {
 }
 
 # port_net PORT: the net that the port's input buffer drives, or the port's
-# own net when it has no buffer of its own
+# own net when it has no buffer of its own. Hold repair may have taken the
+# input buffer to a delay cell.
 proc port_net {port} {
     set net [[$::block findBTerm $port] getNet]
     set loads [$net getITerms]
     if {[llength $loads] == 1} {
         set inst [[lindex $loads 0] getInst]
-        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
             return [[$inst findITerm Y] getNet]
         }
     }

@@ -35,14 +35,6 @@ while {[gets $handle line] >= 0} {
     }
 }
 close $handle
-set fixed 0
-foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]]} {
-        $inst setDoNotTouch 1
-        incr fixed
-    }
-}
-puts "ECO: $fixed start cells kept as they are"
 
 # ----------------------------------------------------------------------------
 # Repair of the touched paths
@@ -52,6 +44,45 @@ puts "ECO: $fixed start cells kept as they are"
 # 1.1, and the new and touched nets are estimated from the placement. Only
 # paths through new cells can miss, since every other path was signed off.
 global_route -start_incremental
+
+# The edits were made in the session before, so the router's incremental
+# mode has not seen them. Every net of a new cell, and every start net whose
+# pins changed, is reconnected pin by pin inside the incremental window, so
+# that global routing routes it again and the detailed router finds guides
+# for it.
+set touched [dict create]
+set handle [open $layout_dir/eco_touched.txt]
+while {[gets $handle name] >= 0} {
+    dict set touched $name 1
+}
+close $handle
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+set fixed 0
+foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr fixed
+    }
+}
+puts "ECO: $fixed start cells kept as they are"
+
 estimate_parasitics -placement
 read_spef $eco_start_spef
 report_corners "ECO placed, before repair"
@@ -92,14 +123,8 @@ save_stage eco_placed
 # Wires of the touched nets
 # ----------------------------------------------------------------------------
 
-# Every net of a new cell, and every start net whose pins changed, loses its
-# wires and is routed again.
-set touched [dict create]
-set handle [open $layout_dir/eco_touched.txt]
-while {[gets $handle name] >= 0} {
-    dict set touched $name 1
-}
-close $handle
+# Every net of a new cell, repair buffers' too, and every start net whose
+# pins changed, loses its wires and is routed again.
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
