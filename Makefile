@@ -241,18 +241,23 @@ hold-buffers: $(REPORT_DB) scripts/hold_buffers.tcl
 		$(call pnr_run,scripts/hold_buffers.tcl,$(LAYOUT_DIR)/logs/hold_buffers_$(REPORT_STAGE).log)
 	@cat $(LAYOUT_DIR)/reports/hold_buffers_$(REPORT_STAGE).rpt
 
-# Sign-off of the final layout, then the project's own reports on it, and
-# then the same for the ECO of release 1.2. A release run adds --release to
-# the flags, after a run with --record.
+# Sign-off of the final layout of release 1.1 and of the ECO of release 1.2,
+# side by side, then the project's own checks of each. A release run adds
+# --release to the flags, after a run with --record.
 SIGNOFF_FLAGS ?= -j 4
 
 # Release 1.1 may not spend its savings on SLVT repair: no more SLVT cells
 # than release 1.0 had (run R06).
 MAX_SLVT_CELLS ?= 3378
 
-signoff: final views bump-sources
+signoff: final views bump-sources eco-final eco-views eco-bump-sources eco-frozen eco-source
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & block=$$!; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	wait $$block || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco.log; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory leakage || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
@@ -262,7 +267,7 @@ signoff: final views bump-sources
 	$(MAKE) --no-print-directory port-checks || status=1; \
 	python3 scripts/vt_census $(LAYOUT_DIR)/finish.def --max-slvt-cells $(MAX_SLVT_CELLS) || status=1; \
 	python3 scripts/check_floorplan $(LAYOUT_DIR)/finish.def --chains $(LAYOUT_DIR)/scan_chains.txt || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # The bump feed points of the IR-drop analysis follow the power grid.
@@ -697,7 +702,7 @@ ECO_FILES    = $(ECO_RTL) $(addprefix $(ECO_SRC)/,$(PORT_BENCH))
 # The bump feed points follow the power grid of release 1.1, and the
 # [frozen] table follows the ECO's record of removed cells and new sinks.
 .PHONY: eco-bump-sources eco-frozen eco-clock-report eco-hold-buffers eco-scan-shift eco-xcheck \
-        eco-port-checks eco-read-views eco-check-floorplan eco-signoff
+        eco-port-checks eco-read-views eco-check-floorplan eco-signoff eco-checks
 
 eco-bump-sources: $(LAYOUT_DIR)/power_grid.def
 	python3 scripts/bump_sources $< --update $(ECO_SIGNOFF)
@@ -740,6 +745,12 @@ eco-check-floorplan: $(ECO_LAYOUT)/finish.def $(ECO_LAYOUT)/scan_chains.txt
 eco-signoff: eco-final eco-views eco-bump-sources eco-frozen eco-source
 	status=0; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# The project's own checks of the ECO, after its sign-off run
+eco-checks: eco-final eco-views eco-source
+	status=0; \
 	$(MAKE) --no-print-directory eco-clock-report || status=1; \
 	$(MAKE) --no-print-directory eco-hold-buffers || status=1; \
 	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
