@@ -38,7 +38,14 @@ remove_fillers
 
 # eco_name NAME: the database name of a copied cell or created net
 proc eco_name {name} {
-    return "$::eco_prefix$name"
+    return "$::eco_prefix[db_name $name]"
+}
+
+# db_name NAME: a netlist name as the database holds it, with the brackets
+# of a flattened register escaped, so that they do not read as bus bits in
+# the DEF and the parasitics
+proc db_name {name} {
+    string map {[ \\[ ] \\]} [string map {\\ ""} $name]
 }
 
 # touch NET: a start net whose pins change, which loses its wires before the
@@ -79,7 +86,7 @@ proc resolve {reference} {
         }
         reg {
             # register names hold no colon, pins none either
-            set inst [$::block findInst $name]
+            set inst [$::block findInst [db_name $name]]
             if {$inst eq "NULL"} {
                 error "ECO: register $name is not in the database"
             }
@@ -121,11 +128,11 @@ while {[gets $handle line] >= 0} {
                     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
                         error "ECO: $name is a $master, which has no scan twin"
                     }
-                    set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavour] $name]
+                    set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$flavour] [db_name $name]]
                     lappend flops $inst
                 }
                 gate {
-                    set inst [odb::dbInst_create $block [$db findMaster $eco_gate_master] $name]
+                    set inst [odb::dbInst_create $block [$db findMaster $eco_gate_master] [db_name $name]]
                     lappend gates $inst
                 }
                 default {
@@ -150,7 +157,7 @@ while {[gets $handle line] >= 0} {
         }
         rewire {
             lassign $fields - name pin reference
-            set iterm [[$block findInst $name] findITerm $pin]
+            set iterm [[$block findInst [db_name $name]] findITerm $pin]
             lappend old_nets [[$iterm getNet] getName]
             touch [$iterm getNet]
             $iterm disconnect

@@ -29,6 +29,7 @@ with open(args.record) as handle:
         if len(words) != 3:
             continue
         kind, name, master = words
+        name = name.replace("\\", "")
         if kind == "removed":
             removed.append(name)
         elif kind == "created" and SINK.match(master):
