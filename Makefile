@@ -28,7 +28,7 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth floorplan place cts global-route route eco final views read-views picture signoff ci ci-flow eco-ci-signoff \
         ci-signoff lec early check-floorplan vt-census clock-report leakage hold-buffers bump-sources scan-shift xcheck \
-        tables unit port-checks mutant-proofs mutant-proof clean FORCE
+        tables unit mutant-checks port-checks mutant-proofs mutant-proof clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views eco-final eco-views picture
@@ -495,6 +495,31 @@ unit: $(UNIT_DIR)/fma_vectors.hex $(UNIT_DIR)/recip_vectors.hex $(LANE_SUITES:%=
 	$(call unit_run,csr,tests/unit/csr.f,csr_tb,); \
 	$(foreach suite,$(LANE_SUITES),$(call unit_run,lane_$(suite),tests/unit/lane.f,lane_tb,+cases=$(UNIT_DIR)/lane_$(suite).txt);) \
 	$(call unit_run,lane_stress,tests/unit/lane.f,lane_tb,+cases=$(UNIT_DIR)/lane_function.txt $(LANE_STRESS)); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Survivors shown by the unit benches
+# ----------------------------------------------------------------------------
+
+# $(call mutant_run,NAME,FILE_LIST,TOP,PLUSARGS) runs a unit bench on a copy
+# of the RTL with tests/mutants/NAME.patch applied. It passes only when the
+# bench ends in its own FAIL line, and prints the first failing line. A patch
+# that does not apply, a copy that does not build or a bench that passes
+# sets status.
+mutant_run = dir=$(MUTANT_DIR)/$(1); log=$$dir/bench.log; start=$$(date +%s%N); \
+	rm -rf $$dir && mkdir -p $$dir && cp -r rtl $$dir/ && patch -s -d $$dir -p1 < tests/mutants/$(1).patch \
+	&& sed 's|^rtl/|'$$dir'/rtl/|' $(2) > $$dir/files.f \
+	&& { $(call sim_run,$$dir/files.f,$(3),1) $(4) > $$log 2>&1; code=$$?; true; } || code=patch; \
+	if [ "$$code" != patch ] && [ "$$code" != 0 ] && grep -q 'FAIL ' $$log && ! grep -q '^PASS' $$log; \
+	then result=shown; else result="NOT SHOWN"; status=1; fi; \
+	printf '%-28s %s by %s, exit %s, %d ms\n' $(1) "$$result" $(3) $$code $$(( ($$(date +%s%N) - start) / 1000000 )); \
+	grep -m 1 '^MISMATCH\|^ERROR cycle' $$log | sed 's/^/    /'
+
+# Each survivor below must fail its unit bench, which passes on the RTL in
+# make unit.
+mutant-checks: $(UNIT_DIR)/fma_vectors.hex $(UNIT_DIR)/lane_function.txt
+	@status=0; \
+	$(call mutant_run,fma_alignment_limit_bit3,tests/unit/fma.f,fma_tb,+vectors=$(UNIT_DIR)/fma_vectors.hex); \
 	exit $$status
 
 # ----------------------------------------------------------------------------

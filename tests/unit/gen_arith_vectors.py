@@ -180,6 +180,38 @@ def fma_far_exponents(rng, count):
             yield a, b, make(rng.getrandbits(1), c_exp, random_fraction(rng))
 
 
+def fma_alignment_limit(rng, count):
+    """Addend about 74 places below the product, against a product next to a
+    rounding point.
+
+    From 67 places down the addend's top bits still reach the sum field, and
+    only they decide whether a product just above a halfway point or an ulp
+    rounds up or down.
+    """
+    made = 0
+    while made < count:
+        shift = rng.randint(60, 82)
+        lead = rng.choice([46, 47])
+        low_bits = lead - 23
+        point = rng.choice([1 << (low_bits - 1), 0])
+        offset = rng.choice([1, 2, 3, -1, -2, rng.randint(1, 200)])
+        mant_a = rng.getrandbits(24) | (1 << 23) | 1
+        mant_b = ((point + offset) * pow(mant_a, -1, 1 << low_bits)) % (1 << low_bits)
+        mant_b |= (rng.getrandbits(24 - low_bits) << low_bits) | (1 << 23)
+        mant_b &= 0xFFFFFF
+        if (mant_a * mant_b).bit_length() - 1 != lead:
+            continue
+        exp_a = rng.randint(100, 150)
+        exp_b = rng.randint(100, 150)
+        exp_c = exp_a + exp_b - 100 - shift
+        sign_a = rng.getrandbits(1)
+        sign_b = rng.getrandbits(1)
+        sign_c = sign_a ^ sign_b ^ rng.choice([1, 1, 1, 0])
+        yield (make(sign_a, exp_a, mant_a), make(sign_b, exp_b, mant_b),
+               make(sign_c, exp_c, random_fraction(rng)))
+        made += 1
+
+
 def fma_random(rng, count):
     for index in range(count):
         kind = index % 4
@@ -209,6 +241,7 @@ def write_fma(path, rng, random_count):
         ("ties", fma_ties(rng, 3000)),
         ("far", fma_far_exponents(rng, 6000)),
         ("random", fma_random(rng, random_count)),
+        ("alignment", fma_alignment_limit(rng, 4000)),
     ]
     total = 0
     with open(path, "w") as out:
