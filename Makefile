@@ -520,6 +520,7 @@ mutant_run = dir=$(MUTANT_DIR)/$(1); log=$$dir/bench.log; start=$$(date +%s%N); 
 mutant-checks: $(UNIT_DIR)/fma_vectors.hex $(UNIT_DIR)/lane_function.txt
 	@status=0; \
 	$(call mutant_run,fma_alignment_limit_bit3,tests/unit/fma.f,fma_tb,+vectors=$(UNIT_DIR)/fma_vectors.hex); \
+	$(call mutant_run,factor_read_enable_forced,tests/unit/lane.f,lane_tb,+cases=$(UNIT_DIR)/lane_function.txt); \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -533,6 +533,68 @@ module lane_tb;
   end
 
   // --------------------------------------------------------------------------
+  // No bank access for an empty slot
+  // --------------------------------------------------------------------------
+
+  // A slot without a matrix keeps its place in the factoring schedule but
+  // makes no access to its bank. Slots fill from 0, so every address that
+  // the factored bank's macro sees must lie in a row below matrices x n.
+  int     empty_slot_errors = 0;
+  longint slot_accesses = 0;
+  bit     slot_watch = 0;
+  int     loaded_rows = 0;
+  int     access_stride = 1;
+
+  function automatic int row_stride(input int n);
+    int stride;
+    stride = 1;
+    while (stride < (n + 3) / 4) begin
+      stride = stride * 2;
+    end
+    return stride;
+  endfunction
+
+  always @(posedge clk) begin
+    logic       macro_ce;
+    logic       macro_we;
+    logic [7:0] macro_addr;
+    int         row;
+    if (!u_lane.reset_q) begin
+      slot_watch = 0;
+    end else if (u_lane.factor_start) begin
+      slot_watch    = 1;
+      loaded_rows   = bank_matrices[factor_index] * bank_order[factor_index];
+      access_stride = row_stride(bank_order[factor_index]);
+    end else if (u_lane.factor_done) begin
+      slot_watch = 0;
+    end
+
+    if (u_lane.factor_bank) begin
+      macro_ce   = u_lane.g_bank[1].u_bank.u_sram.u_macro.ce_in;
+      macro_we   = u_lane.g_bank[1].u_bank.u_sram.u_macro.we_in;
+      macro_addr = u_lane.g_bank[1].u_bank.u_sram.u_macro.addr_in;
+    end else begin
+      macro_ce   = u_lane.g_bank[0].u_bank.u_sram.u_macro.ce_in;
+      macro_we   = u_lane.g_bank[0].u_bank.u_sram.u_macro.we_in;
+      macro_addr = u_lane.g_bank[0].u_bank.u_sram.u_macro.addr_in;
+    end
+
+    if (slot_watch && macro_ce === 1'b1) begin
+      slot_accesses++;
+      row = int'(macro_addr) / access_stride;
+      if (row >= loaded_rows) begin
+        empty_slot_errors++;
+        if (empty_slot_errors <= 5) begin
+          $display("ERROR cycle %0d: bank %0d %s at address %0d, row %0d of slot %0d, which holds no matrix (order %0d, %0d matrices)",
+                   cycle, factor_index, macro_we ? "write" : "read", macro_addr, row,
+                   row / bank_order[factor_index], bank_order[factor_index],
+                   bank_matrices[factor_index]);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // No unknown control after reset (four-state simulators)
   // --------------------------------------------------------------------------
 
@@ -845,13 +907,16 @@ module lane_tb;
       $display("ERROR: lane not idle at the end");
       beat_errors++;
     end
+    $display("bank accesses while factoring: %0d, %0d in slots without a matrix", slot_accesses,
+             empty_slot_errors);
     if (beat_errors == 0 && recip_errors == 0 && unknown_errors == 0 && schedule_errors == 0
-        && reset_errors == 0 && banks_done == bank_count && beat_index == beat_data.size()) begin
+        && reset_errors == 0 && empty_slot_errors == 0 && banks_done == bank_count
+        && beat_index == beat_data.size()) begin
       $display("PASS %0d banks, %0d beats, %0d upstream beats, %0d resets", bank_count, beat_index,
                upstream_seen, resets_done);
     end else begin
-      $error("FAIL %0d beat errors, %0d reciprocal errors, %0d unknown, %0d schedule, %0d reset",
-             beat_errors, recip_errors, unknown_errors, schedule_errors, reset_errors);
+      $error("FAIL %0d beat errors, %0d reciprocal errors, %0d unknown, %0d schedule, %0d reset, %0d empty slot",
+             beat_errors, recip_errors, unknown_errors, schedule_errors, reset_errors, empty_slot_errors);
     end
     $finish;
   end
