@@ -28,7 +28,7 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth floorplan place cts global-route route eco final views read-views picture signoff ci ci-flow eco-ci-signoff \
         ci-signoff lec early check-floorplan vt-census clock-report leakage hold-buffers bump-sources scan-shift xcheck \
-        tables unit mutant-checks port-checks mutant-proofs mutant-proof clean FORCE
+        tables unit mutant-checks port-checks mutant-proofs mutant-proofs-bad mutant-proof clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views eco-final eco-views picture
@@ -407,22 +407,46 @@ port-checks: $(RTL) $(PORT_BENCH)
 # Mutant survivors
 # ----------------------------------------------------------------------------
 
-# A survivor of the mutant check that no output port can show is answered by
-# an equivalence proof against the RTL instead of a test. Each patch holds one
-# such mutant as RTL, and mutant-proof takes one as MUTANT_PATCH.
+# A survivor that no output port or SRAM pin shows is answered by a proof
+# instead of a test. mutant-proof compares the whole design, patched and
+# synthesized, with the RTL, and takes the patch as MUTANT_PATCH.
 MUTANT_DIR     := $(BUILD)/mutants
-MUTANT_PATCHES := $(wildcard tests/mutants/*.patch)
-
-mutant-proofs:
-	@status=0; \
-	for patch in $(MUTANT_PATCHES); do \
-		$(MAKE) --no-print-directory mutant-proof MUTANT_PATCH=$$patch || status=1; \
-	done; \
-	exit $$status
 
 mutant-proof: $(MUTANT_PATCH) $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 	@test -n "$(MUTANT_PATCH)" || { echo "mutant-proof: MUTANT_PATCH is not set"; exit 1; }
 	$(call mutant_lec_run,$(MUTANT_DIR)/$(basename $(notdir $(MUTANT_PATCH))),$(MUTANT_PATCH),$(RTL))
+
+# The whole design ends undecided, so mutant-proofs proves each survivor on
+# its own unit, the RTL beside the patched copy under a wrapper that gives
+# the unit's inputs the rules of the logic around it (tests/mutants/*.sv).
+# The equivalence checker ended undecided on the drain too, after 657 s, so
+# the open model checker runs these proofs. $(call unit_proof,NAME,TOP,FILES)
+# passes on a proof and sets status on a difference or no answer. An
+# EXPECT of 1 as a fourth argument asks for a difference instead.
+UNIT_PROOF_S ?= 1800
+
+unit_proof = start=$$(date +%s); work=$(MUTANT_DIR)/$(if $(4),unit_bad,unit)/$(1); mkdir -p $$(dirname $$work); \
+	python3 tests/mutants/unit_proof.py --patch tests/mutants/$(1).patch --top $(2) \
+		--work $$work --timeout $(UNIT_PROOF_S) $(3) > $$work.log 2>&1; code=$$?; \
+	sed 's/^/    /' $$work.log; \
+	printf '%-28s exit %d, %d s\n' $(1) $$code $$(( $$(date +%s) - start )); \
+	[ $$code -eq $(or $(4),0) ] || status=1
+
+DRAIN_PROOF := rtl/lu_lane_drain.sv tests/mutants/drain_orders.sv
+
+mutant-proofs:
+	@mkdir -p $(MUTANT_DIR); status=0; \
+	$(call unit_proof,drain_perm_index_zero,drain_orders,$(DRAIN_PROOF)); \
+	exit $$status
+
+# The drain's proof must find the difference once the order rule is taken
+# out of its wrapper, so that an order of 0 reaches the drain.
+mutant-proofs-bad:
+	@mkdir -p $(MUTANT_DIR)/unit_bad; status=0; \
+	sed 's/^  assign order_taken = .*/  assign order_taken = order;/' tests/mutants/drain_orders.sv > $(MUTANT_DIR)/unit_bad/drain_orders.sv; \
+	cmp -s tests/mutants/drain_orders.sv $(MUTANT_DIR)/unit_bad/drain_orders.sv && { echo "mutant-proofs-bad: the order rule was not found"; exit 1; }; \
+	$(call unit_proof,drain_perm_index_zero,drain_orders,rtl/lu_lane_drain.sv $(MUTANT_DIR)/unit_bad/drain_orders.sv,1); \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Equivalence with release 1.0
