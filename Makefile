@@ -432,11 +432,18 @@ unit_proof = start=$$(date +%s); work=$(MUTANT_DIR)/$(if $(4),unit_bad,unit)/$(1
 	printf '%-28s exit %d, %d s\n' $(1) $$code $$(( $$(date +%s) - start )); \
 	[ $$code -eq $(or $(4),0) ] || status=1
 
-DRAIN_PROOF := rtl/lu_lane_drain.sv tests/mutants/drain_orders.sv
+# Survivor 110 moves the cadence phase by one cycle after each start and
+# reset. The copies differ in unused operands and descriptor fields for up
+# to six cycles after that, so signal correspondence merges few registers,
+# and the proof ends undecided after about 16 minutes. It stays a survivor,
+# and the target fails on it.
+DRAIN_PROOF  := rtl/lu_lane_drain.sv tests/mutants/drain_orders.sv
+FACTOR_PROOF := rtl/lu_fma.sv rtl/lu_pivot.sv rtl/lu_lane_factor.sv tests/mutants/factor_reads.sv
 
 mutant-proofs:
 	@mkdir -p $(MUTANT_DIR); status=0; \
 	$(call unit_proof,drain_perm_index_zero,drain_orders,$(DRAIN_PROOF)); \
+	$(call unit_proof,factor_phase_start_value,factor_reads,$(FACTOR_PROOF)); \
 	exit $$status
 
 # The drain's proof must find the difference once the order rule is taken

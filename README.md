@@ -82,13 +82,17 @@ Known limits, none of them a sign-off item: the SRAM has a typical timing view
 only, so paths through it are estimates with twice the cells' derate. The scan
 shift simulation uses zero-delay cell models, so it shows the chains'
 connection and polarity through the gates but not their timing, which the
-sign-off timing of the shift mode covers. Four mutants survive, and both
-mutant bars pass (93.3% and 90.0%). Two are release 1.0's survivors, and two
-are new in this release's draw. None has a check that shows it at the ports.
-The proof against release 1.0 covers functional mode only. Hold at FF has
-3.2 ps of slack and the hold buffers rose from 1,459 to 2,039, mostly on scan
-paths between registers below different gates. The unit benches still read
-some internal signal names.
+sign-off timing of the shift mode covers. Four mutants survive the sign-off
+mutant check, and both mutant bars pass (93.3% and 90.0%). Two are release
+1.0's survivors, and two are new in this release's draw. The unit benches show
+two of them (`make mutant-checks`), and a proof on the drain alone, with its
+inputs held to the lane's rules, shows that the third changes no output
+(`make mutant-proofs`). The sign-off check runs the top-level benches only, so
+neither counts in its bars. The fourth, the start value of the cadence phase,
+has no check and its proof ends undecided. The proof against release 1.0
+covers functional mode only. Hold at FF has 3.2 ps of slack and the hold
+buffers rose from 1,459 to 2,039, mostly on scan paths between registers below
+different gates. The unit benches still read some internal signal names.
 
 ## Building and testing
 
