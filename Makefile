@@ -317,7 +317,7 @@ ci-signoff:
 eco-ci-signoff: eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/$(DESIGN)_eco_ci
 
-ci: ci-signoff eco-ci-signoff unit eco-unit xcheck port-checks ci-flow lec early check-floorplan
+ci: ci-signoff eco-ci-signoff unit eco-unit mutant-checks xcheck port-checks ci-flow lec early check-floorplan
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/lec $(BUILD)/stamps $(BUILD)/read_views

@@ -101,8 +101,9 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks, the unit
-benches (`make unit`), the four-state reset check (`make xcheck`), the port
-checks beside the locked testbench (`make port-checks`), the flow through
+benches (`make unit`), the same benches on the mutant survivors that they must
+catch (`make mutant-checks`), the four-state reset check (`make xcheck`), the
+port checks beside the locked testbench (`make port-checks`), the flow through
 global placement with its constraint and supply checks, the equivalence proof
 of that netlist against the RTL, the early sign-off of the placed design and
 the floorplan check. `make signoff` builds the routed design, the GDS and the
