@@ -14,3 +14,18 @@ duiker_lu,setup_slack_ns,0.039031
 duiker_lu,synth_cells,65012
 duiker_lu,timed_endpoints,99485
 duiker_lu,wire_length_um,652650
+duiker_lu_eco,bench_lane_cycles_32,12117
+duiker_lu_eco,bench_lane_cycles_8x8,1689
+duiker_lu_eco,bench_mixed_group_cycles,7359
+duiker_lu_eco,cell_area_um2,13001.4
+duiker_lu_eco,core_area_um2,38534.8
+duiker_lu_eco,die_area_um2,40352.5
+duiker_lu_eco,excepted_endpoints,0
+duiker_lu_eco,exceptions,1
+duiker_lu_eco,hold_slack_ns,0.004109
+duiker_lu_eco,period_ns,1.111
+duiker_lu_eco,power_mw,44.8929
+duiker_lu_eco,setup_slack_ns,0.039031
+duiker_lu_eco,synth_cells,65238
+duiker_lu_eco,timed_endpoints,99842
+duiker_lu_eco,wire_length_um,664240
