@@ -373,7 +373,68 @@ the routed and signed-off design of release 1.1.
 |       |          |                              |                              |                            | cells.                     |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 
-6  Finding Not Taken
+6  Review of Release 1.2
+========================
+
+Release 1.2 adds the FACTOR_CYCLES and RECIP_WAITS counters as a functional
+ECO on the final database of release 1.1 (Duiker-LU Specification, Section
+15). The plan of the change had one review pass before work, which read the
+plan, the specification, the interface and the released design's RTL, bench,
+constraints and run records. Each finding was checked against those files,
+and the plan was changed as stated. Run R09 is the release run, which signs
+off release 1.1 and the ECO.
+
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| ID    | Severity | Failing case                 | Fix                          | Covered by                 | Result                     |
++=======+==========+==============================+==============================+============================+============================+
+| R12-1 | serious  | A lone 32x32 on an idle      | The counted interval is the  | ``make factor-table``,     | F(n, S) matches all 95     |
+|       |          | block was to be checked      | bank's factoring state. The  | bench runs |orders|,       | pairs of order and slot    |
+|       |          | against the specification's  | specification gives F(n, S)  | |config|, |reset| and      | capacity to the cycle.     |
+|       |          | factor time, which is an     | exactly (Section 6.7) and    | |registers| of the patched | Every order on lane 0,     |
+|       |          | estimate (11,989 cycles for  | the interface lists it by    | bench, and the patched     | odd orders on lane 1 and   |
+|       |          | a 32x32, against 12,144 in   | order (Section 5.1). The     | reciprocal unit bench      | even ones on lane 2 with   |
+|       |          | the lane's table). A lone    | bench checks every order, on |                            | slot limits add exactly    |
+|       |          | matrix always goes to lane   | lanes 1 and 2 as well (by    |                            | F. Copies that OR the      |
+|       |          | 0, so a counter that drops   | lane_enable), and cases with |                            | lanes or drop lanes 1 and  |
+|       |          | lanes 1 and 2, or ORs the    | two lanes at once. The       |                            | 2 fail |reset| and         |
+|       |          | lanes, passed every stated   | reciprocal's unit bench      |                            | |config|. A RECIP_WAITS    |
+|       |          | check.                       | checks the waiting lanes     |                            | that undercounts fails     |
+|       |          |                              | cycle by cycle.              |                            | only the unit bench.       |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R12-2 | serious  | The read registers change by | A copy of the patched RTL    | ``make equiv-eco`` and     | Equivalent: 18,978         |
+|       |          | design and the counters have | with the read entries of     | ``make equiv-eco-bad``     | registers and macros       |
+|       |          | no partner, so a proof of    | release 1.1 restored is      |                            | paired and proved, the 41  |
+|       |          | the patched RTL against 1.1  | proved against release 1.1   |                            | listed registers unpaired. |
+|       |          | is not equivalent or         | with no renaming, and only   |                            | Not equivalent on 32       |
+|       |          | inconclusive, and a negative | listed registers may go      |                            | registers for a copy whose |
+|       |          | copy shows nothing.          | unpaired. The negative copy  |                            | egress counter gate also   |
+|       |          |                              | changes a register outside   |                            | lost its reset term.       |
+|       |          |                              | the list.                    |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R12-3 | serious  | A gate on a leaf buffer's    | Two gates of 16 flip-flops a | Clock report and electrical| ICGx4 gates, each with its |
+|       |          | output adds about 40 ps to   | counter, each hung at a leaf | check of the placed ECO    | flip-flops placed around   |
+|       |          | its flip-flops, which join   | buffer's input. The clock    | (``make eco-clock-report``,| it. Placed: no slew,       |
+|       |          | the crossing group (25 ps    | report and the slew and      | ``eco/route.tcl``), and    | capacitance or fanout      |
+|       |          | balance bound, 17.4 ps in    | capacitance checks run on    | sign-off clocks and        | miss, crossing balance     |
+|       |          | R08), and an unbuffered gate | the placed ECO database.     | electrical                 | 19.1 ps at SS. Routed:     |
+|       |          | for 32 flip-flops risks the  |                              |                            | 22.1 ps, crossing spread   |
+|       |          | clock slew limit.            |                              |                            | 27.9 ps (bound 30), skew   |
+|       |          |                              |                              |                            | below each new gate at     |
+|       |          |                              |                              |                            | most 1.5 ps.               |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R12-4 | minor    | Fill placed after routing    | The fill goes in after the   | Sign-off drc and routing   | The fill of release 1.1 is |
+|       |          | lands beside pin-access      | new cells are legalized and  | of the ECO                 | put back where it still    |
+|       |          | shapes already drawn, since  | before the incremental       |                            | fits and the gaps are      |
+|       |          | decaps carry M1 shapes.      | detailed route.              |                            | filled before routing.     |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R12-5 | minor    | The locked bench expects     | ``eco/bench.patch`` covers   | Sign-off bench of the      | The patched main and port- |
+|       |          | PARAMS[31:24] = 0 and SLVERR | both, and the ECO's          | ECO's configuration        | check benches pass all 12  |
+|       |          | at 0x034 and 0x038.          | configuration names the      |                            | runs. Copies with revision |
+|       |          |                              | patched main and port-check  |                            | 0 or SLVERR at 0x034 fail. |
+|       |          |                              | benches.                     |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+
+7  Finding Not Taken
 ====================
 
 One finding was not taken. It held that choosing LANES to come nearest 52,000

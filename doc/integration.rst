@@ -17,10 +17,13 @@ permutation and a status word to the refinement unit at its east edge. Its
 registers sit on an AXI4-Lite port at the north edge. It has three lanes and
 six 256x128 SRAMs, which stand in one row along the south edge.
 
-These notes describe release 1.1, whose figures come from run R08 (its record
-stands in ``runs/``). The outline was fixed at the RTL freeze of release 1.1
-(Duiker-LU Specification, Section 9.1) and is a fixed setting of the
-floorplan, so it does not move with the netlist.
+These notes describe release 1.2, which is release 1.1 with two counters
+added by a functional ECO on its final database (Duiker-LU Specification,
+Section 15). Its figures come from run R09, which signs off both databases,
+and those of release 1.1 from run R08 (their records stand in ``runs/``).
+The outline was fixed at the RTL freeze of release 1.1 (Duiker-LU
+Specification, Section 9.1) and is a fixed setting of the floorplan, so it
+does not move with the netlist.
 
 ==================  ===================================================
 Item                Value
@@ -28,17 +31,38 @@ Item                Value
 Die                 281.988 x 143.100 um (40,352 um²)
 Core                277.668 x 138.780 um, 2.16 um inside the die edge
 Utilization         52.93% at the floorplan, 55.8% after routing
-Cells               65,018 from synthesis, 18,972 of them registers, and
-                    72,661 after routing without fill, tap and decap
-                    cells
-Clock gates         230: 3 lane gates, 6 SRAM gates and 221 register-group
+Cells               73,169 after the ECO without fill, tap and decap cells
+                    (72,661 in release 1.1), and 19,041 registers;
+                    65,012 from the synthesis of release 1.1
+Clock gates         234: 3 lane gates, 6 SRAM gates and 225 register-group
                     gates
 SRAMs               6 ``fakeram_256x128``, 16.72 x 84 um each, with a
                     2.16 um keep-out
 ==================  ===================================================
 
-1.1  Changes From Release 1.0
------------------------------
+1.1  Changes From Release 1.1 to 1.2
+------------------------------------
+
+Release 1.2 keeps the LEF of release 1.1: the same size, pins, pin order,
+layers and supply straps, so the top level places and routes it as before.
+The sign-off command's frozen check holds the ECO's ports, pins, pin order,
+outline and every start cell to the final layout of release 1.1. For the top
+level the changes are listed below.
+
+- PARAMS reads 0x01020403, with the revision 1 in bits 31 to 24, and two
+  read-only counters answer at 0x034 (FACTOR_CYCLES) and 0x038
+  (RECIP_WAITS), where release 1.1 answered SLVERR (Duiker-LU Interface,
+  Section 5). A driver tells the releases apart by the revision field.
+- The views are those of the ECO database. Four clock gates and 69
+  flip-flops were added, chain 2 is 69 flip-flops longer (Section 6), and
+  the timing, power and leakage figures of Sections 2, 5 and 8 change as
+  given there.
+- Function, latency and throughput are those of release 1.1. The bench
+  figures are equal (Section 10), and every register outside the counters
+  and the read register is proved equal to release 1.1's.
+
+1.2  Changes From Release 1.0 to 1.1
+------------------------------------
 
 Release 1.1 has the function, ports, pin order, pin edges and layers of
 release 1.0, and its RTL is proved register by register equal to release
@@ -81,9 +105,11 @@ Pin           Period    Source
 on every other rising edge of clk. The block times the two as related clocks
 and has no synchronizer between them, so every path between the domains is a
 single-cycle path of 1.111 ns, with hold checked at the common edges. The
-block balances its two trees against each other, and in run R08 the clk tree
-reaches the crossing registers 17.4 ps after the lite_clk tree at SS and
-12.6 ps after it at FF.
+block balances its two trees against each other. In run R08 the clk tree
+reached the crossing registers 17.4 ps after the lite_clk tree at SS and
+12.6 ps after it at FF. The counters of release 1.2 join those registers, and
+on the ECO database the figures are 22.1 ps and 15.6 ps, within the 25 ps
+bound of the clock report.
 
 The rising edges of ``clk`` and ``lite_clk`` must reach the pins within 30 ps
 of each other, in either order, at every corner. The block's crossing paths
@@ -182,8 +208,8 @@ M8 and M9 carry only power inside the block, and the block's supply pins are
 its M9 straps. The top level connects its bumps to them and must keep signals
 off M8 and M9 over the block.
 
-The power of the bench's workload run is 44.8 mW at TT (run R08, against
-56.3 mW in release 1.0), with the
+The power of the bench's workload run is 44.9 mW at TT on the ECO database
+(run R09, against 44.8 mW in release 1.1 and 56.3 mW in release 1.0), with the
 activity of that run's gate-level simulation without cell delays, so glitch
 power is left out. Each SRAM is counted at 3 mW spread over its footprint,
 since the macros carry no power data, so the power figures rest on that model.
@@ -192,8 +218,8 @@ The block's static drop is held within 2% of the supply on each rail, 14 mV at
 0.7 V, counted from feed points on its M9 straps to every cell. The feed points
 model the accelerator's bumps at a pitch of 50 um on each rail, each bump as
 points along the M9 straps under its 16 um pad, in three rows of six ``VDD``
-bumps and three rows of five ``VSS`` bumps. In run R08 the worst drop is
-0.91% on VDD (6.39 mV) and 1.51% on VSS (10.6 mV). The drop in the accelerator's bumps, redistribution and package
+bumps and three rows of five ``VSS`` bumps. In run R09, as in run R08, the
+worst drop is 0.91% on VDD (6.39 mV) and 1.51% on VSS (10.6 mV). The drop in the accelerator's bumps, redistribution and package
 adds to the block's share, so the top level budgets its own share on top of
 it, and the block's figure holds only where the bumps lie over the block at
 that pitch.
@@ -215,7 +241,7 @@ Chain  Ports             Clock       Length  Inversions  scan_out in shift
 0      ``scan_in[0]``,   clk         2,695   2,699       inverted
        ``scan_out[0]``
 1      bit 1             clk         2,695   2,699       inverted
-2      bit 2             clk         2,695   2,701       inverted
+2      bit 2             clk         2,764   2,770       inverted
 3      bit 3             clk         2,695   2,705       inverted
 4      bit 4             clk         2,695   2,699       inverted
 5      bit 5             clk         2,695   2,705       inverted
@@ -223,20 +249,22 @@ Chain  Ports             Clock       Length  Inversions  scan_out in shift
 7      bit 7             lite_clk    107     111         inverted
 =====  ================  ==========  ======  ==========  ================
 
-The scan shift simulation of run R08 shifted a known pattern through every
-chain of the routed netlist and read it back. With ``scan_en`` high every
-clock gate passes the clock, and 871 of the 877 gate cells (the 230 gates
-and the copies that the clock tree made of them) lie on the clock paths of
-the chains. The other six are the SRAM gates, which clock no flip-flop. It uses cell models without
+Chain 2 holds the 69 flip-flops that the ECO of release 1.2 added, in a run
+after ``g_lane[1].u_lane.record_malformed[9]``. The scan shift simulation of
+run R09 shifted a known pattern through every chain of the routed netlist of
+the ECO and read it back. With ``scan_en`` high every clock gate passes the
+clock, and 875 of the 881 gate cells (the 234 gates and the copies that the
+clock tree made of them) lie on the clock paths of the chains. The other six are the SRAM gates, which clock no flip-flop. It uses cell models without
 delays, so it shows connection and polarity only. The shift timing is that of
 the sign-off command's ``shift`` mode. No ATPG patterns are delivered.
 
 7  Hand-off Views
 =================
 
-``make views`` builds the views from the final routed database and writes
-them to ``build/views/``, which lies outside the checkout. None is committed.
-The files are listed below.
+``make eco-views`` builds the views of release 1.2 from the ECO's final
+database and writes them to ``build/eco/views/``, and ``make views`` those
+of release 1.1 to ``build/views/``. Both lie outside the checkout, and none is
+committed. The files are listed below.
 
 =============================  ====================================================
 File                           Content
@@ -256,7 +284,8 @@ File                           Content
 ``duiker_lu_vt_census.txt``    Vt census of the netlist, with the rule it counts by
 ``duiker_lu_leakage.txt``      standard-cell leakage at TT, 25 C, after the clock
                                tree (the first timing-clean database) and of the
-                               final database
+                               final database, and in the ECO's views of the final
+                               databases of release 1.1 and of the ECO
 =============================  ====================================================
 
 Both SDC files count the port budgets from reference registers inside the
@@ -285,18 +314,21 @@ checks no power or area figure.
 The census of the final netlist counts every standard cell but fill, tap and
 decap cells, by the threshold of its master. The leakage is that of the
 standard cells at TT, 25 C, without the SRAMs. Both are written beside the
-netlist by ``make views``, and the figures of run R08 are listed below.
+netlist by ``make views`` and ``make eco-views``, and the figures of runs R08
+and R09 are listed below.
 
 =================================  =======  =====  =====  =================
 Database                           RVT      LVT    SLVT   Leakage at TT
 =================================  =======  =====  =====  =================
 First timing-clean, clock tree     86.3%    10.0%  3.7%   43.8 uW
-Final, routed                      87.7%    9.0%   3.3%   40.2 uW
+Final, routed, release 1.1         87.7%    9.0%   3.3%   40.16 uW
+Final, ECO of release 1.2          87.7%    9.0%   3.3%   40.30 uW
 =================================  =======  =====  =====  =================
 
 The limits are SLVT at most 32% and RVT at least 30% (Duiker-LU Specification,
 Section 12), and release 1.1 holds no more than the 3,378 SLVT cells of
-release 1.0 (2,432 routed). SLVT cells give 55% of the leakage. Release 1.0
+release 1.0 (2,432 routed, and 2,436 after the ECO, whose repair added four).
+SLVT cells give 55% of the leakage. Release 1.0
 had 50.6 uW routed, and the fall is mostly repair's Vt choices, not the
 multiplexers that the gates removed (Duiker-LU Design Review, R11-3).
 
@@ -380,26 +412,29 @@ group (bench run ``+test=mixed``).
 11  Known Limits
 ================
 
-The limits of release 1.1 are listed below. None is a sign-off item.
+The limits of release 1.2 are listed below. None is a sign-off item.
 
 - The SRAM has a typical timing view only. Paths through it are timed at
   every corner with that view and twice the derate of the cells (10%), so
   their slack is an estimate, and its power is the 3 mW model of Section 5.
 - The scan shift simulation uses cell models without delays and shows the
   chains' connection and polarity only.
-- Four mutants of the RTL survive the mutant check of run R08, whose bars
-  pass (93.3% and 90.0%). Two are those of release 1.0 (the drain's order
-  bit and the factoring read enable). Two are new in the draw of release
-  1.1: an inverted bit in the FMA's alignment shift compare, and the reset
-  value of the factoring cadence phase. No bench case or port check shows
-  them, and they were not analysed further in this release. The proof
-  patches of release 1.0's survivors (``make mutant-proofs``) were not run
-  again.
-- The register-by-register proof against release 1.0 holds ``scan_en`` at 0
-  and reads each gate as an enable, so it covers functional mode. Shift mode
-  through the gates is covered by the scan shift simulation.
-- Hold buffers rose from 1,459 to 2,039, mostly on scan paths between
-  registers below different gates (run R08).
+- At the ports the testbench can check only an upper bound on RECIP_WAITS,
+  and 0 for a lone matrix, so a count that is too low fails only the
+  reciprocal's unit bench. The bound of four lost cycles for each wait rests
+  on the sweeps of ``make factor-table``, not on a proof.
+- Four mutants of the RTL survive the sign-off mutant check of both
+  configurations, whose bars pass (93.3% and 90.0%). The unit benches show
+  two of them (``make mutant-checks``), and a proof on the drain alone shows
+  that the third changes no output (``make mutant-proofs``). The start value
+  of the cadence phase has no check, and its proof ends undecided.
+- The proofs against releases 1.0 and 1.1 hold ``scan_en`` at 0 and read
+  each gate as an enable, so they cover functional mode. The proof against
+  release 1.1 leaves out the counters and the read register, which rest on
+  the testbench.
+- The routed-database stage of the ECO added five hold buffers outside the
+  new cones, on four SRAM write-data paths and one scan path whose hold its
+  extraction read below the 8 ps margin.
 - Both SDC files count the port budgets from reference registers inside the
   block and name the kit's SS library for their driving cells. A top level
   that reads them with the block as a Liberty cell applies the port delays at
@@ -419,20 +454,21 @@ each run and whose records give its reports, or from a named bench run
 =========================  ==========================  ===========================  ==========================
 Figure                     Target                      Measured                     Run
 =========================  ==========================  ===========================  ==========================
-Die                        2:1 at 53%, frozen          282.0 x 143.1 um             R08
-Cells                      about 52,000 (estimate)     65,012                       R08 synthesis
+Die                        2:1 at 53%, frozen          282.0 x 143.1 um             R08, R09
+Cells                      about 52,000 (estimate)     65,238, 73,169 routed        R09
 Lane cycles, one 32x32     13,000                      12,117                       ``+test=workload``
 Lane cycles, eight 8x8     2,000                       1,689                        ``+test=workload``
 Mixed orders, a group      8,600 at three lanes        7,359                        ``+test=mixed``
-SLVT share                 at most 32%, 3,378 cells    3.3%, 2,432 cells            R08, routed
-RVT share                  at least 30%                87.7%                        R08, routed
-Static drop per rail       within 2%                   VDD 0.91%, VSS 1.51%         R08, sign-off
-Setup and hold slack       met                         +39.0 ps, +3.2 ps            R08, sign-off
-Workload power             below release 1.0           44.8 mW                      R08, sign-off
-Leakage at TT, 25 C        reported                    40.2 uW                      R08, routed
-Hold buffers               reported                    2,039                        R08, routed
-Clock gates                groups of 8 bits or more    230                          R08 synthesis
+SLVT share                 at most 32%, 3,378 cells    3.3%, 2,436 cells            R09, routed
+RVT share                  at least 30%                87.7%                        R09, routed
+Static drop per rail       within 2%                   VDD 0.91%, VSS 1.51%         R09, sign-off
+Setup and hold slack       met                         +39.0 ps, +4.1 ps            R09, sign-off
+Workload power             reported                    44.9 mW                      R09, sign-off
+Leakage at TT, 25 C        reported                    40.30 uW                     R09, routed
+Hold buffers               reported                    2,059                        R09, routed
+Clock gates                groups of 8 bits or more    234                          R09
 =========================  ==========================  ===========================  ==========================
 
-Run R08 ended in SIGNOFF PASS, and the project's own checks pass on it (its
-record stands in ``runs/``).
+Run R09 signs off the block of release 1.1 and the ECO of release 1.2, and
+the project's own checks of both run with it (its record stands in
+``runs/``).

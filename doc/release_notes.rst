@@ -4,11 +4,156 @@
    ----------------------------------------------------------------------------
 
 ============================
-Duiker-LU Release Notes, 1.1
+Duiker-LU Release Notes, 1.2
 ============================
 
 1  Release
 ==========
+
+Release 1.2 of Duiker-LU is release 1.1 with two read-only counters that tell
+how busy the engine is and what the shared reciprocal costs when lanes meet
+at it: FACTOR_CYCLES, the lane-cycles of factoring, and RECIP_WAITS, the
+lane-cycles of waiting at the reciprocal, with a revision field in PARAMS.
+The change is a functional ECO on the routed database of release 1.1, which
+keeps its placement, clock tree, pins and outline. The RTL, constraints and
+scripts of release 1.1 stand unchanged in the checkout, make rebuilds its
+database byte for byte, and the change to the RTL and benches is a patch in
+``eco/`` that make applies to a copy. Release 1.2 is built by ``make
+signoff`` from a clean checkout of its release commit, which run record R09
+names, and that run signs off both configurations, the block of release 1.1
+and the ECO, with the release bars.
+
+2  Changes From Release 1.1
+===========================
+
+- PARAMS reads 0x01020403, with revision 1 in bits 31 to 24. FACTOR_CYCLES
+  (0x034) and RECIP_WAITS (0x038) are 32-bit counters in the clk domain,
+  cleared by ``rst_n`` and read like the other counters, and reads of both
+  answer OKAY where release 1.1 answered SLVERR (Duiker-LU Interface,
+  Section 5).
+- The factor time of a bank is given exactly, F(n, S) of order and slot
+  capacity, derived from the schedule (Duiker-LU Specification, Section 6.7)
+  and listed by order in the Interface, Section 5.1. A lone matrix on an idle
+  block adds exactly F(n, S) to FACTOR_CYCLES and nothing to RECIP_WAITS.
+- The ECO takes the cones of the 73 new registers and gates and of the 34
+  read registers from the netlist of the patched RTL into the final database
+  of release 1.1, removes the 204 cells of the old read multiplexer, places
+  the new cells with every start cell fixed, hangs the four counter gates at
+  the inputs of leaf buffers of the clk tree, stitches the 69 new flip-flops
+  into chain 2, repairs only the new paths, fills and routes (Duiker-LU
+  Specification, Section 15).
+- The ECO has its own sign-off configuration, ``signoff/duiker_lu_eco.toml``,
+  with the locked limits of the block, a [frozen] table that keeps the ports,
+  pins, pin order, outline, placement and clock tree of release 1.1, and its
+  own goals: at most 1,500 cells added, no start cell moved, and the bench
+  figures of release 1.1.
+- ``make equiv-eco`` proves a copy of the patched RTL, with the read entries
+  of release 1.1 restored, against release 1.1 register by register, and
+  ``make equiv-eco-bad`` shows it failing on a copy with one more change.
+- The testbench, port checks and unit benches of release 1.2 are a patch,
+  ``eco/bench.patch``. The testbench checks both counters against F(n, S) for
+  every order, on lanes 1 and 2 as well as lane 0, with two lanes at once and
+  across each reset, and reads the register block at every offset.
+- Three of the four mutants that survived release 1.1's mutant check now
+  have a check: FMA vectors at the alignment limit, a lane bench that fails on
+  an SRAM access to an empty slot, and a proof on the drain alone that the
+  third changes no output. The fourth is listed in Section 7.
+
+3  Contents
+===========
+
+Every item below is built from the checkout by the command given. None of
+the built files is committed, and ``make`` writes them to ``build/``.
+
+=================================  ==================================  ===========================================
+Item                               Command                             File
+=================================  ==================================  ===========================================
+Layout                             ``make eco-views``                  ``build/eco/views/duiker_lu.gds``
+LEF abstract                       ``make eco-views``                  ``build/eco/views/duiker_lu.lef``
+Timing views at SS, TT and FF      ``make eco-views``                  ``build/eco/views/duiker_lu_{SS,TT,FF}.lib``
+Final netlist                      ``make eco-views``                  ``build/eco/views/duiker_lu.v``
+Vt census of the netlist           ``make eco-views``                  ``build/eco/views/duiker_lu_vt_census.txt``
+Parasitics                         ``make eco-views``                  ``build/eco/views/duiker_lu.spef``
+Constraints, func and shift        ``make eco-views``                  ``build/eco/views/duiker_lu.sdc``,
+                                                                       ``build/eco/views/duiker_lu_shift.sdc``
+Leakage at TT, 25 C                ``make eco-views``                  ``build/eco/views/duiker_lu_leakage.txt``
+Reading of the views               ``make eco-read-views``             ``build/eco/read_views/read_views.rpt``
+Patched RTL and benches            ``make eco-source``                 ``build/eco/src/``
+Factor time table                  ``make factor-table``               ``model/factor_table.txt``
+Proof against release 1.1          ``make equiv-eco``                  ``build/equiv_eco/registers.txt``
+Sign-off reports                   ``make signoff``                    ``build/signoff/duiker_lu/report.json``,
+                                                                       ``build/signoff/duiker_lu_eco/report.json``
+Layout pictures                    ``make picture``                    ``doc/placement.png``, ``doc/layout.png``,
+                                                                       ``doc/eco_cells.png``
+Views of release 1.1               ``make views``                      ``build/views/``
+=================================  ==================================  ===========================================
+
+The documents that go with the views are the Duiker-LU Specification, the
+Duiker-LU Interface, whose Section 5 gains the two counters, and the
+Duiker-LU Integration Notes, whose Section 1.1 lists what changes for the
+top level.
+
+4  Build, Sign-off and Figures
+==============================
+
+Both releases are built and signed off by one command, from a clean checkout
+with an empty build folder.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS="-j 4 --release"
+
+It synthesizes the RTL of release 1.1, runs its layout flow to the final
+database and writes its views, synthesizes the patched copy, runs the ECO on
+the final database and writes the ECO's views. It then runs the sign-off
+command on both configurations side by side with the release bars, under
+which nothing may stand open, and the project's own checks of each.
+
+The figures of the ECO's database (run R09) and of release 1.1 (run R08) are
+listed below.
+
+===============================  =========================  ==========================
+Figure                           Release 1.2, run R09       Release 1.1, run R08
+===============================  =========================  ==========================
+Cells, synthesized               65,238 (patched RTL)       65,012
+Cells added, removed, resized,   712, 204, 0, 0             \-
+moved by the ECO
+Nets rerouted by the ECO         1,401                      \-
+Cells, routed without fill,      73,169                     72,661
+tap and decap
+Cell area, routed                13,001 um²                 12,942 um²
+Die                              281.988 x 143.100 um,      same
+                                 40,352 um²
+Workload power                   44.9 mW                    44.8 mW
+Leakage at TT, routed            40.30 uW                   40.16 uW
+Setup slack at SS, func          +39.0 ps                   +39.0 ps
+Setup slack at SS, shift         +3.04 ns                   +3.28 ns
+Hold slack at FF, both modes     +4.1 ps                    +3.2 ps
+Static IR drop                   VDD 0.91%, VSS 1.51%       VDD 0.91%, VSS 1.51%
+Vt shares, routed                RVT 87.7%, LVT 9.0%,       RVT 87.7%, LVT 9.0%,
+                                 SLVT 3.3%                  SLVT 3.3%
+SLVT cells, routed               2,436                      2,432
+Hold buffers                     2,059                      2,039
+Clock gates                      234                        230
+Crossing balance at SS           22.1 ps                    17.4 ps
+Scan chains                      chain 2 at 2,764,          7 x 2,695, 107
+                                 others as in 1.1
+Wire length                      664,240 um                 652,650 um
+Lane cycles                      12,117 and 1,689           12,117 and 1,689
+Mutants caught, both draws       93.3%, 90.0%               93.3%, 90.0%
+===============================  =========================  ==========================
+
+5  Building Earlier Releases
+============================
+
+Release 1.1 stays buildable from its commit c2858f6, and release 1.0 from
+ba19ab0. In a clean clone, ``git checkout`` of either commit and the command
+of Section 4 rebuild it, and its release notes, README and run records stand
+in that commit. The database of release 1.1 is also rebuilt by every build of
+release 1.2, as the start of the ECO.
+
+6  Release 1.1
+==============
 
 Release 1.1 of Duiker-LU is the batched FP32 LU factorization engine of
 release 1.0 with its register groups clocked through gates of their own in
@@ -20,8 +165,9 @@ run R08 ended in SIGNOFF PASS with 28 checks passed, and its release run with
 the release bars ended in SIGNOFF PASS with 29 checks passed, the record check
 among them (run R08's record in ``runs/``).
 
-2  Changes From Release 1.0
-===========================
+
+6.1  Changes From Release 1.0
+-----------------------------
 
 - Every group of 8 bits or more that shares one load condition is clocked
   through its own ``lu_clock_gate``, 221 gates in all, with the reset term
@@ -49,53 +195,8 @@ among them (run R08's record in ``runs/``).
 - ``make picture`` draws a placement picture by lane and unit beside the
   routed one.
 
-3  Contents
-===========
-
-Every item below is built from the checkout by the command given. None of
-the built files is committed, and ``make`` writes them to ``build/``.
-
-=================================  ==================================  ======================================
-Item                               Command                             File
-=================================  ==================================  ======================================
-Layout                             ``make views``                      ``build/views/duiker_lu.gds``
-LEF abstract                       ``make views``                      ``build/views/duiker_lu.lef``
-Timing views at SS, TT and FF      ``make views``                      ``build/views/duiker_lu_{SS,TT,FF}.lib``
-Final netlist                      ``make views``                      ``build/views/duiker_lu.v``
-Vt census of the netlist           ``make views``                      ``build/views/duiker_lu_vt_census.txt``
-Parasitics                         ``make views``                      ``build/views/duiker_lu.spef``
-Constraints, func and shift        ``make views``                      ``build/views/duiker_lu.sdc``,
-                                                                       ``build/views/duiker_lu_shift.sdc``
-Leakage at TT, 25 C                ``make views``                      ``build/views/duiker_lu_leakage.txt``
-Reading of the views               ``make read-views``                 ``build/read_views/read_views.rpt``
-Latency and throughput tables      ``make tables``                     ``build/tables/tables.txt``
-Enable census                      ``make census``                     ``build/census/enable_census.txt``
-Proof against release 1.0          ``make equiv-release``              ``build/equiv_release/registers.txt``
-Sign-off report                    ``make signoff``                    ``build/signoff/duiker_lu/report.json``
-Layout pictures                    ``make picture``                    ``doc/placement.png``, ``doc/layout.png``
-=================================  ==================================  ======================================
-
-The documents that go with the views are the Duiker-LU Specification, the
-Duiker-LU Interface, which is unchanged, and the Duiker-LU Integration Notes,
-whose Section 1.1 lists what changes for the top level.
-
-4  Build, Sign-off and Figures
-==============================
-
-The block is built and signed off by one command, from a clean checkout with
-an empty build folder.
-
-.. code-block:: text
-
-   make signoff SIGNOFF_FLAGS="-j 4 --release"
-
-It synthesizes the RTL, runs the layout flow to the routed database and the
-ECO stage, writes the GDS and the views, and runs the sign-off command with
-the release bars, under which nothing may stand open. The sign-off
-configuration adds the bars of this release as goals: fewer synthesized and
-placed cells and less workload power than release 1.0. The project's own
-checks follow, among them the Vt census with no more SLVT cells than the
-3,378 of release 1.0, the proof against release 1.0 and the port checks.
+6.2  Figures of Release 1.1
+---------------------------
 
 The figures of run R08 and of release 1.0's run R06 are listed below.
 
@@ -126,15 +227,7 @@ Lane column density, routed      44%, 45%, 46%              45%, 45%, 45%
 Lane cycles                      12,117 and 1,689           12,117 and 1,689
 ===============================  =========================  ==========================
 
-5  Building Release 1.0
-=======================
-
-Release 1.0 stays buildable from its commit. In a clean clone, ``git checkout
-ba19ab0`` and the command of Section 4 rebuild it, with its own outline of
-293.328 x 148.770 um, and its release notes, README and run record R06 stand
-in that commit.
-
-6  Known Limits
+7  Known Limits
 ===============
 
 The limits below are also listed in the Duiker-LU Integration Notes,
@@ -144,14 +237,19 @@ Section 11. None is a sign-off item.
   with twice the cells' derate, and its power is a model of 3 mW a macro.
 - The scan shift simulation uses cell models without delays and shows
   connection and polarity only. No ATPG patterns are delivered.
-- Four mutants survive the mutant check, whose bars pass: the two of release
-  1.0 that remain in the draw and two new ones. None has a check that shows
-  it at the ports.
-- The proof against release 1.0 covers functional mode only, with each gate
-  read as an enable. Glitches at the gates are left to timing, and shift
-  mode to the scan shift simulation.
-- Hold at FF has 3.2 ps of slack at sign-off, against 6.6 ps in release 1.0,
-  and the hold buffers rose to 2,039, mostly on scan paths.
+- A RECIP_WAITS that counts too few waits fails only the reciprocal's unit
+  bench. At the ports the testbench can check only its upper bound, and 0 for
+  a lone matrix. Two 32x32 banks sent at once did not meet at the reciprocal
+  in the testbench, and the bound of four lost cycles for each wait rests on
+  the sweeps of ``make factor-table``, not on a proof.
+- The reset value of the factoring cadence phase, a survivor of release
+  1.1's mutant check, still has no check that shows it.
+- The proof against release 1.1 covers the registers outside the counters,
+  with the reads of release 1.1 restored, in functional mode. The counters
+  and the read register rest on the testbench.
+- Hold at FF has 4.1 ps of slack at sign-off. The new gates hang 5 to 31 um
+  from their leaf buffers, and the crossing registers on clk spread over
+  27.9 ps at SS against a bound of 30 ps.
 - The SDC files count port budgets from registers inside the block, and the
   Liberty views carry no derate.
 - The unit benches read some internal signal names and run at LANES = 3

@@ -110,6 +110,9 @@ unit, and the cell figures are the plan's estimates.
 +-----------+----------------------+------------+-----------+----------------------------------+
 | Registers | ``lu_csr``           | 1,500      | 107       | AXI4-Lite slave on lite_clk      |
 +-----------+----------------------+------------+-----------+----------------------------------+
+| Usage     | ``lu_usage``         | 700 (ECO)  | 69 (ECO)  | factoring and reciprocal wait    |
+|           |                      |            |           | counters, from release 1.2       |
++-----------+----------------------+------------+-----------+----------------------------------+
 | Wrappers  | ``lu_sram``,         |            | 0         | the only modules that name the   |
 |           | ``lu_clock_gate``    |            |           | SRAM macro and the clock-gating  |
 |           |                      |            |           | cell                             |
@@ -140,6 +143,11 @@ twelve bench runs pass with the figures of release 1.0, the
 register-by-register proof against the RTL of release 1.0 (commit ba19ab0)
 passes, and the census of Section 8.1 was taken. The outline of Section 9.1
 was fixed again from that netlist.
+
+Release 1.2 leaves the RTL of release 1.1 in ``rtl/`` as it is. Its change,
+the counters of Section 15, is a patch in ``eco/`` that make applies to a copy,
+and it reaches the layout as a functional ECO on the final database of
+release 1.1.
 
 2  Data Formats
 ===============
@@ -1218,4 +1226,122 @@ Proof against release 1.0       equivalent, 18,978 registers and macros
                                 and not equivalent on a copy without one
                                 gate's reset term
 Port checks                     all twelve runs pass (``make port-checks``)
+ECO of release 1.2 (run R09)    clock report of the placed and of the routed
+                                ECO within bounds, no slew, capacitance or
+                                fanout miss before routing, all eight chains
+                                shift (chain 2 at 2,764), Vt census, floorplan
+                                check 8 of 8, four-state check and port
+                                checks on the patched copy, all pass
+Proof against release 1.1       equivalent, 18,978 registers and macros
+                                paired and proved, 41 listed unpaired
+                                (``make equiv-eco``), and not equivalent on a
+                                copy with one more change
+Factor time                     F(n, S) equal to the measured time for all 95
+                                pairs of order and slot capacity (``make
+                                factor-table``)
 ==============================  ============================================
+
+15  Release 1.2 Functional ECO
+==============================
+
+15.1  Change
+------------
+
+Release 1.2 adds two read-only counters, FACTOR_CYCLES and RECIP_WAITS, and
+the revision field of PARAMS (Duiker-LU Interface, Section 5). A new unit,
+``lu_usage``, registers in each cycle the number of lanes with a bank in the
+factoring state and the number of lanes whose reciprocal request waits, and
+adds each to its counter one cycle later. Each lane gives a ``factoring``
+output, high while either bank is in the factoring state, and the reciprocal
+gives ``waiting``, its pending requests that the arbiter did not take in that
+cycle. Each counter is two 16-bit halves behind gates of their own, as the
+existing counters are (Section 8.1). The low half's gate opens for a nonzero
+step and the high half's for a carry out of the low half, and both open
+during reset. The read multiplexer of ``lu_csr`` gains the two entries, which
+answer OKAY. The change adds 73 registers and clock gates (64 counter bits, 4
+step bits, a reset register and 4 gates) and rebuilds the cones of the 34 read
+data and response registers.
+
+The factor time of a bank, F(n, S), is exact and given in Section 6.7, so that
+FACTOR_CYCLES can be checked to the cycle.
+
+15.2  Method
+------------
+
+The change is made on the routed, signed-off database of release 1.1, which
+make rebuilds from the unchanged files of that release, byte for byte equal to
+run R08's. The patched RTL is synthesized alone with the constraints of
+release 1.1. Resynthesis keeps register names but not gate or net names, and
+it moves the structure of cones whose function did not change, so the cones
+to take are named: every register of the new netlist that release 1.1 lacks,
+and the read data and response registers of ``lu_csr``. The proof of Section
+15.4 shows that no other register changes. Each cone is traced from the
+register input back to register outputs and ports, and all of its cells are
+copied, so that no start cell gains a load from the new logic. The steps are
+listed below, each a script of plain layout commands in ``eco/``.
+
+======================  ========================================================
+Step                    Action
+======================  ========================================================
+Netlist edit            618 copied logic cells, 69 scan flip-flops (the swap of
+                        Section 8 applied to the new registers) and 4 ICGx4
+                        gates created, the 34 read registers rewired, and the
+                        204 cells that drove only the old read multiplexer
+                        removed
+Placement               each new cell moved to the mean of the pins it joins,
+                        each gate and its 16 flip-flops set together, then
+                        legalized with every start cell fixed
+Clock                   each gate hung at the input of the nearest leaf buffer
+                        of the ungated clk tree, one level up, as the bank
+                        gates are; the step and reset registers hung on the
+                        nearest leaf net
+Scan                    the 69 flip-flops, in a snake by rows, inserted into
+                        chain 2 after its nearest member
+Repair                  setup, hold and electrical repair with every start
+                        cell fixed in size and place, on the parasitics of
+                        release 1.1 for start nets and estimates for new ones
+Fill and routing        the fill of release 1.1 put back where no new cell
+                        stands, the gaps filled, and the 1,115 touched nets
+                        routed again, fill before routing
+Final                   the block's own routed-database ECO and final stages
+======================  ========================================================
+
+The gate size follows from a trial. An ICGx1 driving its 16 flip-flops, as
+synthesized, gave a clock slew of 161 ps at SS at the flip-flops, which
+arrived 57 ps after the existing counters' (release 1.1 gives each of its
+counter gates a copy and ICGx2 for eight flip-flops). ICGx4 with its
+flip-flops placed around it gives 46 ps and 16 ps.
+
+15.3  Figures
+-------------
+
+The figures of the ECO's final database against release 1.1 are given below,
+from the database that make builds (run R09).
+
+=====================================  =================  =================
+Figure                                 Release 1.1 (R08)  Release 1.2 (R09)
+=====================================  =================  =================
+Cells added, removed, resized, moved   \-                 712, 204, 0, 0
+Nets rerouted                          \-                 1,401
+Cells, routed (no fill, tap, decap)    72,661             73,169
+Hold buffers                           2,039              2,059
+Crossing registers on clk, SS          188, spread 21.8   252, spread 27.9
+Crossing balance, clk minus lite_clk   17.4 ps            22.1 ps
+Clock gates                            230 (877 cells)    234 (881 cells)
+Scan chains                            7 x 2,695, 107     chain 2 at 2,764
+SLVT cells                             2,432              2,436
+Leakage at TT, routed                  40.16 uW           40.30 uW
+=====================================  =================  =================
+
+15.4  Proof Against Release 1.1
+-------------------------------
+
+The read registers change by design and the counters have no partner, so the
+patched RTL cannot be proved equal to release 1.1 as it stands. A copy of it
+whose read entries for PARAMS, FACTOR_CYCLES and RECIP_WAITS are those of
+release 1.1 is proved against the RTL of release 1.1 (commit c2858f6) register
+by register, without renaming either side, and only the registers of
+``tests/equiv/eco_unpaired.txt`` may go without a partner (``make
+equiv-eco``). The read registers themselves are covered by the testbench's
+register run at every offset.
+
