@@ -13,7 +13,7 @@ Duiker-LU run log
 Each row is one run of the flow that decided something. Slack is in ps at
 the slow corner (setup) and the fast corner (hold), in func mode, with ideal
 clocks before the clock tree and propagated clocks after it. Area is the
-standard-cell area without taps and fill. The slack of R04 to R06 and R08 is the
+standard-cell area without taps and fill. The slack of R04 to R06, R08 and R09 is the
 sign-off command's, after extraction, and the earlier rows are the flow's. A
 dash means the stage did not produce that figure. Each run has a record of its own beside this file.
 
@@ -119,3 +119,14 @@ dash means the stage did not produce that figure. Each run has a record of its o
      - 0
      - 12,942
      - r08_gated_release.rst
+   * - R09
+     - 3
+     - functional ECO on R08's database, routed, GDS, sign-off
+     - 65,238
+     - +39.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 13,001
+     - r09_counters_eco.rst

@@ -34,10 +34,13 @@ functional ECO on the signed-off database of release 1.1, which keeps its
 placement, clock tree, pins and outline: the RTL and scripts of release 1.1
 stand unchanged, `make` rebuilds its database byte for byte, and the change
 to the RTL and the benches is a patch in `eco/` that make applies to a copy
-(specification, Section 15). Its release run R09, `make signoff
-SIGNOFF_FLAGS="-j 4 --release"` from a clean clone with an empty build folder,
-signs off both configurations, the block of release 1.1 and the ECO, with the
-release bars, and its record stands in [runs/](runs/runs.rst). The release notes are
+(specification, Section 15). The release commit is 0b87194. Its release
+run R09, `make signoff SIGNOFF_FLAGS="-j 4 --release"` from a clean clone with
+an empty build folder, ended in SIGNOFF PASS for both configurations with the
+release bars, 29 checks passed for the block of release 1.1 and 30 for the
+ECO, the frozen check among them, and every check of the project's own passed
+on both. It rebuilt the final database of release 1.1 byte for byte as run
+R08's. Its record is [runs/r09_counters_eco.rst](runs/r09_counters_eco.rst). The release notes are
 [doc/release_notes.rst](doc/release_notes.rst), and the integration notes for
 the top level are [doc/integration.rst](doc/integration.rst). Release 1.1 is
 commit c2858f6 and release 1.0 commit ba19ab0.
