@@ -20,9 +20,13 @@ RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 SDC_FUNC     := constraints/func.sdc
 SDC_SHIFT    := constraints/shift.sdc
 NETLIST      := $(SYNTH_DIR)/$(DESIGN).v
-FLOW_COMMON  := flow/settings.tcl flow/open.tcl flow/checks.tcl tools/tools.mk $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT)
+# A derivative names its own settings files, which the flow reads after
+# flow/settings.tcl. The block has none.
+FLOW_SETTINGS ?=
+FLOW_COMMON  := flow/settings.tcl flow/open.tcl flow/checks.tcl tools/tools.mk $(LAYOUT_HOOKS) $(SDC_FUNC) $(SDC_SHIFT) \
+                $(FLOW_SETTINGS)
 
-export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT
+export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT FLOW_SETTINGS
 
 .DEFAULT_GOAL := all
 
@@ -332,19 +336,22 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/finish.v
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
 XCHECK_DIR   := $(BUILD)/xcheck
 
+SCAN_TB      ?= tests/scan/scan_shift_tb.sv
+XCHECK_TB    ?= tests/xcheck/xcheck_tb.sv
+
 # Every chain of the routed netlist shifts a known pattern in shift mode.
-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py tests/scan/scan_shift_tb.sv tb/fakeram_256x128.v
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py $(SCAN_TB) tb/fakeram_256x128.v
 	python3 scripts/scan_shift.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-		--cells $(CELL_MODELS) --out $(SCAN_DIR)
+		--cells $(CELL_MODELS) --testbench $(SCAN_TB) --out $(SCAN_DIR)
 	$(call sim_run,$(SCAN_DIR)/files.f,scan_shift_tb,1) > $(SCAN_DIR)/sim.log 2>&1; \
 		python3 scripts/scan_shift.py report --out $(SCAN_DIR) --status $$?
 
 # No control output is unknown after reset, from an all-X start. The clock
 # gate's cell model takes its primitives from the INVBUF file.
-xcheck: $(RTL) tests/xcheck/xcheck_tb.sv tb/fakeram_256x128.v
+xcheck: $(RTL) $(XCHECK_TB) tb/fakeram_256x128.v
 	@mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-		tb/fakeram_256x128.v $(RTL) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+		tb/fakeram_256x128.v $(RTL) $(XCHECK_TB) > $(XCHECK_DIR)/files.f
 	$(call sim_run,$(XCHECK_DIR)/files.f,xcheck_tb,1) > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
 		grep -v 'after reset' $(XCHECK_DIR)/sim.log | grep '^XCHECK\|ERROR'; \
 		[ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(XCHECK_DIR)/sim.log
@@ -885,3 +892,92 @@ eco-unit: $(ECO_SRC)/design.json $(UNIT_DIR)/recip_vectors.hex
 		printf '%-18s %s, exit %d, %d ms\n' $$bench $$result $$code $$(( ($$(date +%s%N) - start) / 1000000 )); \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Release 1.3: the four-lane derivative duiker_lu_l4
+# ----------------------------------------------------------------------------
+
+# The derivative's sources are the patched copy of release 1.2 at four lanes
+# with the top named duiker_lu_l4, written under L4_SRC by l4/derive.py with
+# the derivative's own bench patches. Its layout runs the block's rules and
+# flow in a make of its own on build/l4, with l4/settings.tcl read after the
+# flow's settings.
+L4_DESIGN    := duiker_lu_l4
+L4_DIR       := $(BUILD)/l4
+L4_SRC       := $(L4_DIR)/src
+L4_PATCHES   := $(sort $(wildcard l4/*.patch))
+L4_SETTINGS  := l4/settings.tcl
+L4_SIGNOFF   := signoff/$(L4_DESIGN).toml
+L4_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_SRC)/design.json"))["files"]))' 2>/dev/null)
+L4_LAYOUT    := $(L4_DIR)/layout
+
+.PHONY: l4-source l4-synth l4-floorplan l4-place l4-cts l4-global-route l4-route l4-final l4-views l4-all \
+        l4-bump-sources l4-signoff l4-checks l4-clock-report l4-hold-buffers l4-scan-shift l4-xcheck \
+        l4-port-checks l4-read-views l4-check-floorplan l4-vt-census l4-early l4-lec l4-ci-signoff
+
+l4-source: $(L4_SRC)/design.json
+
+$(STAMPS)/l4_source: $(STAMPS)/eco_source l4/derive.py $(L4_PATCHES) tests/scan/scan_shift_tb.sv \
+                     tests/xcheck/xcheck_tb.sv FORCE
+	$(stamp)
+
+$(L4_SRC)/design.json: $(STAMPS)/l4_source $(ECO_SRC)/design.json
+	python3 l4/derive.py $(ECO_SRC) $(L4_SRC) $(addprefix --patch ,$(L4_PATCHES)) \
+		$(addprefix --eco-patch ,$(ECO_PATCHES))
+
+# $(l4_make) TARGET..: a target of the block's rules, made for the derivative
+l4_make = $(MAKE) --no-print-directory BUILD=$(L4_DIR) DESIGN=$(L4_DESIGN) RTL="$(L4_RTL)" \
+	SIGNOFF=$(L4_SIGNOFF) FLOW_SETTINGS=$(L4_SETTINGS) PORT_BENCH="$(addprefix $(L4_SRC)/,$(PORT_BENCH))" \
+	SCAN_TB=$(L4_SRC)/tests/scan/scan_shift_tb.sv XCHECK_TB=$(L4_SRC)/tests/xcheck/xcheck_tb.sv
+
+l4-synth:        l4-source ; $(l4_make) synth
+l4-floorplan:    l4-source ; $(l4_make) floorplan
+l4-place:        l4-source ; $(l4_make) place
+l4-cts:          l4-source ; $(l4_make) cts
+l4-global-route: l4-source ; $(l4_make) global-route
+l4-route:        l4-source ; $(l4_make) route
+l4-final:        l4-source ; $(l4_make) final
+l4-views:        l4-source ; $(l4_make) views
+l4-lec:          l4-source ; $(l4_make) lec
+l4-early:        l4-source ; $(l4_make) early
+
+l4-clock-report:  l4-source ; $(l4_make) clock-report
+l4-hold-buffers:  l4-source ; $(l4_make) hold-buffers
+l4-scan-shift:    l4-source ; $(l4_make) scan-shift
+l4-xcheck:        l4-source ; $(l4_make) xcheck
+l4-port-checks:   l4-source ; $(l4_make) port-checks
+l4-read-views:    l4-source ; $(l4_make) read-views
+l4-bump-sources:  l4-source ; $(l4_make) bump-sources
+
+l4-check-floorplan: l4-final
+	python3 scripts/check_floorplan $(L4_LAYOUT)/finish.def --chains $(L4_LAYOUT)/scan_chains.txt \
+		--settings flow/settings.tcl --settings $(L4_SETTINGS)
+
+l4-vt-census: l4-final
+	python3 scripts/vt_census $(L4_LAYOUT)/finish.def
+
+l4-all: l4-final l4-views
+
+# Sign-off of the derivative, then its own checks
+l4-signoff: l4-final l4-views l4-bump-sources
+	@mkdir -p $(L4_DIR)/signoff
+	status=0; \
+	signoff run $(L4_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory l4-checks || status=1; \
+	exit $$status
+
+l4-checks: l4-final l4-views
+	status=0; \
+	$(l4_make) clock-report || status=1; \
+	$(l4_make) leakage || status=1; \
+	$(l4_make) hold-buffers || status=1; \
+	$(l4_make) scan-shift || status=1; \
+	$(l4_make) xcheck || status=1; \
+	$(l4_make) read-views || status=1; \
+	$(l4_make) port-checks || status=1; \
+	python3 scripts/vt_census $(L4_LAYOUT)/finish.def || status=1; \
+	$(MAKE) --no-print-directory l4-check-floorplan || status=1; \
+	exit $$status
+
+l4-ci-signoff: l4-source
+	signoff run $(L4_SIGNOFF) --only lock,design,bench --out $(L4_DIR)/signoff_ci

@@ -169,3 +169,15 @@ foreach vt $vt_flavours {
         lappend fill_cells ${base}_ASAP7_75t_$vt
     }
 }
+
+# ----------------------------------------------------------------------------
+# Derivatives
+# ----------------------------------------------------------------------------
+
+# A derivative's own settings files, which make names in FLOW_SETTINGS,
+# are read last and override the settings above.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach file $::env(FLOW_SETTINGS) {
+        source $file
+    }
+}
