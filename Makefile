@@ -32,7 +32,7 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT FLOW_SETTINGS
 
 .PHONY: all synth floorplan place cts global-route route eco final views read-views picture signoff ci ci-flow eco-ci-signoff \
         ci-signoff lec early check-floorplan vt-census clock-report leakage hold-buffers bump-sources scan-shift xcheck \
-        tables unit mutant-checks port-checks mutant-proofs mutant-proofs-bad mutant-proof clean FORCE
+        tables unit mutant-checks port-checks mutant-proofs mutant-proofs-bad mutant-proof recip-paths clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views eco-final eco-views picture
@@ -237,6 +237,13 @@ leakage: $(LAYOUT_DIR)/reports/leakage_$(REPORT_STAGE).rpt
 
 $(LAYOUT_DIR)/reports/leakage_%.rpt: $(LAYOUT_DIR)/%.odb scripts/leakage.tcl $(FLOW_COMMON)
 	REPORT_DB=$< REPORT_FILE=$@ $(call pnr_run,scripts/leakage.tcl,$(LAYOUT_DIR)/logs/leakage_$*.log)
+
+# Setup slack of the reciprocal's request and return paths of every lane,
+# at the final database or REPORT_STAGE
+recip-paths: $(REPORT_DB) scripts/recip_paths.tcl
+	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_FILE=$(LAYOUT_DIR)/reports/recip_paths_$(REPORT_STAGE).rpt \
+		$(call pnr_run,scripts/recip_paths.tcl,$(LAYOUT_DIR)/logs/recip_paths_$(REPORT_STAGE).log)
+	@sed -n '1,/^$$/p;/^lane/,/^$$/p' $(LAYOUT_DIR)/reports/recip_paths_$(REPORT_STAGE).rpt
 
 # Hold buffers of the final database or of REPORT_STAGE, by path class and
 # region
@@ -913,7 +920,7 @@ L4_LAYOUT    := $(L4_DIR)/layout
 
 .PHONY: l4-source l4-synth l4-floorplan l4-place l4-cts l4-global-route l4-route l4-final l4-views l4-all \
         l4-bump-sources l4-signoff l4-checks l4-clock-report l4-hold-buffers l4-scan-shift l4-xcheck \
-        l4-port-checks l4-read-views l4-check-floorplan l4-vt-census l4-early l4-lec l4-ci-signoff
+        l4-port-checks l4-read-views l4-check-floorplan l4-vt-census l4-early l4-lec l4-ci-signoff l4-recip-paths
 
 l4-source: $(L4_SRC)/design.json
 
@@ -948,6 +955,7 @@ l4-xcheck:        l4-source ; $(l4_make) xcheck
 l4-port-checks:   l4-source ; $(l4_make) port-checks
 l4-read-views:    l4-source ; $(l4_make) read-views
 l4-bump-sources:  l4-source ; $(l4_make) bump-sources
+l4-recip-paths:   l4-source ; $(l4_make) recip-paths
 
 l4-check-floorplan: l4-final
 	python3 scripts/check_floorplan $(L4_LAYOUT)/finish.def --chains $(L4_LAYOUT)/scan_chains.txt \

@@ -65,8 +65,56 @@ reason = "byte offsets of word-aligned registers, write bits above the widest re
 # fed along the M9 straps under its 16 um pad. SRAM power is in the limits.
 # bump sources: begin, written by scripts/bump_sources from the layout
 [power]
-sources.VDD = []
-sources.VSS = []
+sources.VDD = [
+    ["M9", 18.660, 4.500], ["M9", 18.660, 6.500], ["M9", 18.660, 8.500], ["M9", 18.660, 10.500], ["M9", 18.660, 12.500], ["M9", 18.660, 14.500], ["M9", 18.660, 16.500], ["M9", 18.660, 18.500], ["M9", 18.660, 20.500],
+    ["M9", 18.660, 54.500], ["M9", 18.660, 56.500], ["M9", 18.660, 58.500], ["M9", 18.660, 60.500], ["M9", 18.660, 62.500], ["M9", 18.660, 64.500], ["M9", 18.660, 66.500], ["M9", 18.660, 68.500], ["M9", 18.660, 70.500],
+    ["M9", 18.660, 104.500], ["M9", 18.660, 106.500], ["M9", 18.660, 108.500], ["M9", 18.660, 110.500], ["M9", 18.660, 112.500], ["M9", 18.660, 114.500], ["M9", 18.660, 116.500], ["M9", 18.660, 118.500], ["M9", 18.660, 120.500],
+    ["M9", 18.660, 154.500], ["M9", 18.660, 156.500], ["M9", 18.660, 158.500], ["M9", 18.660, 160.500],
+    ["M9", 68.660, 4.500], ["M9", 68.660, 6.500], ["M9", 68.660, 8.500], ["M9", 68.660, 10.500], ["M9", 68.660, 12.500], ["M9", 68.660, 14.500], ["M9", 68.660, 16.500], ["M9", 68.660, 18.500], ["M9", 68.660, 20.500],
+    ["M9", 68.660, 54.500], ["M9", 68.660, 56.500], ["M9", 68.660, 58.500], ["M9", 68.660, 60.500], ["M9", 68.660, 62.500], ["M9", 68.660, 64.500], ["M9", 68.660, 66.500], ["M9", 68.660, 68.500], ["M9", 68.660, 70.500],
+    ["M9", 68.660, 104.500], ["M9", 68.660, 106.500], ["M9", 68.660, 108.500], ["M9", 68.660, 110.500], ["M9", 68.660, 112.500], ["M9", 68.660, 114.500], ["M9", 68.660, 116.500], ["M9", 68.660, 118.500], ["M9", 68.660, 120.500],
+    ["M9", 68.660, 154.500], ["M9", 68.660, 156.500], ["M9", 68.660, 158.500], ["M9", 68.660, 160.500],
+    ["M9", 118.660, 4.500], ["M9", 118.660, 6.500], ["M9", 118.660, 8.500], ["M9", 118.660, 10.500], ["M9", 118.660, 12.500], ["M9", 118.660, 14.500], ["M9", 118.660, 16.500], ["M9", 118.660, 18.500], ["M9", 118.660, 20.500],
+    ["M9", 118.660, 54.500], ["M9", 118.660, 56.500], ["M9", 118.660, 58.500], ["M9", 118.660, 60.500], ["M9", 118.660, 62.500], ["M9", 118.660, 64.500], ["M9", 118.660, 66.500], ["M9", 118.660, 68.500], ["M9", 118.660, 70.500],
+    ["M9", 118.660, 104.500], ["M9", 118.660, 106.500], ["M9", 118.660, 108.500], ["M9", 118.660, 110.500], ["M9", 118.660, 112.500], ["M9", 118.660, 114.500], ["M9", 118.660, 116.500], ["M9", 118.660, 118.500], ["M9", 118.660, 120.500],
+    ["M9", 118.660, 154.500], ["M9", 118.660, 156.500], ["M9", 118.660, 158.500], ["M9", 118.660, 160.500],
+    ["M9", 168.660, 4.500], ["M9", 168.660, 6.500], ["M9", 168.660, 8.500], ["M9", 168.660, 10.500], ["M9", 168.660, 12.500], ["M9", 168.660, 14.500], ["M9", 168.660, 16.500], ["M9", 168.660, 18.500], ["M9", 168.660, 20.500],
+    ["M9", 168.660, 54.500], ["M9", 168.660, 56.500], ["M9", 168.660, 58.500], ["M9", 168.660, 60.500], ["M9", 168.660, 62.500], ["M9", 168.660, 64.500], ["M9", 168.660, 66.500], ["M9", 168.660, 68.500], ["M9", 168.660, 70.500],
+    ["M9", 168.660, 104.500], ["M9", 168.660, 106.500], ["M9", 168.660, 108.500], ["M9", 168.660, 110.500], ["M9", 168.660, 112.500], ["M9", 168.660, 114.500], ["M9", 168.660, 116.500], ["M9", 168.660, 118.500], ["M9", 168.660, 120.500],
+    ["M9", 168.660, 154.500], ["M9", 168.660, 156.500], ["M9", 168.660, 158.500], ["M9", 168.660, 160.500],
+    ["M9", 218.660, 4.500], ["M9", 218.660, 6.500], ["M9", 218.660, 8.500], ["M9", 218.660, 10.500], ["M9", 218.660, 12.500], ["M9", 218.660, 14.500], ["M9", 218.660, 16.500], ["M9", 218.660, 18.500], ["M9", 218.660, 20.500],
+    ["M9", 218.660, 54.500], ["M9", 218.660, 56.500], ["M9", 218.660, 58.500], ["M9", 218.660, 60.500], ["M9", 218.660, 62.500], ["M9", 218.660, 64.500], ["M9", 218.660, 66.500], ["M9", 218.660, 68.500], ["M9", 218.660, 70.500],
+    ["M9", 218.660, 104.500], ["M9", 218.660, 106.500], ["M9", 218.660, 108.500], ["M9", 218.660, 110.500], ["M9", 218.660, 112.500], ["M9", 218.660, 114.500], ["M9", 218.660, 116.500], ["M9", 218.660, 118.500], ["M9", 218.660, 120.500],
+    ["M9", 218.660, 154.500], ["M9", 218.660, 156.500], ["M9", 218.660, 158.500], ["M9", 218.660, 160.500],
+    ["M9", 268.660, 4.500], ["M9", 268.660, 6.500], ["M9", 268.660, 8.500], ["M9", 268.660, 10.500], ["M9", 268.660, 12.500], ["M9", 268.660, 14.500], ["M9", 268.660, 16.500], ["M9", 268.660, 18.500], ["M9", 268.660, 20.500],
+    ["M9", 268.660, 54.500], ["M9", 268.660, 56.500], ["M9", 268.660, 58.500], ["M9", 268.660, 60.500], ["M9", 268.660, 62.500], ["M9", 268.660, 64.500], ["M9", 268.660, 66.500], ["M9", 268.660, 68.500], ["M9", 268.660, 70.500],
+    ["M9", 268.660, 104.500], ["M9", 268.660, 106.500], ["M9", 268.660, 108.500], ["M9", 268.660, 110.500], ["M9", 268.660, 112.500], ["M9", 268.660, 114.500], ["M9", 268.660, 116.500], ["M9", 268.660, 118.500], ["M9", 268.660, 120.500],
+    ["M9", 268.660, 154.500], ["M9", 268.660, 156.500], ["M9", 268.660, 158.500], ["M9", 268.660, 160.500],
+    ["M9", 318.660, 4.500], ["M9", 318.660, 6.500], ["M9", 318.660, 8.500], ["M9", 318.660, 10.500], ["M9", 318.660, 12.500], ["M9", 318.660, 14.500], ["M9", 318.660, 16.500], ["M9", 318.660, 18.500], ["M9", 318.660, 20.500],
+    ["M9", 318.660, 54.500], ["M9", 318.660, 56.500], ["M9", 318.660, 58.500], ["M9", 318.660, 60.500], ["M9", 318.660, 62.500], ["M9", 318.660, 64.500], ["M9", 318.660, 66.500], ["M9", 318.660, 68.500], ["M9", 318.660, 70.500],
+    ["M9", 318.660, 104.500], ["M9", 318.660, 106.500], ["M9", 318.660, 108.500], ["M9", 318.660, 110.500], ["M9", 318.660, 112.500], ["M9", 318.660, 114.500], ["M9", 318.660, 116.500], ["M9", 318.660, 118.500], ["M9", 318.660, 120.500],
+    ["M9", 318.660, 154.500], ["M9", 318.660, 156.500], ["M9", 318.660, 158.500], ["M9", 318.660, 160.500],
+]
+sources.VSS = [
+    ["M9", 31.160, 29.500], ["M9", 31.160, 31.500], ["M9", 31.160, 33.500], ["M9", 31.160, 35.500], ["M9", 31.160, 37.500], ["M9", 31.160, 39.500], ["M9", 31.160, 41.500], ["M9", 31.160, 43.500], ["M9", 31.160, 45.500],
+    ["M9", 31.160, 79.500], ["M9", 31.160, 81.500], ["M9", 31.160, 83.500], ["M9", 31.160, 85.500], ["M9", 31.160, 87.500], ["M9", 31.160, 89.500], ["M9", 31.160, 91.500], ["M9", 31.160, 93.500], ["M9", 31.160, 95.500],
+    ["M9", 31.160, 129.500], ["M9", 31.160, 131.500], ["M9", 31.160, 133.500], ["M9", 31.160, 135.500], ["M9", 31.160, 137.500], ["M9", 31.160, 139.500], ["M9", 31.160, 141.500], ["M9", 31.160, 143.500], ["M9", 31.160, 145.500],
+    ["M9", 81.160, 29.500], ["M9", 81.160, 31.500], ["M9", 81.160, 33.500], ["M9", 81.160, 35.500], ["M9", 81.160, 37.500], ["M9", 81.160, 39.500], ["M9", 81.160, 41.500], ["M9", 81.160, 43.500], ["M9", 81.160, 45.500],
+    ["M9", 81.160, 79.500], ["M9", 81.160, 81.500], ["M9", 81.160, 83.500], ["M9", 81.160, 85.500], ["M9", 81.160, 87.500], ["M9", 81.160, 89.500], ["M9", 81.160, 91.500], ["M9", 81.160, 93.500], ["M9", 81.160, 95.500],
+    ["M9", 81.160, 129.500], ["M9", 81.160, 131.500], ["M9", 81.160, 133.500], ["M9", 81.160, 135.500], ["M9", 81.160, 137.500], ["M9", 81.160, 139.500], ["M9", 81.160, 141.500], ["M9", 81.160, 143.500], ["M9", 81.160, 145.500],
+    ["M9", 131.160, 29.500], ["M9", 131.160, 31.500], ["M9", 131.160, 33.500], ["M9", 131.160, 35.500], ["M9", 131.160, 37.500], ["M9", 131.160, 39.500], ["M9", 131.160, 41.500], ["M9", 131.160, 43.500], ["M9", 131.160, 45.500],
+    ["M9", 131.160, 79.500], ["M9", 131.160, 81.500], ["M9", 131.160, 83.500], ["M9", 131.160, 85.500], ["M9", 131.160, 87.500], ["M9", 131.160, 89.500], ["M9", 131.160, 91.500], ["M9", 131.160, 93.500], ["M9", 131.160, 95.500],
+    ["M9", 131.160, 129.500], ["M9", 131.160, 131.500], ["M9", 131.160, 133.500], ["M9", 131.160, 135.500], ["M9", 131.160, 137.500], ["M9", 131.160, 139.500], ["M9", 131.160, 141.500], ["M9", 131.160, 143.500], ["M9", 131.160, 145.500],
+    ["M9", 181.160, 29.500], ["M9", 181.160, 31.500], ["M9", 181.160, 33.500], ["M9", 181.160, 35.500], ["M9", 181.160, 37.500], ["M9", 181.160, 39.500], ["M9", 181.160, 41.500], ["M9", 181.160, 43.500], ["M9", 181.160, 45.500],
+    ["M9", 181.160, 79.500], ["M9", 181.160, 81.500], ["M9", 181.160, 83.500], ["M9", 181.160, 85.500], ["M9", 181.160, 87.500], ["M9", 181.160, 89.500], ["M9", 181.160, 91.500], ["M9", 181.160, 93.500], ["M9", 181.160, 95.500],
+    ["M9", 181.160, 129.500], ["M9", 181.160, 131.500], ["M9", 181.160, 133.500], ["M9", 181.160, 135.500], ["M9", 181.160, 137.500], ["M9", 181.160, 139.500], ["M9", 181.160, 141.500], ["M9", 181.160, 143.500], ["M9", 181.160, 145.500],
+    ["M9", 231.160, 29.500], ["M9", 231.160, 31.500], ["M9", 231.160, 33.500], ["M9", 231.160, 35.500], ["M9", 231.160, 37.500], ["M9", 231.160, 39.500], ["M9", 231.160, 41.500], ["M9", 231.160, 43.500], ["M9", 231.160, 45.500],
+    ["M9", 231.160, 79.500], ["M9", 231.160, 81.500], ["M9", 231.160, 83.500], ["M9", 231.160, 85.500], ["M9", 231.160, 87.500], ["M9", 231.160, 89.500], ["M9", 231.160, 91.500], ["M9", 231.160, 93.500], ["M9", 231.160, 95.500],
+    ["M9", 231.160, 129.500], ["M9", 231.160, 131.500], ["M9", 231.160, 133.500], ["M9", 231.160, 135.500], ["M9", 231.160, 137.500], ["M9", 231.160, 139.500], ["M9", 231.160, 141.500], ["M9", 231.160, 143.500], ["M9", 231.160, 145.500],
+    ["M9", 281.160, 29.500], ["M9", 281.160, 31.500], ["M9", 281.160, 33.500], ["M9", 281.160, 35.500], ["M9", 281.160, 37.500], ["M9", 281.160, 39.500], ["M9", 281.160, 41.500], ["M9", 281.160, 43.500], ["M9", 281.160, 45.500],
+    ["M9", 281.160, 79.500], ["M9", 281.160, 81.500], ["M9", 281.160, 83.500], ["M9", 281.160, 85.500], ["M9", 281.160, 87.500], ["M9", 281.160, 89.500], ["M9", 281.160, 91.500], ["M9", 281.160, 93.500], ["M9", 281.160, 95.500],
+    ["M9", 281.160, 129.500], ["M9", 281.160, 131.500], ["M9", 281.160, 133.500], ["M9", 281.160, 135.500], ["M9", 281.160, 137.500], ["M9", 281.160, 139.500], ["M9", 281.160, 141.500], ["M9", 281.160, 143.500], ["M9", 281.160, 145.500],
+]
 # bump sources: end
 
 # Port budgets beyond the specification's streams and AXI4-Lite port
