@@ -1020,9 +1020,13 @@ def random_run(seed):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the testbench cases to tests/cases")
+    global OUT_DIR
+    parser = argparse.ArgumentParser(description="Write the testbench cases, by default to tests/cases")
     parser.add_argument("--lanes", type=int, default=LANES, help="LANES of the design (3 to 5)")
-    set_lanes(parser.parse_args().lanes)
+    parser.add_argument("--out", default=OUT_DIR, help="folder of the case files")
+    args = parser.parse_args()
+    set_lanes(args.lanes)
+    OUT_DIR = args.out
     workload()
     orders()
     special()
