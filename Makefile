@@ -989,3 +989,4 @@ l4-checks: l4-final l4-views
 
 l4-ci-signoff: l4-source
 	signoff run $(L4_SIGNOFF) --only lock,design,bench --out $(L4_DIR)/signoff_ci
+include l4/checks.mk
