@@ -110,6 +110,9 @@ report_clock_latency
 # Repair: setup at SS, hold at FF
 # ----------------------------------------------------------------------------
 
+if {$hold_repair_first} {
+    repair_hold $hold_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 detailed_placement

@@ -108,6 +108,10 @@ set setup_margin      0
 # the routed database repairs what extraction then finds. The delay cells
 # fall under the dont-use patterns and are freed for hold repair alone.
 set hold_margin       4
+
+# A derivative may repair hold once more ahead of setup repair after the
+# tree. The block repairs it after setup repair only.
+set hold_repair_first 0
 set hold_cells        {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------

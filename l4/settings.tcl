@@ -20,3 +20,13 @@ set plan_core         {318.0 159.0}
 # 322.488 x 163.350 um (52,678 um2).
 set core_width        318.168
 set core_height       159.030
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Setup repair after the tree found no setup miss on the first pass, and its
+# own hold padding then took 3,257 buffers and stopped at its buffer cap
+# with 1,121 ends still missing hold, which took 1,041 more. Hold repaired
+# ahead of setup repair took 2,113 buffers in all, for the same ends met.
+set hold_repair_first 1
