@@ -178,3 +178,9 @@ load_ff   = 5.0
 [[retimed]]
 registers = ["u_recip.stage_carry*"]
 reason    = "synthesis drops the constant bits of the carry-save remainder and renumbers the rest"
+
+# The derivative's outline was frozen at its RTL freeze (run R10): die
+# 322.488 x 163.350 um, core 318.168 x 159.030 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 52679
