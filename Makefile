@@ -328,7 +328,12 @@ ci-signoff:
 eco-ci-signoff: eco-source
 	signoff run $(ECO_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/$(DESIGN)_eco_ci
 
-ci: ci-signoff eco-ci-signoff unit eco-unit mutant-checks xcheck port-checks ci-flow lec early check-floorplan
+# CI makes these three at a time, the longest first: the block's sign-off
+# groups with mutants, and the flow to scan stitching with the checks that
+# read it. The derivative adds its lock, design and bench groups, port
+# checks, four-state check and unit benches.
+ci: ci-signoff early lec check-floorplan ci-flow eco-ci-signoff l4-ci-signoff unit eco-unit l4-unit l4-unit-bad \
+    mutant-checks xcheck l4-xcheck port-checks l4-port-checks
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/layout $(BUILD)/views $(BUILD)/lec $(BUILD)/stamps $(BUILD)/read_views
@@ -989,4 +994,6 @@ l4-checks: l4-final l4-views
 
 l4-ci-signoff: l4-source
 	signoff run $(L4_SIGNOFF) --only lock,design,bench --out $(L4_DIR)/signoff_ci
+
+# Unit benches of the derivative at four lanes
 include l4/checks.mk
