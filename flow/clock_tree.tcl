@@ -94,6 +94,34 @@ for {set count 0} {$count < $balance_limit} {incr count} {
 }
 
 # ----------------------------------------------------------------------------
+# Early registers of the crossing
+# ----------------------------------------------------------------------------
+
+# A bank gate that moves up its branch leaves a lighter leaf behind, and the
+# other registers on that leaf are clocked early. Where a settings file sets
+# crossing_lead, each clk register of the crossing that arrives more than
+# that ahead of the crossing's mean gets a buffer ahead of its clock pin, so
+# that the crossing registers stay within the tree's skew.
+if {$crossing_lead > 0} {
+    set mean [mean_arrival $flops [dict get $crossing clk] $setup_corner]
+    set delayed 0
+    foreach name [dict get $crossing clk] {
+        set pin [get_pins -of_objects [dict get $flops $name] -filter "is_register_clock == 1"]
+        set late [lindex [pin_arrival $pin $setup_corner] 1]
+        if {$mean - $late > $crossing_lead} {
+            insert_buffer -buffer_cell $balance_buffer -load_pins $pin \
+                -buffer_name crossing_delay -net_name crossing_delay
+            puts [format "Crossing: %s arrives %.1f ps ahead of the mean, buffered" $name [expr {$mean - $late}]]
+            incr delayed
+        }
+    }
+    if {$delayed} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Constraints again, against the built trees
 # ----------------------------------------------------------------------------
 

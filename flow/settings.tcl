@@ -128,6 +128,10 @@ set balance_tolerance 25
 set balance_lead      65
 set balance_limit     30
 
+# A derivative may delay the clock of crossing registers that arrive more
+# than this many ps ahead of the crossing's mean. 0 leaves them as they are.
+set crossing_lead     0
+
 # From the tree on, clock gates are kept out of SLVT. The tree builder sizes
 # its copies of the gates by load and would else take about 450 SLVT gates on
 # a trial netlist with 240 gates, against the release's bound on SLVT cells.

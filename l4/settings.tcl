@@ -30,3 +30,9 @@ set core_height       159.030
 # with 1,121 ends still missing hold, which took 1,041 more. Hold repaired
 # ahead of setup repair took 2,113 buffers in all, for the same ends met.
 set hold_repair_first 1
+
+# The busy register of lane 2 sat alone on a leaf that its bank gate had
+# left, 20.8 ps ahead of the crossing registers' mean once extracted and 11
+# ps by the placement's estimate, and their spread was 30.3 ps against the
+# tree's 30 ps. Such registers get a buffer ahead of their clock pin.
+set crossing_lead     8
