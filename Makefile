@@ -924,7 +924,7 @@ L4_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 L4_LAYOUT    := $(L4_DIR)/layout
 
 .PHONY: l4-source l4-synth l4-floorplan l4-place l4-cts l4-global-route l4-route l4-final l4-views l4-all \
-        l4-bump-sources l4-signoff l4-checks l4-clock-report l4-hold-buffers l4-scan-shift l4-xcheck \
+        l4-bump-sources l4-signoff l4-checks l4-picture l4-clock-report l4-hold-buffers l4-scan-shift l4-xcheck \
         l4-port-checks l4-read-views l4-check-floorplan l4-vt-census l4-early l4-lec l4-ci-signoff l4-recip-paths
 
 l4-source: $(L4_SRC)/design.json
@@ -970,6 +970,18 @@ l4-vt-census: l4-final
 	python3 scripts/vt_census $(L4_LAYOUT)/finish.def
 
 l4-all: l4-final l4-views
+
+# Placement by lane and unit, and routed wiring, of the derivative's final
+# database
+L4_PICTURES := $(PICTURE_DIR)/l4_layout.png $(PICTURE_DIR)/l4_placement.png
+
+l4-picture: l4-final flow/picture.py
+	@mkdir -p $(PICTURE_DIR) $(L4_LAYOUT)/logs
+	rm -f $(L4_PICTURES)
+	$(PYTHON_KLAYOUT) flow/picture.py $(L4_LAYOUT)/finish.def --lef $(CELL_LEFS) --width $(PICTURE_WIDTH) \
+		--routing $(PICTURE_DIR)/l4_layout.png --placement $(PICTURE_DIR)/l4_placement.png \
+		> $(L4_LAYOUT)/logs/picture.log 2>&1 || { tail -n 20 $(L4_LAYOUT)/logs/picture.log; exit 1; }
+	@for png in $(L4_PICTURES); do test -s $$png || { echo "picture: $$png not written"; exit 1; }; done
 
 # Sign-off of the derivative, then its own checks
 l4-signoff: l4-final l4-views l4-bump-sources

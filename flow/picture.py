@@ -29,10 +29,8 @@ MARGIN_PIXELS = 14
 # Colours
 # ----------------------------------------------------------------------------
 
+LANE_COLOURS = [0x1f5fbf, 0x2e9e3e, 0x8a3fbf, 0x8c6d1f, 0x3f8f8f]
 UNITS = [
-    ("lane0",   "Lane 0",        0x1f5fbf),
-    ("lane1",   "Lane 1",        0x2e9e3e),
-    ("lane2",   "Lane 2",        0x8a3fbf),
     ("ingress", "Ingress",       0xf08c00),
     ("egress",  "Egress",        0xd62728),
     ("recip",   "Reciprocal",    0x00a5b8),
@@ -430,7 +428,9 @@ def placement_picture(design, macros, group, path, width):
     layers = {}
     for key, _, colour in reversed(NEUTRALS):
         layers[key] = picture.layer(colour)
-    for key, _, colour in UNITS:
+    lanes = sorted(int(kind[4:]) for kind in set(group.values()) if kind.startswith("lane"))
+    units = [(f"lane{lane}", f"Lane {lane}", LANE_COLOURS[lane]) for lane in lanes] + UNITS
+    for key, _, colour in units:
         layers[key] = picture.layer(colour)
 
     counts = collections.Counter()
@@ -446,9 +446,9 @@ def placement_picture(design, macros, group, path, width):
 
     frame.draw_over(picture)
     srams, pins = frame.legend_entries(picture)
-    units = [(picture.painter(layers[key]), label) for key, label, _ in UNITS]
+    units = [(picture.painter(layers[key]), label) for key, label, _ in units]
     neutrals = [(picture.painter(layers[key]), label) for key, label, _ in NEUTRALS]
-    bottom = picture.legend([units[:3] + srams[:1], units[3:], neutrals, pins + srams[1:]])
+    bottom = picture.legend([units[:len(lanes)] + srams[:1], units[len(lanes):], neutrals, pins + srams[1:]])
     picture.save(path, bottom)
     print("Placement groups: " + ", ".join(f"{key} {counts[key]}" for key in sorted(counts)))
 
