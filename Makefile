@@ -441,12 +441,13 @@ mutant-proof: $(MUTANT_PATCH) $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 # The equivalence checker ended undecided on the drain too, after 657 s, so
 # the open model checker runs these proofs. $(call unit_proof,NAME,TOP,FILES)
 # passes on a proof and sets status on a difference or no answer. An
-# EXPECT of 1 as a fourth argument asks for a difference instead.
+# EXPECT of 1 as a fourth argument asks for a difference instead, a fifth
+# argument names another patch and a sixth another search engine.
 UNIT_PROOF_S ?= 1800
 
 unit_proof = start=$$(date +%s); work=$(MUTANT_DIR)/$(if $(4),unit_bad,unit)/$(1); mkdir -p $$(dirname $$work); \
-	python3 tests/mutants/unit_proof.py --patch tests/mutants/$(1).patch --top $(2) \
-		--work $$work --timeout $(UNIT_PROOF_S) $(3) > $$work.log 2>&1; code=$$?; \
+	python3 tests/mutants/unit_proof.py --patch $(or $(5),tests/mutants/$(1).patch) --top $(2) \
+		$(if $(6),--engine '$(6)') --work $$work --timeout $(UNIT_PROOF_S) $(3) > $$work.log 2>&1; code=$$?; \
 	sed 's/^/    /' $$work.log; \
 	printf '%-28s exit %d, %d s\n' $(1) $$code $$(( $$(date +%s) - start )); \
 	[ $$code -eq $(or $(4),0) ] || status=1
@@ -456,22 +457,44 @@ unit_proof = start=$$(date +%s); work=$(MUTANT_DIR)/$(if $(4),unit_bad,unit)/$(1
 # to six cycles after that, so signal correspondence merges few registers,
 # and the proof ends undecided after about 16 minutes. It stays a survivor,
 # and the target fails on it.
+#
+# Release 1.0's survivor 109 lets the read-stage descriptor's last-row bit
+# toggle in every cycle that it holds. The bit is then right at every slot
+# boundary, and wrong only after a row word has waited at a boundary for an
+# odd number of cycles, which a monitor saw in no lane bench run. Its proof
+# takes the lane's rules for the start, the order, the slot count and the
+# reciprocal replies (tests/mutants/factor_lane_rules.sv). The two copies'
+# bits agree only at slot boundaries, so signal correspondence leaves 6,048
+# of 6,060 registers, and the search finds no difference in 15 cycles and
+# ends undecided after about 15 minutes. It stays a survivor, and the
+# target fails on it.
 DRAIN_PROOF  := rtl/lu_lane_drain.sv tests/mutants/drain_orders.sv
 FACTOR_PROOF := rtl/lu_fma.sv rtl/lu_pivot.sv rtl/lu_lane_factor.sv tests/mutants/factor_reads.sv
+RULES_PROOF  := rtl/lu_fma.sv rtl/lu_pivot.sv rtl/lu_lane_factor.sv tests/mutants/factor_lane_rules.sv
 
 mutant-proofs:
 	@mkdir -p $(MUTANT_DIR); status=0; \
 	$(call unit_proof,drain_perm_index_zero,drain_orders,$(DRAIN_PROOF)); \
 	$(call unit_proof,factor_phase_start_value,factor_reads,$(FACTOR_PROOF)); \
+	$(call unit_proof,factor_last_row_inverted,factor_lane_rules,$(RULES_PROOF)); \
 	exit $$status
 
 # The drain's proof must find the difference once the order rule is taken
-# out of its wrapper, so that an order of 0 reaches the drain.
+# out of its wrapper, so that an order of 0 reaches the drain. The last-row
+# proof must find one once the patch's hold path reads the register instead
+# of its output, so that the bit stays inverted. The default search found
+# none in 900 s there, so that case runs bounded model checking, which
+# finds it 21 cycles after reset.
+LAST_ROW_HELD := $(MUTANT_DIR)/unit_bad/factor_last_row_held.patch
+
 mutant-proofs-bad:
 	@mkdir -p $(MUTANT_DIR)/unit_bad; status=0; \
 	sed 's/^  assign order_taken = .*/  assign order_taken = order;/' tests/mutants/drain_orders.sv > $(MUTANT_DIR)/unit_bad/drain_orders.sv; \
 	cmp -s tests/mutants/drain_orders.sv $(MUTANT_DIR)/unit_bad/drain_orders.sv && { echo "mutant-proofs-bad: the order rule was not found"; exit 1; }; \
+	sed 's/^+      rd_desc_q.last_row <= rd_desc.last_row;/+      rd_desc_q.last_row <= rd_desc_q.last_row;/' tests/mutants/factor_last_row_inverted.patch > $(LAST_ROW_HELD); \
+	cmp -s tests/mutants/factor_last_row_inverted.patch $(LAST_ROW_HELD) && { echo "mutant-proofs-bad: the hold path was not found"; exit 1; }; \
 	$(call unit_proof,drain_perm_index_zero,drain_orders,rtl/lu_lane_drain.sv $(MUTANT_DIR)/unit_bad/drain_orders.sv,1); \
+	$(call unit_proof,factor_last_row_inverted,factor_lane_rules,$(RULES_PROOF),1,$(LAST_ROW_HELD),bmc3); \
 	exit $$status
 
 # ----------------------------------------------------------------------------
