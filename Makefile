@@ -466,7 +466,7 @@ unit_proof = start=$$(date +%s); work=$(MUTANT_DIR)/$(if $(4),unit_bad,unit)/$(1
 # reciprocal replies (tests/mutants/factor_lane_rules.sv). The two copies'
 # bits agree only at slot boundaries, so signal correspondence leaves 6,048
 # of 6,060 registers, and the search finds no difference in 15 cycles and
-# ends undecided after about 15 minutes. It stays a survivor, and the
+# ends undecided after 13 to 16 minutes. It stays a survivor, and the
 # target fails on it.
 DRAIN_PROOF  := rtl/lu_lane_drain.sv tests/mutants/drain_orders.sv
 FACTOR_PROOF := rtl/lu_fma.sv rtl/lu_pivot.sv rtl/lu_lane_factor.sv tests/mutants/factor_reads.sv
