@@ -177,7 +177,7 @@ puts "ECO: [llength $added] added, [llength $removed] removed, [llength $resized
 check_constraints
 check_macros
 check_supplies 1
-check_slack $eco_setup_margin $eco_hold_margin
+check_slack $eco_setup_margin $eco_hold_floor
 report_design_area
 
 save_stage eco

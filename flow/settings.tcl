@@ -170,6 +170,11 @@ set route_hold_floor  0
 set eco_setup_margin  0
 set eco_hold_margin   8
 
+# The ECO's own check stops the flow below this hold slack. A settings file
+# can aim repair further past it, since the incremental route moves hold by
+# a fraction of a ps.
+set eco_hold_floor    $eco_hold_margin
+
 # Fill and decap cells of every flavour, placed before detailed routing
 set fill_cells        {}
 foreach vt $vt_flavours {

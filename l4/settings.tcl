@@ -36,3 +36,11 @@ set hold_repair_first 1
 # ps by the placement's estimate, and their spread was 30.3 ps against the
 # tree's 30 ps. Such registers get a buffer ahead of their clock pin.
 set crossing_lead     8
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Hold repair reached 8.10 ps at FF, and the incremental route took it to
+# 7.98 ps, under the 8 ps that the stage holds. Repair aims 1 ps further.
+set eco_hold_margin   9
