@@ -252,22 +252,29 @@ hold-buffers: $(REPORT_DB) scripts/hold_buffers.tcl
 		$(call pnr_run,scripts/hold_buffers.tcl,$(LAYOUT_DIR)/logs/hold_buffers_$(REPORT_STAGE).log)
 	@cat $(LAYOUT_DIR)/reports/hold_buffers_$(REPORT_STAGE).rpt
 
-# Sign-off of the final layout of release 1.1 and of the ECO of release 1.2,
-# side by side, then the project's own checks of each. A release run adds
-# --release to the flags, after a run with --record.
+# Sign-off of the final layout of release 1.1, of the ECO of release 1.2 and
+# of the four-lane derivative, then the project's own checks of each. A
+# release run adds --release to the flags, after a run with --record. Two
+# sign-off runs fit in memory at a time: two of the derivative side by side
+# left 14 GB of 47 free, and the block and the ECO 8 GB in run R09. The
+# block and the ECO start together, and the derivative starts as soon as
+# either ends.
 SIGNOFF_FLAGS ?= -j 4
 
 # Release 1.1 may not spend its savings on SLVT repair: no more SLVT cells
 # than release 1.0 had (run R06).
 MAX_SLVT_CELLS ?= 3378
 
-signoff: final views bump-sources eco-final eco-views eco-bump-sources eco-frozen eco-source
+signoff: SHELL := /bin/bash
+signoff: final views bump-sources eco-final eco-views eco-bump-sources eco-frozen eco-source \
+         l4-final l4-views l4-bump-sources
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & block=$$!; \
 	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	wait $$block || status=1; \
-	wait $$eco || status=1; \
+	wait -n -p first $$block $$eco || status=1; \
+	signoff run $(L4_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(L4_DESIGN).log 2>&1 & l4=$$!; \
+	wait $$([ $$first = $$block ] && echo $$eco || echo $$block) || status=1; \
 	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco.log; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory leakage || status=1; \
@@ -279,6 +286,9 @@ signoff: final views bump-sources eco-final eco-views eco-bump-sources eco-froze
 	python3 scripts/vt_census $(LAYOUT_DIR)/finish.def --max-slvt-cells $(MAX_SLVT_CELLS) || status=1; \
 	python3 scripts/check_floorplan $(LAYOUT_DIR)/finish.def --chains $(LAYOUT_DIR)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	wait $$l4 || status=1; \
+	cat $(BUILD)/signoff/$(L4_DESIGN).log; \
+	$(MAKE) --no-print-directory l4-checks || status=1; \
 	exit $$status
 
 # The bump feed points of the IR-drop analysis follow the power grid.
@@ -989,8 +999,12 @@ l4-check-floorplan: l4-final
 	python3 scripts/check_floorplan $(L4_LAYOUT)/finish.def --chains $(L4_LAYOUT)/scan_chains.txt \
 		--settings flow/settings.tcl --settings $(L4_SETTINGS)
 
+# The derivative's SLVT bar comes from its own first timing-clean database,
+# the final layout of its first pass (run R10).
+L4_MAX_SLVT_CELLS ?= 4257
+
 l4-vt-census: l4-final
-	python3 scripts/vt_census $(L4_LAYOUT)/finish.def
+	python3 scripts/vt_census $(L4_LAYOUT)/finish.def --max-slvt-cells $(L4_MAX_SLVT_CELLS)
 
 l4-all: l4-final l4-views
 
@@ -1023,7 +1037,9 @@ l4-checks: l4-final l4-views
 	$(l4_make) xcheck || status=1; \
 	$(l4_make) read-views || status=1; \
 	$(l4_make) port-checks || status=1; \
-	python3 scripts/vt_census $(L4_LAYOUT)/finish.def || status=1; \
+	$(MAKE) --no-print-directory l4-recip-paths || status=1; \
+	$(MAKE) --no-print-directory l4-unit || status=1; \
+	$(MAKE) --no-print-directory l4-vt-census || status=1; \
 	$(MAKE) --no-print-directory l4-check-floorplan || status=1; \
 	exit $$status
 
