@@ -13,7 +13,7 @@ Duiker-LU run log
 Each row is one run of the flow that decided something. Slack is in ps at
 the slow corner (setup) and the fast corner (hold), in func mode, with ideal
 clocks before the clock tree and propagated clocks after it. Area is the
-standard-cell area without taps and fill. The slack of R04 to R06, R08 and R09 is the
+standard-cell area without taps and fill. The slack of R04 to R06 and R08 to R11 is the
 sign-off command's, after extraction, and the earlier rows are the flow's. A
 dash means the stage did not produce that figure. Each run has a record of its own beside this file.
 
@@ -130,3 +130,25 @@ dash means the stage did not produce that figure. Each run has a record of its o
      - 0
      - 13,001
      - r09_counters_eco.rst
+   * - R10
+     - 4
+     - derivative's first full pass, routed, GDS, sign-off
+     - 83,606
+     - +35.9
+     - 0
+     - +4.0
+     - 0
+     - not run
+     - 16,955
+     - r10_l4_first_pass.rst
+   * - R11
+     - 4
+     - derivative's closure, routed, GDS, sign-off
+     - 83,606
+     - +38.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 16,770
+     - r11_l4_closure.rst
