@@ -472,3 +472,63 @@ Clock gates                groups of 8 bits or more    234                      
 Run R09 signs off the block of release 1.1 and the ECO of release 1.2, and
 the project's own checks of both run with it (its record stands in
 ``runs/``).
+
+13  Four-Lane Derivative
+========================
+
+``duiker_lu_l4`` is the design of release 1.2 at four lanes with eight
+SRAMs, in an outline of its own (Duiker-LU Specification, Section 16). Its
+function, ports, pin names, pin order and edges, clocks, resets, port
+budgets and register map are those of the block, so the top level connects
+it as it does ``duiker_lu``, and both can sit in one chip under their own
+names. A driver tells them apart by PARAMS (0x01020404 against 0x01020403)
+and by CONTROL after reset (0x00000F00 against 0x00000700). Release 1.3 has
+no release run yet: the figures below are those of its closure database
+(run R11), and release 1.3 will restate them.
+
+The derivative against the block is listed below.
+
+================================  =========================  =========================
+Item                              ``duiker_lu_l4`` (R11)     ``duiker_lu`` 1.2 (R09)
+================================  =========================  =========================
+Die                               322.488 x 163.350 um       281.988 x 143.100 um
+                                  (52,678 um²)               (40,352 um²)
+Core                              318.168 x 159.030 um       277.668 x 138.780 um
+Utilization, floorplan / routed   52.89% / 55.7%             52.93% / 55.9%
+Cells, synthesized / routed       83,606 / 93,820            65,238 / 73,169
+Registers (scan flip-flops)       24,630                     19,041
+SRAMs                             8 ``fakeram_256x128``      6
+Lanes                             4                          3
+Signal pins                       405 (139 west, 139 east,   405, same edges
+                                  127 north)
+Scan chains                       7 x 3,498 to 3,504 on      7 x 2,695 (one 2,764)
+                                  clk, 108 on lite_clk       and 107
+Workload power                    56.75 mW                   44.9 mW
+Static drop, VDD / VSS            1.09% / 1.16%              0.91% / 1.51%
+Leakage at TT, 25 C, routed       50.27 uW                   40.30 uW
+Setup at SS, hold at FF           +38.8 ps, +5.2 ps          +39.0 ps, +4.1 ps
+================================  =========================  =========================
+
+Throughput grows with the lane count while the time of one matrix stays the
+same, as the bench figures below show.
+
+========================  ==========  ==========  ==========
+Figure                    Bound       Derivative  Block
+========================  ==========  ==========  ==========
+One 32x32 on a lane       13,000      12,117      12,117
+Eight 8x8 on a lane       2,000       1,689       1,689
+A mixed group of 32, 16,  6,500 at 4  6,322       7,359
+8 and 4                   lanes
+========================  ==========  ==========  ==========
+
+The mixed group of the derivative takes 14% fewer cycles, and the sustained
+rate of each matrix size grows by 4/3, for 31% more die area.
+
+The clock insertion delay read back from the views is 365.6 to 457.1 ps for
+``clk`` and 367.4 to 380.2 ps for ``lite_clk`` at SS (200.3 to 247.1 ps and
+192.3 to 198.9 ps at FF). At the crossing registers the clk tree arrives
+16.5 ps after the lite_clk tree at SS and 15.4 ps at FF. The smallest margins
+against the port budgets in the views are 103.2 ps of setup at SS
+(``out_tready``) and 17.8 ps of hold at FF (``cfg_araddr[11]``). The LEF
+carries 13 ``VDD`` and 13 ``VSS`` straps on M9, and the grid and bump feed
+points follow Section 5 over the new outline.

@@ -229,7 +229,9 @@ listed in the Duiker-LU Integration Notes, Section 6.
 ============
 
 The registers are 32 bits wide at byte offsets on the AXI4-Lite port, in the
-lite_clk domain. Their reset values are given at LANES = 3.
+lite_clk domain. Their reset values are given at LANES = 3, the block's lane
+count. The four-lane derivative ``duiker_lu_l4`` has the same registers, with
+PARAMS 0x01020404 and CONTROL 0x00000F00 after reset.
 
 =======  ==============  ======  ==========  ==================================================
 Offset   Name            Access  Reset       Fields
@@ -257,7 +259,7 @@ The fields act as follows.
   limits it to min(S(n), L).
 * Bit 8 + l of lane_enable enables lane l, and an all-zero mask enables every
   lane. Its reset value has ones for the lanes that exist, 0x7 at three
-  lanes. A lane that is disabled while it holds work finishes and drains it,
+  lanes and 0xF at four. A lane that is disabled while it holds work finishes and drains it,
   and only new banks avoid it. slot_limit and lane_enable are sampled when a
   bank opens.
 * IDLE_TIMEOUT is compared with an idle count of clk cycles that runs while
@@ -418,8 +420,10 @@ testbench can check them at the counters.
   min(R_A, R_B) cycles, so RECIP_WAITS grows by at most 2 min(R_A, R_B).
   FACTOR_CYCLES grows by at least F_A + F_B and at most F_A + F_B + 4 times the
   growth of RECIP_WAITS.
-* With three lanes, each lane waits at most 2 R cycles for its own bank's R
-  requests, and at most the other banks' requests together.
+* With k lanes factoring at once, each lane waits at most (k − 1) R cycles
+  for its own bank's R requests, and at most the other banks' requests
+  together: 2 R at three lanes, and 3 R on the four lanes of
+  ``duiker_lu_l4``.
 
 For two 32x32 banks on lanes 0 and 1, RECIP_WAITS therefore grows by at most
 62, and FACTOR_CYCLES by 24,232 to 24,232 + 4 times the growth of RECIP_WAITS,

@@ -1239,6 +1239,15 @@ Proof against release 1.1       equivalent, 18,978 registers and macros
 Factor time                     F(n, S) equal to the measured time for all 95
                                 pairs of order and slot capacity (``make
                                 factor-table``)
+Four-lane derivative (run R11)  clock report within bounds (crossing
+                                spread 25.8 ps, balance 16.5 ps at SS),
+                                floorplan check 8 of 8 (lane columns 45%,
+                                44%, 45%, 46%), Vt census with 2,809 SLVT
+                                cells against its bar of 4,257, all eight
+                                chains shift, views read back with 0
+                                findings, four-state check, port checks,
+                                unit benches at four lanes and their
+                                failing copies, all pass
 ==============================  ============================================
 
 15  Release 1.2 Functional ECO
@@ -1345,3 +1354,106 @@ by register, without renaming either side, and only the registers of
 equiv-eco``). The read registers themselves are covered by the testbench's
 register run at every offset.
 
+
+16  Release 1.3 Four-Lane Derivative
+====================================
+
+16.1  Design
+------------
+
+``duiker_lu_l4`` is the design of release 1.2 at LANES = 4 with eight SRAMs,
+the lane count that the plan first chose (Section 1.1), signed off as a
+second hard macro beside the three-lane block. Its function, ports and
+register map are those of release 1.2, and no port width depends on LANES.
+PARAMS reads 0x01020404 and CONTROL resets to 0x00000F00 (Duiker-LU
+Interface, Section 5). The three-lane block stays as released, and make keeps
+rebuilding the databases of releases 1.1 and 1.2 byte for byte.
+
+The derivative's sources are written by make under ``build/l4/src`` from the
+patched copy of release 1.2: ``l4/derive.py`` copies the RTL and benches,
+renames the top ``duiker_lu_l4`` in ``rtl/duiker_lu_l4.sv`` with LANES = 4 as
+its default, applies the derivative's bench patch ``l4/bench.patch`` and
+writes its ``design.json``. Every copied file opens with lines that name its
+origin and the patches applied. The layout runs the block's rules and flow
+scripts in a make of its own on ``build/l4``, and the flow reads
+``l4/settings.tcl`` after its own settings. The derivative's RTL was frozen
+at its first full pass (run R10).
+
+16.2  Testbench
+---------------
+
+The bench is that of release 1.2 with its instance of the top at four lanes
+and the same 12 runs. It reads the four-lane cases from ``tests/cases_l4``,
+which the case generator writes with ``--lanes 4 --out tests/cases_l4``, and
+requires PARAMS 0x01020404 and CONTROL 0x00000F00 after reset. The orders
+run adds one matrix of each slot capacity alone on lane 3 (orders 4, 9, 10,
+12, 16 and 21), and the config run takes its lane sweeps across lanes 1 to
+3, moves the pair of 8x8 banks that factor at once along the lanes and adds
+an 8x8 on all four lanes at once. The reciprocal, egress and dealer unit
+benches run at four lanes on the derivative's copy (``make l4-unit``), and
+``make l4-unit-bad`` holds four copies that leave lane 3 out to failing
+runs. The three figures of the bench and their bounds are given below.
+
+======================  ==========  ===========
+Figure                  Bound       Derivative
+======================  ==========  ===========
+``lane_cycles_32``      13,000      12,117
+``lane_cycles_8x8``     2,000       1,689
+``mixed_group_cycles``  6,500       6,322
+======================  ==========  ===========
+
+16.3  Outline
+-------------
+
+The outline follows Section 9.1 from the derivative's first synthesized
+netlist (83,606 cells and the eight SRAMs, against the plan's estimate of
+52,000 cells at four lanes),
+with the lane step of four sites.
+
+==================================  ==========================================
+Quantity                            Value
+==================================  ==========================================
+Standard cells with scan            15,525 um²
+SRAMs                               8 × 16.72 × 84 = 11,235.8 um²
+Total                               26,760.8 um²
+Core area at 53%                    26,760.8 / 0.53 = 50,492 um²
+Width at 2:1                        W = sqrt(2 × 50,492) = 317.78 um
+Height                              H = W / 2 = 158.89 um
+Height on the row grid              589 rows of 0.27 um = 159.030 um
+Width on the lane-step grid         1,473 steps of 4 sites of 0.054 um
+                                    = 318.168 um
+Core                                318.168 × 159.030 um = 50,598.3 um²
+Die, with a 2.16 um core margin     322.488 × 163.350 um = 52,678 um²
+==================================  ==========================================
+
+The starting utilization is 26,760.8 / 50,598.3 = 52.9%. Each lane takes a
+slice of W / 4 = 79.542 um, and its column between the two SRAM keep-outs is
+41.782 um wide. The eight SRAMs stand in the south row as in Section 9.2,
+and the pins keep the edges, order and names of release 1.1 over the new
+outline. The power grid and the bump feed points follow Section 10 over the
+new outline.
+
+16.4  Reciprocal Round Trip
+---------------------------
+
+The pivot step uses its 16 cycles in full (Sections 6.5 and 11.3), so both
+legs of the reciprocal's round trip stay single-cycle paths at four lanes,
+and no register stage may be added on either. The legs of lanes 0 and 3 are
+the longest. The placer puts the reciprocal's registers in the north strip
+over lanes 1 and 2, and ``make l4-recip-paths`` reports the worst path of
+each leg by lane at a placed or routed stage. On the routed database of run
+R11 the request legs of lanes 0 and 3 close by +523.6 and +580.8 ps at SS,
+and the return legs by +306.4 and +409.7 ps.
+
+16.5  Flow Settings
+-------------------
+
+The derivative's settings differ from the block's in three places. The lane
+count and the outline are those of Section 16.3. Hold is repaired once ahead
+of setup repair after the clock tree, since setup repair, finding no setup
+miss on the first pass, padded hold by itself up to its buffer cap and left
+1,121 ends missing, which doubled the hold buffers (4,971 against 2,770).
+Each clk register of the crossing that arrives more than 8 ps ahead of the
+crossing registers' mean after the tree gets a buffer ahead of its clock
+pin, since a bank gate that moves up its branch can leave a register alone
+on a light leaf.

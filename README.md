@@ -45,6 +45,13 @@ R08's. Its record is [runs/r09_counters_eco.rst](runs/r09_counters_eco.rst). The
 the top level are [doc/integration.rst](doc/integration.rst). Release 1.1 is
 commit c2858f6 and release 1.0 commit ba19ab0.
 
+Release 1.3 is in progress. It adds `duiker_lu_l4`, the same design at four
+lanes with eight SRAMs in an outline of its own, as a second hard macro
+(specification, Section 16). Its first full pass (run R10) and its closure
+(run R11) have landed; its release run has not been made. The section
+[Four-lane derivative](#four-lane-derivative) below says what is closed and
+what is open.
+
 The table gives each target of the specification against the figure measured
 on the ECO database of release 1.2 (run R09), with release 1.1's (run R08)
 beside it.
@@ -101,17 +108,81 @@ survive the sign-off mutant check, and both mutant bars pass (93.3% and
 on the drain alone, with its inputs held to the lane's rules, shows that the
 third changes no output (`make mutant-proofs`). The sign-off check runs the
 top-level benches only, so neither counts in its bars. The fourth, the start
-value of the cadence phase, has no check and its proof ends undecided. The
+value of the cadence phase, has no check and its proof ends undecided.
+Release 1.0's survivor that reads the last-row bit of a row descriptor
+inverted is ported to the RTL of release 1.1, and no unit bench shows it
+and its unit proof ends undecided (`make mutant-proofs`), so it stays
+listed as well. The
 proofs against releases 1.0 and 1.1 cover functional mode only. The unit
 benches still read some internal signal names.
+
+## Four-lane derivative
+
+`duiker_lu_l4` is release 1.2's design at LANES = 4, with PARAMS 0x01020404
+and CONTROL 0x00000F00 after reset, and the same ports and register map
+([doc/interface.rst](doc/interface.rst), Section 5). `make l4-source` writes
+its RTL and benches under `build/l4/src/` from the patched copy of release
+1.2 (`l4/derive.py`, with the bench patch `l4/bench.patch` and the four-lane
+cases in `tests/cases_l4/`), and its layout runs the block's flow in
+`build/l4/` with the settings of `l4/settings.tcl`.
+
+| Placement by lane and unit | Routed signal wiring |
+|---|---|
+| ![Placement of duiker_lu_l4](doc/l4_placement.png) | ![Routed layout of duiker_lu_l4](doc/l4_layout.png) |
+
+Both pictures are drawn from the closure database (run R11) by `make
+l4-picture`.
+
+Closed at commit bee96dd (run R11, [runs/r11_l4_closure.rst](runs/r11_l4_closure.rst)): the
+derivative's sign-off, `signoff run signoff/duiker_lu_l4.toml -j 4
+--record` on its final database, ended in SIGNOFF PASS (28 checks passed), and every check of the
+project's own passed on that database: clock report, hold buffers by class,
+leakage, scan shift of all eight chains, four-state check, views read back
+under the derivative's names, port checks, unit benches at four lanes, the
+reciprocal's paths, Vt census with the derivative's own SLVT bar and the
+floorplan check. Its first full pass is run R10
+([runs/r10_l4_first_pass.rst](runs/r10_l4_first_pass.rst)), where the RTL
+was frozen. The builds of releases 1.1 and 1.2 are unchanged: a clean clone
+of commit bee96dd rebuilds run R08's final DEF (sha256 37b7c1e1…) and run
+R09's (1565ef1d…) byte for byte.
+
+Open for release 1.3: the release run, `make signoff` with the release bars
+from a clean clone over the three configurations, with its record, the
+release notes and the README's figures for the release. The derivative's
+mutant draw left four survivors that the block's did not (9, 19, 28 and 99,
+listed in the run record) with no better test yet, besides the block's
+survivors 23 and 110. The derivative's bench takes about 57 s for its 12
+runs against the 40 s of its budget, and its lanes 1 and 2 get fewer exact
+lone-matrix checks than in release 1.2.
+
+| Target | Specification | Derivative (R11) | Release 1.2 (R09) | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS | 900 MHz (1.111 ns) | +38.8 ps in func, +3.28 ns in shift | +39.0 ps, +3.04 ns | sign-off slack |
+| Hold at FF | met | +5.2 ps, both modes | +4.1 ps | sign-off slack |
+| Reciprocal round trip, lanes 0 and 3 | one cycle each way | request +523.6 / +580.8 ps, return +306.4 / +409.7 ps at SS | - | `make l4-recip-paths` |
+| Crossing registers, SS | balance within 25 ps, spread within 30 ps | 16.5 ps, 25.8 ps | 22.1 ps, 27.9 ps | clock report |
+| Outline | 2:1 at 53%; die at most 56,000 um2 | 322.488 x 163.350 um, 52,678 um2, frozen at R10 | 281.988 x 143.100 um | sign-off goals |
+| Utilization | 53% at the floorplan | 52.89%, 55.7% routed | 52.93%, 55.9% | floorplan log, floorplan check |
+| Lane column density | at most 55% | 45%, 44%, 45%, 46% | 44%, 45%, 46% | floorplan check |
+| Static IR drop | 2% per rail, eight SRAMs at 3 mW | VDD 1.09%, VSS 1.16% at 56.7 mW | 0.91%, 1.51% | sign-off ir |
+| Workload power | reported | 56.7 mW (30.0 mW of it in the SRAM model) | 44.9 mW | sign-off power |
+| Vt mix | SLVT at most 32%, RVT at least 30% | SLVT 3.0% (2,809 cells, bar 4,257 from R10), LVT 7.1%, RVT 89.9% | SLVT 3.3% (2,436), RVT 87.7% | `make l4-vt-census` |
+| Leakage at TT, 25 C | first timing-clean and final | 64.61 uW (R10), 50.27 uW final | 40.30 uW | `scripts/leakage.tcl` |
+| Hold buffers | reported | 2,996 | 2,059 | `make l4-hold-buffers` |
+| One 32x32 per lane | at most 13,000 cycles | 12,117 | 12,117 | bench `lane_cycles_32` |
+| Eight 8x8 per lane | at most 2,000 cycles | 1,689 | 1,689 | bench `lane_cycles_8x8` |
+| Mixed group at four lanes | at most 6,500 cycles | 6,322 | 7,359 at three lanes | bench `mixed_group_cycles` |
+| Size | 52,000 cells (estimate at four lanes) | 83,606 synthesized, 93,820 routed | 65,238, 73,169 | sign-off size and placement |
+| Scan | eight chains, full scan | 7 x 3,498 to 3,504 on clk, 108 on lite_clk; all shift | chain 2 at 2,764 | `make l4-scan-shift` |
+| Mutants | the block's bars | 86.7%, 90.0% (draw of its own) | 93.3%, 90.0% | sign-off mutants |
 
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
 
-    make ci
+    make -j 3 --output-sync=target ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, and the
+It makes three targets at a time and runs the sign-off command's lock, design, bench and mutant checks, and the
 lock, design and bench checks of the ECO's configuration on the patched copy
 (`make eco-source` applies `eco/rtl.patch` and `eco/bench.patch` to a copy in
 `build/eco/src/`), the unit benches (`make unit`) and those that the patch
@@ -120,15 +191,27 @@ must catch (`make mutant-checks`), the four-state reset check (`make xcheck`),
 the port checks beside the locked testbench (`make port-checks`), the flow
 through global placement with its constraint and supply checks, the
 equivalence proof of that netlist against the RTL, the early sign-off of the
-placed design and the floorplan check.
+placed design and the floorplan check. For the derivative it adds the
+lock, design and bench checks of its configuration (`make l4-ci-signoff`),
+its port checks, four-state check and unit benches at four lanes (`make
+l4-unit`), and the copies that leave lane 3 out, which the unit benches
+must fail (`make l4-unit-bad`).
+
+`make l4-final` and `make l4-views` build the derivative's routed database
+and views, `make l4-signoff` runs the sign-off command on
+`signoff/duiker_lu_l4.toml` and then the project's own checks of the
+derivative (`make l4-checks`), and `make l4-recip-paths` reports the
+reciprocal's request and return paths by lane.
 
 `make signoff` builds release 1.1 from a clean checkout to its routed
 database, GDS and views, synthesizes the patched copy, runs the ECO on that
 database (`make eco-final`, the scripts in `eco/`) and writes the ECO's
-views (`make eco-views`, to `build/eco/views/`). It then runs the sign-off
-command on both configurations, `signoff/duiker_lu.toml` and
-`signoff/duiker_lu_eco.toml`, side by side, and the project's own checks of
-each: among them the register-by-register proof against release 1.0 (`make
+views (`make eco-views`, to `build/eco/views/`), and builds the four-lane
+derivative to its views. It then runs the sign-off command on the three
+configurations, `signoff/duiker_lu.toml`, `signoff/duiker_lu_eco.toml` and
+`signoff/duiker_lu_l4.toml`, two at a time since two runs fill the
+machine's memory (the derivative's starts when the first of the others
+ends), and the project's own checks of each: among them the register-by-register proof against release 1.0 (`make
 equiv-release`) and that of a copy of the patched RTL, with the register
 reads of release 1.1, against release 1.1 (`make equiv-eco`, with `make
 equiv-eco-bad` failing on a copy with one more change), both of which need
@@ -162,12 +245,13 @@ the simulator.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, the plain-write SRAM model and the port checks beside them |
 | `model/` | bit-exact reference model and the case generator |
-| `tests/` | generated cases, unit benches, the factor-time bench, scan and four-state checks, mutant patches and proofs, the lists of the release proofs |
+| `tests/` | generated cases (three lanes in `cases/`, four in `cases_l4/`), unit benches, the factor-time bench, scan and four-state checks, mutant patches and proofs, the lists of the release proofs |
 | `constraints/` | SDC for the func and shift modes |
 | `flow/` | layout flow in OpenROAD commands, one script a stage, and the pictures |
 | `tools/` | tool layer: make include, synthesis script, versions |
 | `scripts/` | the project's own checks and the enable census |
 | `eco/` | the release 1.2 patches of the RTL and the benches, and the ECO's scripts and settings |
-| `signoff/` | sign-off configurations of the block and of the ECO, and their locked limits |
+| `l4/` | the four-lane derivative's source generator, bench patch, layout settings and unit-bench rules |
+| `signoff/` | sign-off configurations of the block, the ECO and the derivative, and their locked limits |
 | `doc/` | specification, interface, integration notes, review table, release notes |
 | `runs/` | run table and the record of each run that decided something |
