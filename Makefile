@@ -257,7 +257,8 @@ hold-buffers: $(REPORT_DB) scripts/hold_buffers.tcl
 # release run adds --release to the flags, after a run with --record. Two
 # sign-off runs fit in memory at a time: two of the derivative side by side
 # left 14 GB of 47 free, and the block and the ECO 8 GB in run R09. The
-# block and the ECO start together, and the derivative starts as soon as
+# derivative's run is the longest (2 hours 7 minutes in run R11), so it
+# starts first, together with the block's, and the ECO's starts as soon as
 # either ends.
 SIGNOFF_FLAGS ?= -j 4
 
@@ -270,12 +271,12 @@ signoff: final views bump-sources eco-final eco-views eco-bump-sources eco-froze
          l4-final l4-views l4-bump-sources
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & block=$$!; \
-	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
-	wait -n -p first $$block $$eco || status=1; \
 	signoff run $(L4_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(L4_DESIGN).log 2>&1 & l4=$$!; \
-	wait $$([ $$first = $$block ] && echo $$eco || echo $$block) || status=1; \
-	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco.log; \
+	signoff run $(SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & block=$$!; \
+	wait -n -p first $$block $$l4 || status=1; \
+	signoff run $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(DESIGN)_eco.log 2>&1 & eco=$$!; \
+	if [ $$first = $$l4 ]; then wait $$block || status=1; fi; \
+	cat $(BUILD)/signoff/$(DESIGN).log; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory leakage || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
@@ -285,8 +286,10 @@ signoff: final views bump-sources eco-final eco-views eco-bump-sources eco-froze
 	$(MAKE) --no-print-directory port-checks || status=1; \
 	python3 scripts/vt_census $(LAYOUT_DIR)/finish.def --max-slvt-cells $(MAX_SLVT_CELLS) || status=1; \
 	python3 scripts/check_floorplan $(LAYOUT_DIR)/finish.def --chains $(LAYOUT_DIR)/scan_chains.txt || status=1; \
+	wait $$eco || status=1; \
+	cat $(BUILD)/signoff/$(DESIGN)_eco.log; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	wait $$l4 || status=1; \
+	if [ $$first != $$l4 ]; then wait $$l4 || status=1; fi; \
 	cat $(BUILD)/signoff/$(L4_DESIGN).log; \
 	$(MAKE) --no-print-directory l4-checks || status=1; \
 	exit $$status
