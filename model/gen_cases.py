@@ -622,6 +622,22 @@ def special():
         row[column] = value
     kept_row(32, 17, row)
 
+    # NaN ties on each lane in turn. The later NaN has the larger payload and
+    # must still lose to the earlier row. The three-lane cases belong to the
+    # released block and keep their contents, so only a wider design gets
+    # these matrices.
+    if LANES > 3:
+        for lane in range(LANES):
+            case.wait_idle()
+            case.write(REG_CONTROL, enable_field([lane]))
+            a = base(4)
+            a[1][0] = 0x7FC00000
+            a[3][0] = 0xFFC00001 if lane % 2 else 0x7FFFFFFF
+            result = case.matrix(a, 4, batch_end=True)
+            assert result.perm[0] == 1
+        case.wait_idle()
+        case.write(REG_CONTROL, enable_field(range(5)))
+
     case.counters()
     case.save()
 
