@@ -13,7 +13,7 @@ Duiker-LU run log
 Each row is one run of the flow that decided something. Slack is in ps at
 the slow corner (setup) and the fast corner (hold), in func mode, with ideal
 clocks before the clock tree and propagated clocks after it. Area is the
-standard-cell area without taps and fill. The slack of R04 to R06 and R08 to R11 is the
+standard-cell area without taps and fill. The slack of R04 to R06 and R08 to R12 is the
 sign-off command's, after extraction, and the earlier rows are the flow's. A
 dash means the stage did not produce that figure. Each run has a record of its own beside this file.
 
@@ -152,3 +152,14 @@ dash means the stage did not produce that figure. Each run has a record of its o
      - 0
      - 16,770
      - r11_l4_closure.rst
+   * - R12
+     - 3 and 4
+     - release 1.3, block, ECO and derivative signed off (figures of the derivative)
+     - 83,606
+     - +38.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 16,770
+     - r12_release_1_3.rst
