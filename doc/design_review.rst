@@ -441,35 +441,34 @@ Release 1.3 adds the four-lane derivative ``duiker_lu_l4`` (Duiker-LU
 Specification, Section 16). The plan had one review pass before work, which
 read the plan, the specification, the interface and release 1.2's RTL,
 bench and scripts. Each finding was checked against those files, and the
-plan was changed as stated. Run R10 is the derivative's first full pass and
-run R11 its closure. Release 1.3 has no release run yet, so the release
-run's part of R13-1 and R13-5 is open.
+plan was changed as stated. Run R10 is the derivative's first full pass,
+run R11 its closure and run R12 the release run of release 1.3.
 
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 | ID    | Severity | Failing case                 | Fix                          | Covered by                 | Result                     |
 +=======+==========+==============================+==============================+============================+============================+
 | R13-1 | serious  | The bench reads its cases at | The case generator writes to | Derivative sign-off bench  | The derivative's 12 runs   |
-|       |          | a fixed path and refuses     | a chosen folder. The four-   | (12 runs), the block's and | pass (bench 16 of 16 in    |
-|       |          | cases made for another lane  | lane cases stand in          | the ECO's bench checks in  | CI and in R11). The block  |
-|       |          | count, so the three-lane     | ``tests/cases_l4``, and the  | CI, the generator run at   | and the ECO pass theirs in |
-|       |          | cases fail all 12 runs of    | derivative's bench copy      | three lanes                | the same CI run. The       |
-|       |          | the derivative, and four-    | reads them. The three-lane   |                            | generator at three lanes   |
-|       |          | lane cases in their place    | cases, the locked bench and  |                            | leaves ``tests/cases``     |
-|       |          | fail the released benches.   | ``eco/bench.patch`` stay.    |                            | unchanged. Release run     |
-|       |          |                              |                              |                            | open.                      |
+|       |          | a fixed path and refuses     | a chosen folder. The         | (12 runs) in R11 and in    | pass (bench 16 of 16 in    |
+|       |          | cases made for another lane  | four-lane cases stand in     | the release run R12, the   | CI, R11 and R12 with the   |
+|       |          | count, so the three-lane     | ``tests/cases_l4``, and the  | block's and the ECO's      | release bars). The block   |
+|       |          | cases fail all 12 runs of    | derivative's bench copy      | bench checks in CI and     | and the ECO pass theirs in |
+|       |          | the derivative, and          | reads them. The three-lane   | R12, the generator run at  | the same CI run and in     |
+|       |          | four-lane cases in their     | cases, the locked bench and  | three lanes                | R12. The generator at      |
+|       |          | place fail the released      | ``eco/bench.patch`` stay.    |                            | three lanes leaves         |
+|       |          | benches.                     |                              |                            | ``tests/cases`` unchanged. |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 | R13-2 | serious  | A register stage on the      | Fallback struck. Both legs   | ``make l4-recip-paths`` on | Both legs of lanes 0 and 3 |
 |       |          | reciprocal's round trip      | stay one cycle and are       | the placed and routed      | close by over 270 ps at SS |
-|       |          | makes the pivot step 17      | closed physically.           | databases of R10 and R11,  | in R10 and R11 (run        |
-|       |          | cycles, moves every exact    |                              | bench figures and          | records). The bench        |
-|       |          | factor time and breaks the   |                              | FACTOR_CYCLES checks       | figures and every exact    |
-|       |          | rebuild of 1.1 and 1.2.      |                              |                            | FACTOR_CYCLES check hold.  |
+|       |          | makes the pivot step 17      | closed physically.           | databases of R10 and R11   | in R10, R11 and R12 (run   |
+|       |          | cycles, moves every exact    |                              | and on the release run's   | records). The bench        |
+|       |          | factor time and breaks the   |                              | (R12), bench figures and   | figures and every exact    |
+|       |          | rebuild of 1.1 and 1.2.      |                              | FACTOR_CYCLES checks       | FACTOR_CYCLES check hold.  |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
-| R13-3 | minor    | The project's SLVT bar of    | The derivative is held to    | Vt census of R11           | The first timing-clean     |
+| R13-3 | minor    | The project's SLVT bar of    | The derivative is held to    | Vt census of R11 and R12   | The first timing-clean     |
 |       |          | release 1.1 (3,378) would    | 32% SLVT and 30% RVT, and    | (``make l4-vt-census``)    | database (R10) had 4,257   |
 |       |          | bind or pass the derivative  | its SLVT bar comes from its  |                            | SLVT cells, which is the   |
-|       |          | for no reason of its own.    | own first timing-clean       |                            | bar. R11 has 2,809 (3.0%), |
-|       |          |                              | database.                    |                            | RVT 89.9%.                 |
+|       |          | for no reason of its own.    | own first timing-clean       |                            | bar. R11 and R12 have      |
+|       |          |                              | database.                    |                            | 2,809 (3.0%), RVT 89.9%.   |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 | R13-4 | minor    | The bench steers its lone-   | The derivative's bench copy  | Derivative bench runs      | Orders 4, 9, 10, 12, 16    |
 |       |          | matrix FACTOR_CYCLES checks  | reaches lane 3 with the same | |orders|, |config| and     | and 21 alone on lane 3 add |
@@ -485,15 +484,19 @@ run's part of R13-1 and R13-5 is open.
 |       |          |                              |                              |                            | lone checks than there.    |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 | R13-5 | minor    | Release 1.2's release run    | The release run starts early | CI time and release run    | CI with the derivative's   |
-|       |          | took 115 minutes for two     | in a session with the three  | time in the run record     | checks, three targets at a |
-|       |          | configurations and CI 19     | sign-off runs side by side.  |                            | time: 10.5 minutes beside  |
-|       |          | minutes, and a third         | CI time is budgeted before   |                            | a sign-off run (R11).      |
-|       |          | configuration lengthens      | the derivative's checks are  |                            | Release run open.          |
-|       |          | both.                        | added.                       |                            | Only two sign-off runs fit |
-|       |          |                              |                              |                            | in memory, so ``make       |
-|       |          |                              |                              |                            | signoff`` starts the       |
-|       |          |                              |                              |                            | derivative's when the      |
-|       |          |                              |                              |                            | first of the others ends.  |
+|       |          | took 115 minutes for two     | in a session with the three  | time in the run records of | checks, three targets at a |
+|       |          | configurations and CI 19     | sign-off runs side by side.  | R11 and R12                | time: 10.5 minutes beside  |
+|       |          | minutes, and a third         | CI time is budgeted before   |                            | a sign-off run (R11), 14.5 |
+|       |          | configuration lengthens      | the derivative's checks are  |                            | minutes beside the release |
+|       |          | both.                        | added.                       |                            | run (R12). The release run |
+|       |          |                              |                              |                            | R12 took 3 hours 28        |
+|       |          |                              |                              |                            | minutes. Only two sign-off |
+|       |          |                              |                              |                            | runs fit in memory, so     |
+|       |          |                              |                              |                            | ``make signoff`` starts    |
+|       |          |                              |                              |                            | the derivative's and the   |
+|       |          |                              |                              |                            | block's together and the   |
+|       |          |                              |                              |                            | ECO's when one of them     |
+|       |          |                              |                              |                            | ends.                      |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 
 8  Finding Not Taken

@@ -412,7 +412,7 @@ group (bench run ``+test=mixed``).
 11  Known Limits
 ================
 
-The limits of release 1.2 are listed below. None is a sign-off item.
+The limits of releases 1.2 and 1.3 are listed below. None is a sign-off item.
 
 - The SRAM has a typical timing view only. Paths through it are timed at
   every corner with that view and twice the derate of the cells (10%), so
@@ -441,8 +441,24 @@ The limits of release 1.2 are listed below. None is a sign-off item.
   the clock pins and takes the driving cell from its own corner's library,
   as ``make read-views`` does.
 - The Liberty views carry no derate. The top level applies its own.
-- The unit benches read some internal signal names and run at LANES = 3
-  only.
+- The unit benches read some internal signal names. They run at three lanes
+  on the block and at four on the derivative.
+- The derivative's bench takes about 51 s for its 12 runs against the 40 s
+  of its budget, which makes gate-level simulation and mutants slower. Its
+  lanes 1 and 2 get fewer exact lone-matrix checks than in release 1.2, and
+  lane 3 is checked alone at 15 of the 29 orders. No bench checks which lane
+  gets a bank while a busy lane and an idle lane are both enabled.
+- The derivative's mutant check passes both bars (86.7% and 90.0% in the
+  release run). Of its survivors, the NaN compare of lane 3's pivot is
+  caught by a check added after the release commit. The enable of lane 3's
+  bank B clock gate held on, a rank compare of the dealer held true and the
+  reset term of a dealer gate's enable held off changed no output that the
+  RTL was read for, but none of them is proved, so they stay survivors. The
+  first adds SRAM clock edges without access, and with the kit's own SRAM
+  model, which drives its read data unknown after such an edge, it was not
+  analysed.
+- The derivative's reciprocal sits where the placer put it, over lanes 1 and
+  2 in the north strip, and no region holds it at the centre line.
 
 12  Figures and Runs
 ====================
@@ -482,14 +498,14 @@ function, ports, pin names, pin order and edges, clocks, resets, port
 budgets and register map are those of the block, so the top level connects
 it as it does ``duiker_lu``, and both can sit in one chip under their own
 names. A driver tells them apart by PARAMS (0x01020404 against 0x01020403)
-and by CONTROL after reset (0x00000F00 against 0x00000700). Release 1.3 has
-no release run yet: the figures below are those of its closure database
-(run R11), and release 1.3 will restate them.
+and by CONTROL after reset (0x00000F00 against 0x00000700). The figures
+below are those of release 1.3's release run R12, which rebuilt the closure
+database of run R11 with equal figures.
 
 The derivative against the block is listed below.
 
 ================================  =========================  =========================
-Item                              ``duiker_lu_l4`` (R11)     ``duiker_lu`` 1.2 (R09)
+Item                              ``duiker_lu_l4`` (R12)     ``duiker_lu`` 1.2 (R09)
 ================================  =========================  =========================
 Die                               322.488 x 163.350 um       281.988 x 143.100 um
                                   (52,678 um²)               (40,352 um²)

@@ -4,11 +4,160 @@
    ----------------------------------------------------------------------------
 
 ============================
-Duiker-LU Release Notes, 1.2
+Duiker-LU Release Notes, 1.3
 ============================
 
 1  Release
 ==========
+
+Release 1.3 of Duiker-LU adds ``duiker_lu_l4``, the design of release 1.2 at
+four lanes with eight 256x128 SRAMs, in an outline of its own, as a second
+hard macro beside the three-lane block (Duiker-LU Specification, Section
+16). Its function, ports, pin names and edges, clocks, port budgets and
+register map are those of release 1.2, so a top level connects it as it
+does ``duiker_lu``. The three-lane block stays as released: its RTL, scripts
+and settings build the databases of releases 1.1 and 1.2 byte for byte.
+Release 1.3 is built by ``make signoff`` from a clean checkout of its
+release commit, which run record R12 names, and that run signs off all
+three configurations with the release bars: the block of release 1.1, the
+ECO of release 1.2 and the derivative.
+
+2  Changes From Release 1.2
+===========================
+
+- ``make l4-source`` writes the derivative's RTL and benches to
+  ``build/l4/src`` from the patched copy of release 1.2, with LANES = 4 and
+  the top renamed ``duiker_lu_l4``. PARAMS reads 0x01020404 and CONTROL
+  resets to 0x00000F00 (Duiker-LU Interface, Section 5). Every generated
+  file names its origin in its first lines.
+- The case generator writes to a chosen folder, and the four-lane cases
+  stand in ``tests/cases_l4``. The derivative's bench copy, made by
+  ``l4/bench.patch``, reads them and takes the lone-matrix FACTOR_CYCLES
+  checks and the lane checks to lane 3. The locked bench, the three-lane
+  cases and ``eco/bench.patch`` are unchanged.
+- The derivative has its own outline, 322.488 x 163.350 um, sized at 53%
+  from its first synthesized netlist, with the eight SRAMs in the south row,
+  four lane slices and the shared units in the north strip (Duiker-LU
+  Specification, Section 16.3). Its layout runs the block's flow with the
+  settings of ``l4/settings.tcl``, which repair hold ahead of setup after
+  the clock tree and delay the clock of crossing registers that arrive
+  early.
+- The derivative has its own sign-off configuration,
+  ``signoff/duiker_lu_l4.toml``, with its locked limits and its frozen die
+  as a goal, and its own checks (``make l4-checks``): clock report, hold
+  buffers, leakage, scan shift, four-state check, views read back, port
+  checks, Vt census with an SLVT bar of 4,257 cells from its first
+  timing-clean database, and the floorplan check.
+- ``make l4-recip-paths`` reports the reciprocal's request and return paths
+  by lane. Both legs stay single-cycle at four lanes.
+- ``make l4-unit`` runs the reciprocal, egress and dealer unit benches at
+  four lanes, and ``make l4-unit-bad`` shows them failing on copies that
+  leave lane 3 out.
+- The mutant patch ``factor_last_row_inverted`` is ported to the current
+  RTL, and its unit proof runs (``make mutant-proofs``).
+- ``make signoff`` builds and signs off the three configurations, two
+  sign-off runs at a time, and CI adds the derivative's lock, design and
+  bench checks, port checks, four-state check and unit benches.
+
+3  Contents
+===========
+
+Every item below is built from the checkout by the command given. None of
+the built files is committed, and ``make`` writes them to ``build/``.
+
+=================================  ==================================  ===========================================
+Item                               Command                             File
+=================================  ==================================  ===========================================
+Layout of the derivative           ``make l4-views``                   ``build/l4/views/duiker_lu_l4.gds``
+LEF abstract                       ``make l4-views``                   ``build/l4/views/duiker_lu_l4.lef``
+Timing views at SS, TT and FF      ``make l4-views``                   ``build/l4/views/duiker_lu_l4_{SS,TT,FF}.lib``
+Final netlist                      ``make l4-views``                   ``build/l4/views/duiker_lu_l4.v``
+Vt census of the netlist           ``make l4-views``                   ``build/l4/views/duiker_lu_l4_vt_census.txt``
+Parasitics                         ``make l4-views``                   ``build/l4/views/duiker_lu_l4.spef``
+Constraints, func and shift        ``make l4-views``                   ``build/l4/views/duiker_lu_l4.sdc``,
+                                                                       ``build/l4/views/duiker_lu_l4_shift.sdc``
+Leakage at TT, 25 C                ``make l4-views``                   ``build/l4/views/duiker_lu_l4_leakage.txt``
+Reading of the views               ``make l4-read-views``              ``build/l4/read_views/read_views.rpt``
+Derivative's RTL and benches       ``make l4-source``                  ``build/l4/src/``
+Reciprocal paths by lane           ``make l4-recip-paths``             ``build/l4/layout/reports/recip_paths_finish.rpt``
+Pictures of the derivative         ``make l4-picture``                 ``doc/l4_placement.png``, ``doc/l4_layout.png``
+Views of release 1.2               ``make eco-views``                  ``build/eco/views/``
+Views of release 1.1               ``make views``                      ``build/views/``
+Sign-off reports                   ``make signoff``                    ``build/signoff/duiker_lu/report.json``,
+                                                                       ``build/signoff/duiker_lu_eco/report.json``,
+                                                                       ``build/signoff/duiker_lu_l4/report.json``
+=================================  ==================================  ===========================================
+
+The documents that go with the views are the Duiker-LU Specification, whose
+Section 16 describes the derivative, the Duiker-LU Interface, whose Section 5
+gives PARAMS and CONTROL at four lanes, and the Duiker-LU Integration Notes,
+whose Section 13 compares the derivative with the block.
+
+4  Build, Sign-off and Figures
+==============================
+
+The three configurations are built and signed off by one command, from a
+clean checkout with an empty build folder.
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS="-j 4 --release"
+
+It synthesizes the RTL of release 1.1, runs its layout flow to the final
+database and writes its views, runs the ECO of release 1.2 on that database
+and writes its views, and builds the derivative from its own synthesis to
+its views. It then runs the sign-off command on the three configurations
+with the release bars, under which nothing may stand open, two at a time
+(the derivative's and the block's first, the ECO's when one of them ends),
+and the project's own checks of each.
+
+The figures of the derivative (run R12) and of release 1.2 (run R09) are
+listed below.
+
+===============================  =========================  ==========================
+Figure                           Derivative, run R12        Release 1.2, run R09
+===============================  =========================  ==========================
+Sign-off                         SIGNOFF PASS, 29 checks    SIGNOFF PASS, 30 checks
+Cells, synthesized               83,606                     65,238 (patched RTL)
+Cells, routed, no fill or tap    93,820                     73,169
+Cell area, routed                16,770 um²                 13,001 um²
+Die                              322.488 x 163.350 um,      281.988 x 143.100 um,
+                                 52,678 um²                 40,352 um²
+Core                             318.168 x 159.030 um       277.668 x 138.780 um
+Utilization, floorplan, routed   52.89%, 55.7%              52.93%, 55.9%
+Lane column density, routed      45%, 44%, 45%, 46%         44%, 45%, 46%
+Workload power                   56.7 mW                    44.9 mW
+Leakage, first timing-clean      64.61 uW (R10)             \-
+Leakage at TT, routed            50.27 uW                   40.30 uW
+Setup slack at SS, func          +38.8 ps                   +39.0 ps
+Setup slack at SS, shift         +3.28 ns                   +3.04 ns
+Hold slack at FF, both modes     +5.2 ps                    +4.1 ps
+Static IR drop                   VDD 1.09%, VSS 1.16%       VDD 0.91%, VSS 1.51%
+Vt shares, routed                RVT 89.9%, LVT 7.1%,       RVT 87.7%, LVT 9.0%,
+                                 SLVT 3.0%                  SLVT 3.3%
+SLVT cells, routed               2,809 (bar 4,257)          2,436
+Hold buffers                     2,996                      2,059
+Crossing balance at SS           16.5 ps                    22.1 ps
+Scan chains                      7 x 3,498 to 3,504, 108    chain 2 at 2,764,
+                                                            others as in 1.1
+Wire length                      878,476 um                 664,240 um
+Lane cycles                      12,117 and 1,689           12,117 and 1,689
+Mixed group cycles               6,322 at four lanes        7,359 at three lanes
+Mutants caught, both draws       86.7%, 90.0%               93.3%, 90.0%
+===============================  =========================  ==========================
+
+5  Building Earlier Releases
+============================
+
+Release 1.2 stays buildable from its commit 0b87194, release 1.1 from
+c2858f6 and release 1.0 from ba19ab0. In a clean clone, ``git checkout`` of
+one of them and its release notes' command rebuild it, and its release
+notes, README and run records stand in that commit. The databases of
+releases 1.1 and 1.2 are also rebuilt by every build of release 1.3, byte
+for byte.
+
+6  Release 1.2
+==============
 
 Release 1.2 of Duiker-LU is release 1.1 with two read-only counters that tell
 how busy the engine is and what the shared reciprocal costs when lanes meet
@@ -21,10 +170,10 @@ database byte for byte, and the change to the RTL and benches is a patch in
 ``eco/`` that make applies to a copy. Release 1.2 is built by ``make
 signoff`` from a clean checkout of its release commit, which run record R09
 names, and that run signs off both configurations, the block of release 1.1
-and the ECO, with the release bars.
+and the ECO, with the release bars. Its release run R09 ended in SIGNOFF PASS for both configurations.
 
-2  Changes From Release 1.1
-===========================
+6.1  Changes From Release 1.1
+-----------------------------
 
 - PARAMS reads 0x01020403, with revision 1 in bits 31 to 24. FACTOR_CYCLES
   (0x034) and RECIP_WAITS (0x038) are 32-bit counters in the clk domain,
@@ -59,58 +208,10 @@ and the ECO, with the release bars.
   an SRAM access to an empty slot, and a proof on the drain alone that the
   third changes no output. The fourth is listed in Section 7.
 
-3  Contents
-===========
+6.2  Figures of Release 1.2
+---------------------------
 
-Every item below is built from the checkout by the command given. None of
-the built files is committed, and ``make`` writes them to ``build/``.
-
-=================================  ==================================  ===========================================
-Item                               Command                             File
-=================================  ==================================  ===========================================
-Layout                             ``make eco-views``                  ``build/eco/views/duiker_lu.gds``
-LEF abstract                       ``make eco-views``                  ``build/eco/views/duiker_lu.lef``
-Timing views at SS, TT and FF      ``make eco-views``                  ``build/eco/views/duiker_lu_{SS,TT,FF}.lib``
-Final netlist                      ``make eco-views``                  ``build/eco/views/duiker_lu.v``
-Vt census of the netlist           ``make eco-views``                  ``build/eco/views/duiker_lu_vt_census.txt``
-Parasitics                         ``make eco-views``                  ``build/eco/views/duiker_lu.spef``
-Constraints, func and shift        ``make eco-views``                  ``build/eco/views/duiker_lu.sdc``,
-                                                                       ``build/eco/views/duiker_lu_shift.sdc``
-Leakage at TT, 25 C                ``make eco-views``                  ``build/eco/views/duiker_lu_leakage.txt``
-Reading of the views               ``make eco-read-views``             ``build/eco/read_views/read_views.rpt``
-Patched RTL and benches            ``make eco-source``                 ``build/eco/src/``
-Factor time table                  ``make factor-table``               ``model/factor_table.txt``
-Proof against release 1.1          ``make equiv-eco``                  ``build/equiv_eco/registers.txt``
-Sign-off reports                   ``make signoff``                    ``build/signoff/duiker_lu/report.json``,
-                                                                       ``build/signoff/duiker_lu_eco/report.json``
-Layout pictures                    ``make picture``                    ``doc/placement.png``, ``doc/layout.png``,
-                                                                       ``doc/eco_cells.png``
-Views of release 1.1               ``make views``                      ``build/views/``
-=================================  ==================================  ===========================================
-
-The documents that go with the views are the Duiker-LU Specification, the
-Duiker-LU Interface, whose Section 5 gains the two counters, and the
-Duiker-LU Integration Notes, whose Section 1.1 lists what changes for the
-top level.
-
-4  Build, Sign-off and Figures
-==============================
-
-Both releases are built and signed off by one command, from a clean checkout
-with an empty build folder.
-
-.. code-block:: text
-
-   make signoff SIGNOFF_FLAGS="-j 4 --release"
-
-It synthesizes the RTL of release 1.1, runs its layout flow to the final
-database and writes its views, synthesizes the patched copy, runs the ECO on
-the final database and writes the ECO's views. It then runs the sign-off
-command on both configurations side by side with the release bars, under
-which nothing may stand open, and the project's own checks of each.
-
-The figures of the ECO's database (run R09) and of release 1.1 (run R08) are
-listed below.
+The figures of run R09 and of release 1.1 (run R08) are listed below.
 
 ===============================  =========================  ==========================
 Figure                           Release 1.2, run R09       Release 1.1, run R08
@@ -143,16 +244,7 @@ Lane cycles                      12,117 and 1,689           12,117 and 1,689
 Mutants caught, both draws       93.3%, 90.0%               93.3%, 90.0%
 ===============================  =========================  ==========================
 
-5  Building Earlier Releases
-============================
-
-Release 1.1 stays buildable from its commit c2858f6, and release 1.0 from
-ba19ab0. In a clean clone, ``git checkout`` of either commit and the command
-of Section 4 rebuild it, and its release notes, README and run records stand
-in that commit. The database of release 1.1 is also rebuilt by every build of
-release 1.2, as the start of the ECO.
-
-6  Release 1.1
+7  Release 1.1
 ==============
 
 Release 1.1 of Duiker-LU is the batched FP32 LU factorization engine of
@@ -166,7 +258,7 @@ the release bars ended in SIGNOFF PASS with 29 checks passed, the record check
 among them (run R08's record in ``runs/``).
 
 
-6.1  Changes From Release 1.0
+7.1  Changes From Release 1.0
 -----------------------------
 
 - Every group of 8 bits or more that shares one load condition is clocked
@@ -195,7 +287,7 @@ among them (run R08's record in ``runs/``).
 - ``make picture`` draws a placement picture by lane and unit beside the
   routed one.
 
-6.2  Figures of Release 1.1
+7.2  Figures of Release 1.1
 ---------------------------
 
 The figures of run R08 and of release 1.0's run R06 are listed below.
@@ -227,7 +319,7 @@ Lane column density, routed      44%, 45%, 46%              45%, 45%, 45%
 Lane cycles                      12,117 and 1,689           12,117 and 1,689
 ===============================  =========================  ==========================
 
-7  Known Limits
+8  Known Limits
 ===============
 
 The limits below are also listed in the Duiker-LU Integration Notes,
@@ -252,5 +344,21 @@ Section 11. None is a sign-off item.
   27.9 ps at SS against a bound of 30 ps.
 - The SDC files count port budgets from registers inside the block, and the
   Liberty views carry no derate.
-- The unit benches read some internal signal names and run at LANES = 3
-  only.
+- The unit benches read some internal signal names. They run at three lanes
+  on the block and at four on the derivative.
+- The derivative's bench takes about 51 s for its 12 runs against the 40 s
+  of its budget, which makes gate-level simulation and mutants slower. Its
+  lanes 1 and 2 get fewer exact lone-matrix checks than in release 1.2, and
+  lane 3 is checked alone at 15 of the 29 orders. No bench checks which lane
+  gets a bank while a busy lane and an idle lane are both enabled.
+- The derivative's mutant check passes both bars (86.7% and 90.0% in the
+  release run). Of its survivors, the NaN compare of lane 3's pivot is
+  caught by a check added after the release commit. The enable of lane 3's
+  bank B clock gate held on, a rank compare of the dealer held true and the
+  reset term of a dealer gate's enable held off changed no output that the
+  RTL was read for, but none of them is proved, so they stay survivors. The
+  first adds SRAM clock edges without access, and with the kit's own SRAM
+  model, which drives its read data unknown after such an edge, it was not
+  analysed.
+- The derivative's reciprocal sits where the placer put it, over lanes 1 and
+  2 in the north strip, and no region holds it at the centre line.

@@ -26,35 +26,38 @@ picture shows M2 to M7 over the same outline. Both are drawn from the final
 database of release 1.2 by `make picture`, which also marks the cells that its
 ECO added in [doc/eco_cells.png](doc/eco_cells.png).
 
-This is release 1.2 of the block. It adds two read-only counters,
-FACTOR_CYCLES and RECIP_WAITS, which tell how busy the lanes are and what the
-shared reciprocal costs when they meet at it, and a revision field in PARAMS
-([doc/interface.rst](doc/interface.rst), Section 5). The change is a
+This is release 1.3. It adds `duiker_lu_l4`, the same design at four lanes
+with eight SRAMs in an outline of its own, as a second hard macro beside the
+three-lane block (specification, Section 16), and keeps the block of
+releases 1.1 and 1.2 as released. The release commit is a8068a9. Its
+release run R12, `make -j 2 final l4-final` and then `make signoff
+SIGNOFF_FLAGS="-j 4 --release"` from a clean clone with an empty build
+folder, ended in SIGNOFF PASS for all three
+configurations with the release bars: 29 checks passed for the block of
+release 1.1, 30 for the ECO of release 1.2 and 29 for the derivative, and
+every check of the project's own passed on each. It rebuilt the final
+databases of releases 1.1 and 1.2 byte for byte as runs R08 and R09 did.
+Its record is [runs/r12_release_1_3.rst](runs/r12_release_1_3.rst), the
+release notes are [doc/release_notes.rst](doc/release_notes.rst), and the
+integration notes for the top level are
+[doc/integration.rst](doc/integration.rst). The section
+[Four-lane derivative](#four-lane-derivative) below gives its figures.
+
+Release 1.2 (commit 0b87194, run R09) added two read-only counters,
+FACTOR_CYCLES and RECIP_WAITS, which tell how busy the lanes are and what
+the shared reciprocal costs when they meet at it, and a revision field in
+PARAMS ([doc/interface.rst](doc/interface.rst), Section 5). The change is a
 functional ECO on the signed-off database of release 1.1, which keeps its
 placement, clock tree, pins and outline: the RTL and scripts of release 1.1
 stand unchanged, `make` rebuilds its database byte for byte, and the change
 to the RTL and the benches is a patch in `eco/` that make applies to a copy
-(specification, Section 15). The release commit is 0b87194. Its release
-run R09, `make signoff SIGNOFF_FLAGS="-j 4 --release"` from a clean clone with
-an empty build folder, ended in SIGNOFF PASS for both configurations with the
-release bars, 29 checks passed for the block of release 1.1 and 30 for the
-ECO, the frozen check among them, and every check of the project's own passed
-on both. It rebuilt the final database of release 1.1 byte for byte as run
-R08's. Its record is [runs/r09_counters_eco.rst](runs/r09_counters_eco.rst). The release notes are
-[doc/release_notes.rst](doc/release_notes.rst), and the integration notes for
-the top level are [doc/integration.rst](doc/integration.rst). Release 1.1 is
-commit c2858f6 and release 1.0 commit ba19ab0.
-
-Release 1.3 is in progress. It adds `duiker_lu_l4`, the same design at four
-lanes with eight SRAMs in an outline of its own, as a second hard macro
-(specification, Section 16). Its first full pass (run R10) and its closure
-(run R11) have landed; its release run has not been made. The section
-[Four-lane derivative](#four-lane-derivative) below says what is closed and
-what is open.
+(specification, Section 15). Release 1.1 is commit c2858f6 and release 1.0
+commit ba19ab0.
 
 The table gives each target of the specification against the figure measured
 on the ECO database of release 1.2 (run R09), with release 1.1's (run R08)
-beside it.
+beside it. The release run R12 rebuilt both databases byte for byte and
+signed them off again.
 
 | Target | Specification | Release 1.2 (R09) | Release 1.1 (R08) | Source |
 |---|---|---|---|---|
@@ -131,31 +134,33 @@ cases in `tests/cases_l4/`), and its layout runs the block's flow in
 | ![Placement of duiker_lu_l4](doc/l4_placement.png) | ![Routed layout of duiker_lu_l4](doc/l4_layout.png) |
 
 Both pictures are drawn from the closure database (run R11) by `make
-l4-picture`.
+l4-picture`. The release run R12 rebuilt that database from the same
+layout inputs, with equal figures.
 
-Closed at commit bee96dd (run R11, [runs/r11_l4_closure.rst](runs/r11_l4_closure.rst)): the
-derivative's sign-off, `signoff run signoff/duiker_lu_l4.toml -j 4
---record` on its final database, ended in SIGNOFF PASS (28 checks passed), and every check of the
-project's own passed on that database: clock report, hold buffers by class,
-leakage, scan shift of all eight chains, four-state check, views read back
-under the derivative's names, port checks, unit benches at four lanes, the
-reciprocal's paths, Vt census with the derivative's own SLVT bar and the
-floorplan check. Its first full pass is run R10
+Release 1.3 signs the derivative off in its release run R12
+([runs/r12_release_1_3.rst](runs/r12_release_1_3.rst)): the sign-off of
+`signoff/duiker_lu_l4.toml` with the release bars ended in SIGNOFF PASS (29
+checks passed, the record and the frozen die among them), and every check
+of the project's own passed on its final database: clock report, hold
+buffers by class, leakage, scan shift of all eight chains, four-state check,
+views read back under the derivative's names, port checks, unit benches at
+four lanes, the reciprocal's paths, Vt census with the derivative's own SLVT
+bar and the floorplan check. Its first full pass is run R10
 ([runs/r10_l4_first_pass.rst](runs/r10_l4_first_pass.rst)), where the RTL
-was frozen. The builds of releases 1.1 and 1.2 are unchanged: a clean clone
-of commit bee96dd rebuilds run R08's final DEF (sha256 37b7c1e1…) and run
-R09's (1565ef1d…) byte for byte.
+was frozen, and its closure run R11
+([runs/r11_l4_closure.rst](runs/r11_l4_closure.rst)). The figures below are
+R12's, and each equals R11's.
 
-Open for release 1.3: the release run, `make signoff` with the release bars
-from a clean clone over the three configurations, with its record, the
-release notes and the README's figures for the release. The derivative's
-mutant draw left four survivors that the block's did not (9, 19, 28 and 99,
-listed in the run record) with no better test yet, besides the block's
-survivors 23 and 110. The derivative's bench takes about 57 s for its 12
-runs against the 40 s of its budget, and its lanes 1 and 2 get fewer exact
-lone-matrix checks than in release 1.2.
+The derivative's bench takes about 51 s for its 12 runs against the 40 s of
+its budget, and its lanes 1 and 2 get fewer exact lone-matrix checks than in
+release 1.2. Its mutant draw left survivors 9, 19, 23, 28, 99 and 110 in the
+release run. A check added after the release commit (commit d9f8918, NaN
+ties in the pivot search of every lane) catches survivor 28 and raises the
+share of all mutants to 90.0% in a mutant-only run. No output change was
+found for survivors 9, 19 and 99 by reading the RTL, but none of them is
+proved, so they stay listed with the block's 23 and 110.
 
-| Target | Specification | Derivative (R11) | Release 1.2 (R09) | Source |
+| Target | Specification | Derivative, release 1.3 (R12) | Release 1.2 (R09) | Source |
 |---|---|---|---|---|
 | Core clock, setup at SS | 900 MHz (1.111 ns) | +38.8 ps in func, +3.28 ns in shift | +39.0 ps, +3.04 ns | sign-off slack |
 | Hold at FF | met | +5.2 ps, both modes | +4.1 ps | sign-off slack |
@@ -174,7 +179,7 @@ lone-matrix checks than in release 1.2.
 | Mixed group at four lanes | at most 6,500 cycles | 6,322 | 7,359 at three lanes | bench `mixed_group_cycles` |
 | Size | 52,000 cells (estimate at four lanes) | 83,606 synthesized, 93,820 routed | 65,238, 73,169 | sign-off size and placement |
 | Scan | eight chains, full scan | 7 x 3,498 to 3,504 on clk, 108 on lite_clk; all shift | chain 2 at 2,764 | `make l4-scan-shift` |
-| Mutants | the block's bars | 86.7%, 90.0% (draw of its own) | 93.3%, 90.0% | sign-off mutants |
+| Mutants | the block's bars | 86.7%, 90.0% (draw of its own); 90.0%, 90.0% with commit d9f8918 | 93.3%, 90.0% | sign-off mutants |
 
 ## Building and testing
 
@@ -210,8 +215,8 @@ views (`make eco-views`, to `build/eco/views/`), and builds the four-lane
 derivative to its views. It then runs the sign-off command on the three
 configurations, `signoff/duiker_lu.toml`, `signoff/duiker_lu_eco.toml` and
 `signoff/duiker_lu_l4.toml`, two at a time since two runs fill the
-machine's memory (the derivative's starts when the first of the others
-ends), and the project's own checks of each: among them the register-by-register proof against release 1.0 (`make
+machine's memory (the derivative's and the block's first, the ECO's when
+one of them ends), and the project's own checks of each: among them the register-by-register proof against release 1.0 (`make
 equiv-release`) and that of a copy of the patched RTL, with the register
 reads of release 1.1, against release 1.1 (`make equiv-eco`, with `make
 equiv-eco-bad` failing on a copy with one more change), both of which need
@@ -226,8 +231,8 @@ the leakage report) to `build/views/`, and `make read-views` and `make
 eco-read-views` read either set back as the top level does and hold them to
 the port budgets.
 
-Releases 1.1 and 1.0 stay buildable from their commits: `git checkout
-c2858f6` or `git checkout ba19ab0` and `make signoff` there rebuild them, as
+Releases 1.2, 1.1 and 1.0 stay buildable from their commits: `git checkout
+0b87194`, `c2858f6` or `ba19ab0` and `make signoff` there rebuild them, as
 their release notes describe.
 
 Required tools: the sign-off command `signoff` (the project's sign-off; only
