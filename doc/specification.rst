@@ -1389,10 +1389,12 @@ requires PARAMS 0x01020404 and CONTROL 0x00000F00 after reset. The orders
 run adds one matrix of each slot capacity alone on lane 3 (orders 4, 9, 10,
 12, 16 and 21), and the config run takes its lane sweeps across lanes 1 to
 3, moves the pair of 8x8 banks that factor at once along the lanes and adds
-an 8x8 on all four lanes at once. The reciprocal, egress and dealer unit
-benches run at four lanes on the derivative's copy (``make l4-unit``), and
-``make l4-unit-bad`` holds four copies that leave lane 3 out to failing
-runs. The three figures of the bench and their bounds are given below.
+an 8x8 on all four lanes at once. The special run sends one 4x4 to each
+lane in turn, steered by lane_enable, with two NaNs in column 0 of which the
+later has the larger payload, so the earlier row must stay the pivot. The
+reciprocal, egress and dealer unit benches run at four lanes on the
+derivative's copy (``make l4-unit``), and ``make l4-unit-bad`` holds four
+copies that leave lane 3 out to failing runs. The three figures of the bench and their bounds are given below.
 
 ======================  ==========  ===========
 Figure                  Bound       Derivative
