@@ -62,9 +62,11 @@ set_design_rules -same_polarity -keep_macros -keep_cells
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Clock gates and SRAMs are placed by hand in their wrappers.
+# Clock gates, SRAMs and the tie cells of a metal-programmable field are
+# placed by hand in their wrappers. A tie whose output is unused stays too.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 set_dont_touch [get_cells -hierarchical -filter {ref_name == fakeram_256x128}]
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ TIE*}]
 
 synthesize -effort high -stages $out_dir/stages
 
