@@ -300,7 +300,13 @@ RECIP_WAITS         a clk cycle, which adds the number of lanes whose reciprocal
 ==================  ==============================================================
 
 The revision field of PARAMS is 1 from release 1.2, which adds FACTOR_CYCLES
-and RECIP_WAITS, and was 0 before. A bank is in the factoring state from the
+and RECIP_WAITS, and was 0 before. From release 1.4 the derivative's field is
+programmable in metal. Each of its eight bits comes from one cell of a pair of
+tie cells, one high and one low, that stand beside the register read
+multiplexer (``u_csr.u_revision.g_bit[B].u_high`` and ``.u_low`` for bit B).
+The field still reads 1, and a metal-only change that sets another value
+moves each changed bit's wire to the other cell of its pair, so that PARAMS
+names the metal revision of the die. A bank is in the factoring state from the
 edge at which its lane starts to factor it, the cycle before its first search
 read request, until the edge at which the lane marks it done. That edge comes 14
 cycles after the bank's last word slot at the FMA ends, when its last write-back

@@ -29,7 +29,9 @@ permutation vector and a status word. Configuration, counters and status sit on
 an AXI4-Lite port at the north edge, on a clock of half the core rate.
 
 The block is one flat hard macro in ASAP7, closed at 900 MHz, with one level
-named ``duiker_lu``. Its ports, stream formats and registers are specified in
+named ``duiker_lu``. At three lanes it holds six SRAMs. The four-lane
+derivative ``duiker_lu_l4`` of Section 16, a second macro of the same design,
+holds eight, the count of the plan's first estimate. Its ports, stream formats and registers are specified in
 the Duiker-LU Interface, and its use at the top level in the Duiker-LU
 Integration Notes.
 
@@ -43,7 +45,7 @@ Parameter              Value        Note
 =====================  ===========  ==========================================
 LANES                  3 (3 to 5)   set from the first synthesis (run R01)
 Banks per lane         2            ``fakeram_256x128``, single port
-SRAMs                  6            two per lane
+SRAMs                  6            two per lane, eight in ``duiker_lu_l4``
 FMA latency L          4 cycles     fixed, one operation a cycle
 Reciprocal pipeline    8 cycles     shared, one request a cycle
 Pivot step             16 cycles    without contention (Section 11.3)
@@ -1459,3 +1461,98 @@ Each clk register of the crossing that arrives more than 8 ps ahead of the
 crossing registers' mean after the tree gets a buffer ahead of its clock
 pin, since a bank gate that moves up its branch can leave a register alone
 on a light leaf.
+
+17  Release 1.4 Spare-Cell Base
+===============================
+
+17.1  Design
+------------
+
+Release 1.4 lays out ``duiker_lu_l4`` again as a base for metal-only changes.
+It adds spare modules, placed over the whole core, and a revision field that
+metal can set. Function, ports and register map are those of release 1.3,
+and the die, core, pin shapes and pin order are those of release 1.3's final
+layout, so a chip that has placed the macro sees no change. The sign-off
+configuration holds the outline and pins with its frozen check against
+release 1.3's final DEF, which make rebuilds from release 1.3's commit and
+compares with the hash of run R12. The three-lane block and its ECO keep
+their bases and hashes.
+
+The only RTL change is the source of PARAMS[31:24], made in the derivative's
+own files (``l4/lu_revision.sv`` and ``l4/rtl.patch``, applied by
+``l4/derive.py``). It comes after the derivative's RTL freeze of run R10
+because a metal-only change can alter the revision only where each bit
+already comes from a cell. Each bit has a high and a low tie cell, both
+kept by synthesis and layout, and is wired to the one that gives its value,
+which is 1. The pairs are placed at the register read multiplexer cells that
+they feed.
+
+17.2  Spare Modules
+-------------------
+
+A metal-only fix is most often a changed reset value, a few gates of
+next-state or read logic, or one more register bit. The ECO of release 1.2
+added, besides fill and hold buffers, mainly inverters, scan flip-flops and
+AND-OR and OR-AND gates of two and three inputs, with NAND2, AND2, OR2 and
+NOR2. The module below covers these classes in the smallest sizes that the
+flow allows. The kit has no multiplexer, so AO22 with an inverter stands in
+for one, as synthesis builds a load-enable multiplexer.
+
+===========  ========================  =====  =========================
+Kind         Cell                      Count  Use
+===========  ========================  =====  =========================
+inv          INVx1_ASAP7_75t_R         4      inversion, multiplexer
+                                              select, delay
+buf          BUFx2_ASAP7_75t_R         2      buffering, delay
+nand2        NAND2x1_ASAP7_75t_R       2      next-state and read logic
+nor2         NOR2x1_ASAP7_75t_R        2      next-state and read logic
+and2         AND2x2_ASAP7_75t_R        1      enables, reset terms
+or2          OR2x2_ASAP7_75t_R         1      enables, reset terms
+aoi21        AOI21x1_ASAP7_75t_R       2      reset and set terms
+oai21        OAI21x1_ASAP7_75t_R       2      reset and set terms
+ao21         AO21x1_ASAP7_75t_R        1      reset and set terms
+oa211        OA211x2_ASAP7_75t_R       1      gated terms
+ao22         AO22x1_ASAP7_75t_R        2      multiplexer with an inverter
+xor2         XOR2x1_ASAP7_75t_R        1      parity, compare
+flop         SDFHx1_ASAP7_75t_R        2      one more register bit
+icg          ICGx1_ASAP7_75t_R         1      clock of the two flip-flops
+tie          TIELOx1_ASAP7_75t_R       1      the module's inputs
+===========  ========================  =====  =========================
+
+The 25 cells take 2.99 um². Every input is on the module's own tie cell
+and every output is open. Logic gates and the tie are kept (dont_touch). The
+flip-flops and the clock gate are left free, since the tree builder
+reconnects their clock pins and stops at a kept instance. The clock gate's
+enable is tied low and its test enable is on ``scan_en``, and it clocks the
+module's two flip-flops, which are scan flip-flops on the chains of their
+clock. They draw no clock power in functional mode and shift in scan mode.
+The two modules nearest the AXI4-Lite registers take lite_clk and the others
+clk.
+
+The modules are placed after global placement on a regular grid, so that
+every placement site lies within 30 um of a module, measured as |dx| + |dy|
+like a route. The north strip, 318.168 by 72.9 um above the SRAM keep-outs,
+takes nine columns by three rows at a pitch of 35.35 by 24.3 um, which puts
+a site at most 17.7 + 12.2 = 29.8 um from a module. Each lane column, 41.782
+by 85.9 um between two keep-outs, takes one column of five modules at a pitch
+of 17.2 um, at most 20.9 + 8.6 = 29.5 um from a site. The 47 modules hold
+1,175 cells and 140.5 um², 0.28 points of the core. ``make l4-spares``
+reports the modules, checks that every spare is unused and gives the largest
+distance from a site to a spare of each type. Unused is defined by type: a
+logic gate has every input on its tie and no load, a flip-flop has its D on
+the tie and its output only on the next scan input or a ``scan_out`` port,
+and a clock gate has its enable on the tie and only its own module's
+flip-flops below it.
+
+17.3  Metal-Only Changes
+------------------------
+
+A metal-only change on this base keeps every cell of the base layers in its
+place, fill and taps included, and changes only connections and wires. It
+clears dont_touch on each spare before it connects it. A spare flip-flop is
+started by wiring its clock gate's enable to the fix's load enable, or by
+moving the flip-flop's clock pin to the gate's input net. The enable is
+never tied high, since a clock gate whose enable is held at 1 passes no
+rising edge in the flow's timing, which would leave the new register
+untimed until sign-off. The stage and its trial are described in the
+Duiker-LU Integration Notes.
