@@ -2,10 +2,11 @@
 # ----------------------------------------------------------------------------
 # picture.py  Placement and routing pictures of a DEF
 # ----------------------------------------------------------------------------
-"""picture.py DEF --lef FILES.. --placement PNG --routing PNG [--width PIXELS]
+"""picture.py DEF --lef FILES.. [--placement PNG] [--routing PNG] [--spares PNG] [--width PIXELS]
 
-Draws the placed cells coloured by lane and shared unit, and the signal
-wiring by layer, each with the SRAMs, the pin edges and a legend."""
+Draws the placed cells coloured by lane and shared unit, the signal wiring by
+layer, or the spare cells and revision ties, each with the SRAMs, the pin
+edges and a legend."""
 
 import argparse
 import collections
@@ -42,6 +43,14 @@ NEUTRALS = [
     ("tap",   "Tap cells",      0xb4b4b4),
     ("fill",  "Fill and decap", 0xdcdcdc),
 ]
+SPARE_ROLES = [
+    ("logic", "Logic gates",      0x1f5fbf),
+    ("flop",  "Flip-flops",       0x2e9e3e),
+    ("gate",  "Clock gates",      0xd62728),
+    ("tie",   "Ties",             0xf08c00),
+    ("open",  "Revision, open",   0xe85fb0),
+    ("used",  "Revision, tied",   0x8a3fbf),
+]
 PIN_GROUPS = [
     ("stream", "in_*, out_* pins",    0x000000),
     ("cfg",    "cfg_* pins",          0x8a5a14),
@@ -66,6 +75,8 @@ PREFIXES = {"u_ingress": "ingress", "u_egress": "egress", "u_recip": "recip", "u
 LANE = re.compile(r"^g_lane\[(\d+)\]\.")
 FILL = re.compile(r"^(FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
+SPARE = re.compile(r"^(spare_\d+)_")
+REVISION = re.compile(r"^u_csr\.u_revision\.g_bit\[\d+\]\.u_(high|low)$")
 POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
 
 # ----------------------------------------------------------------------------
@@ -492,6 +503,65 @@ def change_picture(design, macros, start, path, width):
     print(f"Change: {counts['added']} cells added, {counts['kept']} start cells")
 
 
+def spare_picture(design, macros, path, width):
+    """Spare cells by role with a frame round each module, and the revision
+    tie pairs, over the other cells"""
+    picture = Picture(design, width)
+    frame = Frame(design, macros)
+    frame.draw_bodies(picture)
+    dbu = design["dbu"]
+    others = picture.layer(0xd2d2d2)
+    module_frame = picture.layer(0x000000, solid=False, line=1)
+    layers = {key: picture.layer(colour) for key, _, colour in SPARE_ROLES}
+
+    loaded = set()
+    for net in design["nets"]:
+        if len(net["pins"]) > 1:
+            loaded.update(name for name, _ in net["pins"])
+
+    counts = collections.Counter()
+    marked = []
+    modules = {}
+    for name, master, x, y, orient in design["components"]:
+        if macros[master]["block"] or FILL.match(master):
+            continue
+        width_um, height_um = macros[master]["size"]
+        if orient in ("E", "W", "FE", "FW"):
+            width_um, height_um = height_um, width_um
+        box = db.Box(x, y, x + round(width_um * dbu), y + round(height_um * dbu))
+        module = SPARE.match(name)
+        if module:
+            role = ("tie" if master.startswith("TIE") else "flop" if master.startswith("SDFH")
+                    else "gate" if master.startswith("ICG") else "logic")
+            marked.append((role, box))
+            key = module.group(1)
+            modules[key] = modules[key] + box if key in modules else box
+        elif REVISION.match(name):
+            marked.append(("used" if name in loaded else "open", box))
+        else:
+            picture.painter(others)(box)
+            continue
+        counts[marked[-1][0]] += 1
+
+    # Marked cells are drawn last and at least a few pixels wide, and the
+    # revision ties larger still, since all 16 stand within a few microns.
+    for role, box in marked:
+        least = picture.pixels(6 if role in ("used", "open") else 3)
+        grow_x = max(0, (least - box.width()) // 2)
+        grow_y = max(0, (least - box.height()) // 2)
+        picture.painter(layers[role])(box.enlarged(grow_x, grow_y))
+    margin = picture.pixels(3)
+    for box in modules.values():
+        picture.painter(module_frame)(box.enlarged(margin, margin))
+    frame.draw_over(picture)
+    srams, pins = frame.legend_entries(picture)
+    entries = [(picture.painter(layers[key]), f"{label} ({counts[key]})") for key, label, _ in SPARE_ROLES]
+    entries.insert(0, (picture.painter(module_frame), f"Spare module ({len(modules)})"))
+    bottom = picture.legend([entries[:5], entries[5:] + [(picture.painter(others), "Other cells")] + srams, pins])
+    picture.save(path, bottom)
+    print(f"Spares: {len(modules)} modules, " + ", ".join(f"{key} {counts[key]}" for key, _, _ in SPARE_ROLES))
+
+
 def routing_picture(design, macros, widths, path, width):
     # The wires are drawn at three times the size and shrunk into the
     # picture, because every wire is at least a pixel wide and at the
@@ -536,8 +606,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--placement", required=True)
-    parser.add_argument("--routing", required=True)
+    parser.add_argument("--placement")
+    parser.add_argument("--routing")
+    parser.add_argument("--spares", help="picture of the spare cells and revision ties")
     parser.add_argument("--width", type=int, default=700)
     parser.add_argument("--change", help="picture of the cells added to a start layout")
     parser.add_argument("--start", help="start layout's cells, one name first on each line, for --change")
@@ -548,15 +619,21 @@ def main():
     missing = sorted({master for _, master, *_ in design["components"] if master not in macros})
     if missing:
         sys.exit(f"picture: no LEF for {', '.join(missing[:5])}")
-    group = assign_groups(design, macros)
-    placement_picture(design, macros, group, args.placement, args.width)
-    routing_picture(design, macros, widths, args.routing, args.width)
+    if not (args.placement or args.routing or args.change or args.spares):
+        sys.exit("picture: no picture asked for")
+    if args.placement:
+        group = assign_groups(design, macros)
+        placement_picture(design, macros, group, args.placement, args.width)
+    if args.routing:
+        routing_picture(design, macros, widths, args.routing, args.width)
     if args.change:
         if not args.start:
             sys.exit("picture: --change needs --start")
         with open(args.start) as handle:
             start = {line.split("\t")[0].replace("\\", "") for line in handle if line.strip()}
         change_picture(design, macros, start, args.change, args.width)
+    if args.spares:
+        spare_picture(design, macros, args.spares, args.width)
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ L4_REVISION      ?= 1
 L4_SPARE_REPORT  := $(L4_LAYOUT)/reports/spares.rpt
 L4_SPARE_SUMMARY := $(L4_LAYOUT)/reports/spares.json
 
-.PHONY: l4-spares l4-spares-bad
+.PHONY: l4-spares l4-spares-bad l4-spare-picture
 
 l4-spares: l4-final
 	@mkdir -p $(dir $(L4_SPARE_REPORT))
@@ -70,3 +70,18 @@ l4-spares-bad: l4-final
 	@status=0; \
 	$(foreach copy,$(L4_SPARE_BAD),$(call l4_spare_bad,$(copy));) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Spare modules and revision ties over the derivative's final placement
+L4_SPARE_PICTURE := $(PICTURE_DIR)/l4_spares.png
+
+l4-spare-picture: l4-final flow/picture.py
+	@mkdir -p $(PICTURE_DIR) $(L4_LAYOUT)/logs
+	rm -f $(L4_SPARE_PICTURE)
+	$(PYTHON_KLAYOUT) flow/picture.py $(L4_SPARE_DEF) --lef $(CELL_LEFS) --width $(PICTURE_WIDTH) \
+		--spares $(L4_SPARE_PICTURE) > $(L4_LAYOUT)/logs/spare_picture.log 2>&1 \
+		|| { tail -n 20 $(L4_LAYOUT)/logs/spare_picture.log; exit 1; }
+	@test -s $(L4_SPARE_PICTURE) || { echo "picture: $(L4_SPARE_PICTURE) not written"; exit 1; }
