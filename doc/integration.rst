@@ -548,3 +548,15 @@ against the port budgets in the views are 103.2 ps of setup at SS
 (``out_tready``) and 17.8 ps of hold at FF (``cfg_araddr[11]``). The LEF
 carries 13 ``VDD`` and 13 ``VSS`` straps on M9, and the grid and bump feed
 points follow Section 5 over the new outline.
+
+The spare-cell base of the derivative carries 47 spare modules for
+metal-only changes, 27 over the north strip and five in each lane column,
+each of 24 cells and a tie (1,175 cells, 140.5 um²). Two modules near the
+AXI4-Lite registers take ``lite_clk`` and the rest ``clk``, and their
+flip-flops sit on the scan chains of their clock. PARAMS[31:24] comes from
+eight pairs of tie cells beside the register read multiplexer, one tie of
+each pair connected. The spare report (``make l4-spares``, Duiker-LU
+Specification, Section 14) lists the modules with their cells and places,
+checks that every spare is still unused and that the ties give the expected
+revision, and gives the largest distance from any site to a spare of each
+type. A metal-only change runs it with ``L4_REVISION`` set to its new value.

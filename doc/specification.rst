@@ -1252,6 +1252,51 @@ Four-lane derivative (run R11)  clock report within bounds (crossing
                                 failing copies, all pass
 ==============================  ============================================
 
+The spare report (``scripts/spare_report``, run by ``make l4-spares``) reads
+the derivative's final DEF, or a placed one, against the record of spare
+modules that the flow writes when it inserts them (``spares.txt`` beside the
+DEF). The record lists what must exist and the DEF what does. Every recorded
+cell must be present with its recorded master and placed, and it must still
+be unused by the rule of its type given below. Nets are followed through
+buffers, inverters and hold cells, and they are identified by what they
+connect, never by name, because later stages rename them.
+
+==========================  ===============================================
+Spare                       Unused when
+==========================  ===============================================
+Tie                         every load is an input of its own module
+Logic gate                  every input is on its module's tie and its
+                            output has no load
+Flip-flop                   D is on the tie, SE on the ``scan_en`` tree,
+                            CLK below its module's clock gate, SI on a
+                            chain, and QN reaches exactly one scan input or
+                            ``scan_out`` port and nothing else
+Clock gate                  ENA is on the tie, SE on the ``scan_en`` tree,
+                            CLK on the tree of the module's own clock, and
+                            GCLK reaches only its own module's flip-flops
+==========================  ===============================================
+
+The scan pins of the spare flip-flops are checked only in a DEF whose chains
+are stitched, and the report says so when they are not. Each revision bit
+must have both its ties placed and exactly one of them loaded. The value
+that the loaded ties give must equal the expected revision, which is 1 on
+the base and is set by ``L4_REVISION`` for a metal-only change. The report
+also gives, for each spare type, the largest distance from the centre of
+any site of any row to the centre of the nearest spare cell of that type,
+measured in x plus y and computed exactly over every site. It fails when
+one is above ``L4_SPARE_BOUND``, 30 um by default. The module table, the
+cell count and area by type, the share of the cells without fill, tap and
+decap, and the tie pairs with the distance between the two ties of each are
+printed, and a JSON summary is written to ``reports/spares.json``.
+
+``make l4-spares-bad`` edits six copies of the final DEF and passes only
+when the report fails each with the line that names its edit. One copy has
+a spare inverter taken out of COMPONENTS and NETS. Four put one spare pin
+on the net of the ``rst_n`` port: a NAND input, an inverter output, a
+flip-flop's D and a clock gate's enable. The last moves the load of
+revision bit 1 from its low tie to its high tie, which gives the value 3.
+A copy that the edit leaves unchanged fails the target.
+
 15  Release 1.2 Functional ECO
 ==============================
 
