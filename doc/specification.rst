@@ -1287,7 +1287,9 @@ measured in x plus y and computed exactly over every site. It fails when
 one is above ``L4_SPARE_BOUND``, 30 um by default. The module table, the
 cell count and area by type, the share of the cells without fill, tap and
 decap, and the tie pairs with the distance between the two ties of each are
-printed, and a JSON summary is written to ``reports/spares.json``.
+printed, and a JSON summary is written to ``reports/spares.json``. ``make
+l4-spare-picture`` draws the spare modules by cell role and the revision
+ties over the final placement in ``doc/l4_spares.png``.
 
 ``make l4-spares-bad`` edits six copies of the final DEF and passes only
 when the report fails each with the line that names its edit. One copy has
