@@ -94,10 +94,14 @@ $(eval $(call layout_stage,route,$(LAYOUT_DIR)/global_route.odb))
 $(eval $(call layout_stage,eco,$(LAYOUT_DIR)/route.odb))
 $(eval $(call layout_stage,finish,$(LAYOUT_DIR)/eco.odb))
 
-# Global placement also reads the lane grouping script.
-$(STAMPS)/global_place: flow/lane_groups.py
+# Global placement also reads the lane grouping script and the spares'.
+$(STAMPS)/global_place: flow/lane_groups.py flow/spares.tcl
 
 $(LAYOUT_DIR)/scan_stitch.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_stitch.odb ;
+
+# The tree stage may regroup the chains by clock leaf (flow/scan_order.tcl).
+$(STAMPS)/clock_tree: flow/scan_order.tcl
+$(LAYOUT_DIR)/scan_chains_leaf.txt: $(LAYOUT_DIR)/clock_tree.odb ;
 $(LAYOUT_DIR)/detail_place.v: $(LAYOUT_DIR)/detail_place.odb ;
 
 $(LAYOUT_DIR)/finish.v $(LAYOUT_DIR)/finish.sdc $(LAYOUT_DIR)/finish.spef: $(LAYOUT_DIR)/finish.odb ;
@@ -268,7 +272,7 @@ MAX_SLVT_CELLS ?= 3378
 
 signoff: SHELL := /bin/bash
 signoff: final views bump-sources eco-final eco-views eco-bump-sources eco-frozen eco-source \
-         l4-final l4-views l4-bump-sources
+         l4-final l4-views l4-bump-sources l4-base
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	signoff run $(L4_SIGNOFF) $(SIGNOFF_FLAGS) > $(BUILD)/signoff/$(L4_DESIGN).log 2>&1 & l4=$$!; \
@@ -954,10 +958,12 @@ L4_DESIGN    := duiker_lu_l4
 L4_DIR       := $(BUILD)/l4
 L4_SRC       := $(L4_DIR)/src
 L4_PATCHES   := $(sort $(wildcard l4/*.patch))
+L4_OWN_RTL   := l4/lu_revision.sv:lu_csr.sv
 L4_SETTINGS  := l4/settings.tcl
 L4_SIGNOFF   := signoff/$(L4_DESIGN).toml
 L4_RTL        = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(L4_SRC)/design.json"))["files"]))' 2>/dev/null)
 L4_LAYOUT    := $(L4_DIR)/layout
+L4_CHAINS    := $(L4_LAYOUT)/scan_chains_leaf.txt
 
 .PHONY: l4-source l4-synth l4-floorplan l4-place l4-cts l4-global-route l4-route l4-final l4-views l4-all \
         l4-bump-sources l4-signoff l4-checks l4-picture l4-clock-report l4-hold-buffers l4-scan-shift l4-xcheck \
@@ -965,18 +971,19 @@ L4_LAYOUT    := $(L4_DIR)/layout
 
 l4-source: $(L4_SRC)/design.json
 
-$(STAMPS)/l4_source: $(STAMPS)/eco_source l4/derive.py $(L4_PATCHES) tests/scan/scan_shift_tb.sv \
+$(STAMPS)/l4_source: $(STAMPS)/eco_source l4/derive.py $(L4_PATCHES) $(foreach entry,$(L4_OWN_RTL),$(firstword $(subst :, ,$(entry)))) tests/scan/scan_shift_tb.sv \
                      tests/xcheck/xcheck_tb.sv FORCE
 	$(stamp)
 
 $(L4_SRC)/design.json: $(STAMPS)/l4_source $(ECO_SRC)/design.json
-	python3 l4/derive.py $(ECO_SRC) $(L4_SRC) $(addprefix --patch ,$(L4_PATCHES)) \
+	python3 l4/derive.py $(ECO_SRC) $(L4_SRC) $(addprefix --patch ,$(L4_PATCHES)) $(addprefix --rtl ,$(L4_OWN_RTL)) \
 		$(addprefix --eco-patch ,$(ECO_PATCHES))
 
 # $(l4_make) TARGET..: a target of the block's rules, made for the derivative
 l4_make = $(MAKE) --no-print-directory BUILD=$(L4_DIR) DESIGN=$(L4_DESIGN) RTL="$(L4_RTL)" \
 	SIGNOFF=$(L4_SIGNOFF) FLOW_SETTINGS=$(L4_SETTINGS) PORT_BENCH="$(addprefix $(L4_SRC)/,$(PORT_BENCH))" \
-	SCAN_TB=$(L4_SRC)/tests/scan/scan_shift_tb.sv XCHECK_TB=$(L4_SRC)/tests/xcheck/xcheck_tb.sv
+	SCAN_TB=$(L4_SRC)/tests/scan/scan_shift_tb.sv XCHECK_TB=$(L4_SRC)/tests/xcheck/xcheck_tb.sv \
+	SCAN_CHAINS=$(L4_CHAINS)
 
 l4-synth:        l4-source ; $(l4_make) synth
 l4-floorplan:    l4-source ; $(l4_make) floorplan
@@ -999,7 +1006,7 @@ l4-bump-sources:  l4-source ; $(l4_make) bump-sources
 l4-recip-paths:   l4-source ; $(l4_make) recip-paths
 
 l4-check-floorplan: l4-final
-	python3 scripts/check_floorplan $(L4_LAYOUT)/finish.def --chains $(L4_LAYOUT)/scan_chains.txt \
+	python3 scripts/check_floorplan $(L4_LAYOUT)/finish.def --chains $(L4_CHAINS) \
 		--settings flow/settings.tcl --settings $(L4_SETTINGS)
 
 # The derivative's SLVT bar comes from its own first timing-clean database,
@@ -1024,7 +1031,7 @@ l4-picture: l4-final flow/picture.py
 	@for png in $(L4_PICTURES); do test -s $$png || { echo "picture: $$png not written"; exit 1; }; done
 
 # Sign-off of the derivative, then its own checks
-l4-signoff: l4-final l4-views l4-bump-sources
+l4-signoff: l4-final l4-views l4-bump-sources l4-base
 	@mkdir -p $(L4_DIR)/signoff
 	status=0; \
 	signoff run $(L4_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
@@ -1044,10 +1051,32 @@ l4-checks: l4-final l4-views
 	$(MAKE) --no-print-directory l4-unit || status=1; \
 	$(MAKE) --no-print-directory l4-vt-census || status=1; \
 	$(MAKE) --no-print-directory l4-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory l4-spares || status=1; \
+	$(MAKE) --no-print-directory l4-spares-bad || status=1; \
 	exit $$status
+
+# Release 1.3's final layout of the derivative, rebuilt in a tree of its
+# release commit, is the frozen start of the outline and pins. The tree has
+# its own build folder, and the rebuilt DEF must match the hash of run R12.
+L4_BASE_COMMIT := a8068a9
+L4_BASE_SHA256 := be836eea742859f69d807092148728604328dc80fe66ee4e15f9df87c9b705cc
+L4_BASE_DIR    := $(BUILD)/l4_base
+L4_BASE_DEF    := $(L4_BASE_DIR)/finish.def
+
+.PHONY: l4-base
+l4-base: $(L4_BASE_DEF)
+
+$(L4_BASE_DEF):
+	rm -rf $(L4_BASE_DIR) && mkdir -p $(L4_BASE_DIR)/tree
+	git archive $(L4_BASE_COMMIT) | tar -x -C $(L4_BASE_DIR)/tree
+	env -u MAKEFLAGS -u MFLAGS $(MAKE) -C $(L4_BASE_DIR)/tree l4-final > $(L4_BASE_DIR)/build.log 2>&1 || \
+		{ tail -n 20 $(L4_BASE_DIR)/build.log; exit 1; }
+	echo "$(L4_BASE_SHA256)  $(L4_BASE_DIR)/tree/build/l4/layout/finish.def" | sha256sum --check
+	cp $(L4_BASE_DIR)/tree/build/l4/layout/finish.def $@
 
 l4-ci-signoff: l4-source
 	signoff run $(L4_SIGNOFF) --only lock,design,bench --out $(L4_DIR)/signoff_ci
 
-# Unit benches of the derivative at four lanes
+# Unit benches of the derivative at four lanes, and its spare report
 include l4/checks.mk
+include l4/spares.mk

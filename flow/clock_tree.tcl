@@ -62,6 +62,27 @@ foreach {iterm net} $sram_clocks {
         $clock_pin connect [[$leaf findITerm A] getNet]
     }
 }
+
+# Spare clock gates and flip-flops were left free for the tree builder,
+# which sizes gates by load. They go back to the cells of their module and
+# are kept from here on.
+if {$spare_modules} {
+    set restored 0
+    foreach entry $spare_mix {
+        lassign $entry kind master count
+        if {$kind ni {flop icg}} continue
+        set cell [[ord::get_db] findMaster $master]
+        foreach inst [$block getInsts] {
+            if {![regexp "^spare_\\d+_${kind}_\\d+\$" [$inst getName]]} continue
+            if {[$inst getMaster] ne $cell} {
+                $inst swapMaster $cell
+                incr restored
+            }
+            $inst setDoNotTouch 1
+        }
+    }
+    puts "Spares: $restored clock gates and flip-flops taken back to their cells"
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -102,11 +123,25 @@ for {set count 0} {$count < $balance_limit} {incr count} {
 # crossing_lead, each clk register of the crossing that arrives more than
 # that ahead of the crossing's mean gets a buffer ahead of its clock pin, so
 # that the crossing registers stay within the tree's skew.
+#
+# A buffer adds about 40 ps. A register below a register-group gate is left
+# as it is, since a buffer would take it that far from the rest of its group,
+# whose skew the tree bounds.
 if {$crossing_lead > 0} {
+    set grouped [dict create]
+    dict for {gate cells} [clock_gates] {
+        set registers [dict get [gate_sinks $cells] registers]
+        if {[llength $registers] <= $gate_group_limit} {
+            foreach pin $registers {
+                dict set grouped [get_full_name $pin] 1
+            }
+        }
+    }
     set mean [mean_arrival $flops [dict get $crossing clk] $setup_corner]
     set delayed 0
     foreach name [dict get $crossing clk] {
         set pin [get_pins -of_objects [dict get $flops $name] -filter "is_register_clock == 1"]
+        if {[dict exists $grouped [get_full_name $pin]]} continue
         set late [lindex [pin_arrival $pin $setup_corner] 1]
         if {$mean - $late > $crossing_lead} {
             insert_buffer -buffer_cell $balance_buffer -load_pins $pin \
@@ -119,6 +154,18 @@ if {$crossing_lead > 0} {
         detailed_placement
         estimate_parasitics -placement
     }
+}
+
+# ----------------------------------------------------------------------------
+# Scan order by clock leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by place before the tree existed, and over half
+# of their links joined two leaves of the tree, which cost most of the hold
+# buffers in shift mode. Where a settings file sets scan_leaf_order, each
+# chain is regrouped by leaf.
+if {$scan_leaf_order} {
+    source [file dirname [info script]]/scan_order.tcl
 }
 
 # ----------------------------------------------------------------------------

@@ -78,6 +78,11 @@ if {$lane_regions} {
 
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Spare modules join after global placement
+if {$spare_modules} {
+    source [file dirname [info script]]/spares.tcl
+}
+
 foreach region $regions {
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group

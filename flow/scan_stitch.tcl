@@ -90,10 +90,25 @@ proc chains {flops count} {
     set result {}
     for {set chain 0} {$chain < $count} {incr chain} {
         set column [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-        set half   [expr {[llength $column] / 2}]
-        set west   [lrange $column 0 [expr {$half - 1}]]
-        set east   [lrange $column $half end]
-        lappend result [concat [snake $west 1] [snake $east 0]]
+
+        # Spare flip-flops lead their column's chain from the north edge
+        # down, one spare module to the next. Each link then joins two
+        # registers behind like spare gates, which need no hold padding,
+        # where a spare between functional neighbours took a few buffers
+        # on both of its links.
+        set spares {}
+        set functional {}
+        foreach flop $column {
+            if {[string match spare_* [[lindex $flop 0] getName]]} {
+                lappend spares $flop
+            } else {
+                lappend functional $flop
+            }
+        }
+        set half   [expr {[llength $functional] / 2}]
+        set west   [lrange $functional 0 [expr {$half - 1}]]
+        set east   [lrange $functional $half end]
+        lappend result [concat [snake $spares 1] [snake $west 1] [snake $east 0]]
     }
     return $result
 }

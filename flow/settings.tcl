@@ -89,6 +89,9 @@ set scan_chains_core  7
 set scan_chains_lite  1
 set scan_band         5.4
 
+# A derivative may regroup each chain by clock leaf once the tree is built
+set scan_leaf_order   0
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -103,6 +106,10 @@ set tie_low           {TIELOx1_ASAP7_75t_R L}
 set tap_cell          TAPCELL_ASAP7_75t_R
 set tap_distance      25
 set setup_margin      0
+
+# Spare modules, placed after global placement on a grid over the north
+# strip and the lane columns. The block has none.
+set spare_modules     0
 
 # Hold repair before routing keeps 4 ps over the uncertainty. The ECO on
 # the routed database repairs what extraction then finds. The delay cells

@@ -25,6 +25,11 @@ set core_height       159.030
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The location order of the chains crossed leaves of the tree on 14,189 of
+# 24,630 links in run R12, and scan links took 1,490 of its 2,996 hold
+# buffers. Regrouped by leaf, a chain crosses about 2,000 times in all.
+set scan_leaf_order   1
+
 # Setup repair after the tree found no setup miss on the first pass, and its
 # own hold padding then took 3,257 buffers and stopped at its buffer cap
 # with 1,121 ends still missing hold, which took 1,041 more. Hold repaired
@@ -44,3 +49,35 @@ set crossing_lead     8
 # Hold repair reached 8.10 ps at FF, and the incremental route took it to
 # 7.98 ps, under the 8 ps that the stage holds. Repair aims 1 ps further.
 set eco_hold_margin   9
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Modules of 24 cells for metal-only changes: nine by three over the north
+# strip and five in each lane column keep every site within 30 um of a
+# module, measured in x plus y. The two nearest the AXI4-Lite registers take
+# lite_clk. Each entry is the cell's kind, master and count.
+set spare_modules      1
+set spare_strip_grid   {9 3}
+set spare_column_rows  5
+set spare_lite_modules 2
+set spare_mix {
+    {inv   INVx1_ASAP7_75t_R   4}
+    {buf   BUFx2_ASAP7_75t_R   2}
+    {nand2 NAND2x1_ASAP7_75t_R 2}
+    {nor2  NOR2x1_ASAP7_75t_R  2}
+    {and2  AND2x2_ASAP7_75t_R  1}
+    {or2   OR2x2_ASAP7_75t_R   1}
+    {aoi21 AOI21x1_ASAP7_75t_R 2}
+    {oai21 OAI21x1_ASAP7_75t_R 2}
+    {ao21  AO21x1_ASAP7_75t_R  1}
+    {oa211 OA211x2_ASAP7_75t_R 1}
+    {ao22  AO22x1_ASAP7_75t_R  2}
+    {xor2  XOR2x1_ASAP7_75t_R  1}
+    {flop  SDFHx1_ASAP7_75t_R  2}
+    {icg   ICGx1_ASAP7_75t_R   1}
+}
+
+# Tie pairs of the revision field, by bit and by high or low
+set revision_tie_name  {u_csr.u_revision.g_bit[%d].u_%s}

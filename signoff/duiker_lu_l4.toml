@@ -1,4 +1,4 @@
-# Duiker-LU release 1.3 sign-off configuration: the four-lane derivative
+# Duiker-LU release 1.4 sign-off configuration: the four-lane derivative
 
 include = "signoff/duiker_lu_l4.limits.toml"
 name    = "duiker_lu_l4"
@@ -13,6 +13,14 @@ related_clocks = [["clk", "lite_clk"]]
 synth = "build/l4/synth/duiker_lu_l4.v"
 def   = "build/l4/layout/finish.def"
 gds   = "build/l4/views/duiker_lu_l4.gds"
+
+# Release 1.4 is the spare-cell base of release 1.3's macro: die, core,
+# pin shapes and pin order stay those of release 1.3's final layout, which
+# make rebuilds from its release commit.
+[frozen]
+start  = "build/l4_base/finish.def"
+keep   = ["pins", "outline"]
+reason = "a chip that has placed release 1.3's macro sees the same footprint"
 
 # Modes
 [[mode]]
