@@ -99,6 +99,9 @@ $(STAMPS)/global_place: flow/lane_groups.py flow/spares.tcl
 
 $(LAYOUT_DIR)/scan_stitch.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/scan_stitch.odb ;
 
+# A frozen footprint's pins (l4/pins.tcl) are read by the floorplan.
+$(STAMPS)/floorplan: $(wildcard l4/pins.tcl)
+
 # The tree stage may regroup the chains by clock leaf (flow/scan_order.tcl).
 $(STAMPS)/clock_tree: flow/scan_order.tcl
 $(LAYOUT_DIR)/scan_chains_leaf.txt: $(LAYOUT_DIR)/clock_tree.odb ;
@@ -360,6 +363,11 @@ clean:
 # ----------------------------------------------------------------------------
 
 CELL_MODELS  := $(PLATFORM_DIR)/verilog/stdcell
+
+# Cell models that RTL simulation needs: the clock gate, whose model takes
+# its primitives from the INVBUF file, and the derivative's tie cells
+RTL_CELL_MODELS := $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                   $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SCAN_DIR     := $(BUILD)/scan
 SCAN_NETLIST ?= $(LAYOUT_DIR)/finish.v
 SCAN_CHAINS  ?= $(LAYOUT_DIR)/scan_chains.txt
@@ -379,7 +387,7 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py $(SCAN_TB) tb/f
 # gate's cell model takes its primitives from the INVBUF file.
 xcheck: $(RTL) $(XCHECK_TB) tb/fakeram_256x128.v
 	@mkdir -p $(XCHECK_DIR)
-	printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	printf '%s\n' $(RTL_CELL_MODELS) \
 		tb/fakeram_256x128.v $(RTL) $(XCHECK_TB) > $(XCHECK_DIR)/files.f
 	$(call sim_run,$(XCHECK_DIR)/files.f,xcheck_tb,1) > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
 		grep -v 'after reset' $(XCHECK_DIR)/sim.log | grep '^XCHECK\|ERROR'; \
@@ -399,7 +407,7 @@ BENCH_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 
 tables: $(RTL) $(BENCH_FILES)
 	@mkdir -p $(TABLES_DIR)
-	printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	printf '%s\n' $(RTL_CELL_MODELS) \
 		$(RTL) $(BENCH_FILES) > $(TABLES_DIR)/files.f
 	@status=0; \
 	for run in $(TABLE_RUNS); do \
@@ -427,7 +435,7 @@ PORT_BENCH   := tb/fakeram_256x128.v tb/duiker_lu_tb.sv tb/duiker_lu_port_checks
 
 port-checks: $(RTL) $(PORT_BENCH)
 	@mkdir -p $(PORT_DIR)
-	printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	printf '%s\n' $(RTL_CELL_MODELS) \
 		$(RTL) $(PORT_BENCH) > $(PORT_DIR)/files.f
 	@status=0; \
 	for run in $(PORT_RUNS); do \
@@ -910,7 +918,7 @@ factor_three8       := +test=shared +order=8 +count=8 +lanes=3 +first=0 +last=20
 
 $(FACTOR_DIR)/files.f: $(ECO_SRC)/design.json tests/factor/factor_time_tb.sv
 	@mkdir -p $(@D)
-	{ printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	{ printf '%s\n' $(RTL_CELL_MODELS); \
 	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json; \
 	  printf '%s\n' $(ECO_SRC)/tb/fakeram_256x128.v tests/factor/factor_time_tb.sv; } > $@
 
@@ -1063,8 +1071,12 @@ L4_BASE_SHA256 := be836eea742859f69d807092148728604328dc80fe66ee4e15f9df87c9b705
 L4_BASE_DIR    := $(BUILD)/l4_base
 L4_BASE_DEF    := $(L4_BASE_DIR)/finish.def
 
-.PHONY: l4-base
+.PHONY: l4-base l4-pins
 l4-base: $(L4_BASE_DEF)
+
+# The derivative's pin places, written from release 1.3's final DEF
+l4-pins: $(L4_BASE_DEF)
+	python3 l4/pins.py $< --origin "release 1.3's final DEF of the derivative (commit $(L4_BASE_COMMIT), run R12, sha256 $(shell echo $(L4_BASE_SHA256) | cut -c1-8))" > l4/pins.tcl
 
 $(L4_BASE_DEF):
 	rm -rf $(L4_BASE_DIR) && mkdir -p $(L4_BASE_DIR)/tree

@@ -154,10 +154,16 @@ set north_pins   [lmap port [get_ports {cfg_* clk lite_clk rst_n lite_rst_n scan
 set_io_pin_constraint -pin_names $west_pins  -region [format "left:%.3f-%.3f"  $strip_bottom $strip_top]
 set_io_pin_constraint -pin_names $east_pins  -region [format "right:%.3f-%.3f" $strip_bottom $strip_top]
 set_io_pin_constraint -pin_names $north_pins -region "top:*"
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance $pin_spacing \
-    -exclude bottom:* \
-    -exclude [format "left:0-%.3f"  $strip_bottom] \
-    -exclude [format "right:0-%.3f" $strip_bottom]
+
+# A base whose footprint is frozen takes its pins from a released layout
+if {$pin_file ne ""} {
+    source $pin_file
+} else {
+    place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance $pin_spacing \
+        -exclude bottom:* \
+        -exclude [format "left:0-%.3f"  $strip_bottom] \
+        -exclude [format "right:0-%.3f" $strip_bottom]
+}
 
 report_design_area
 save_stage floorplan

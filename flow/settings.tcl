@@ -56,6 +56,10 @@ set pin_layer_h       M4
 set pin_layer_v       M5
 set pin_spacing       0.192
 
+# A file of place_pin commands that replaces the pin placer, for a
+# derivative that keeps a released footprint
+set pin_file          ""
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------

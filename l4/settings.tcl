@@ -21,6 +21,10 @@ set plan_core         {318.0 159.0}
 set core_width        318.168
 set core_height       159.030
 
+# From release 1.4 the pins stand where release 1.3's final layout has
+# them, since the pin placer moved 287 of the 405 with the new netlist.
+set pin_file          l4/pins.tcl
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
