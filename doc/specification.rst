@@ -1284,7 +1284,7 @@ the base and is set by ``L4_REVISION`` for a metal-only change. The report
 also gives, for each spare type, the largest distance from the centre of
 any site of any row to the centre of the nearest spare cell of that type,
 measured in x plus y and computed exactly over every site. It fails when
-one is above ``L4_SPARE_BOUND``, 30 um by default. The module table, the
+one is above ``L4_SPARE_BOUND``, 33 um by default (Section 17.2). The module table, the
 cell count and area by type, the share of the cells without fill, tap and
 decap, and the tie pairs with the distance between the two ties of each are
 printed, and a JSON summary is written to ``reports/spares.json``. ``make
@@ -1582,16 +1582,32 @@ like a route. The north strip, 318.168 by 72.9 um above the SRAM keep-outs,
 takes nine columns by three rows at a pitch of 35.35 by 24.3 um, which puts
 a site at most 17.7 + 12.2 = 29.8 um from a module. Each lane column, 41.782
 by 85.9 um between two keep-outs, takes one column of five modules at a pitch
-of 17.2 um, at most 20.9 + 8.6 = 29.5 um from a site. The 47 modules hold
-1,175 cells and 140.5 um², 0.28 points of the core. ``make l4-spares``
-reports the modules, checks that every spare is unused and gives the largest
-distance from a site to a spare of each type. Unused is defined by type: a
-logic gate has every input on its tie and no load, a flip-flop has its D on
-the tie and its output only on the next scan input or a ``scan_out`` port,
-and a clock gate has its enable on the tie and only its own module's
-flip-flops below it.
+of 17.2 um, at most 20.9 + 8.6 = 29.5 um from a site. A module's cells spread
+over about 5 by 1 um around its place, so a spare of each type lies within
+33 um of every site, which is the spare report's bound (Section 14). The 47
+modules hold 1,175 cells and 140.5 um², 0.28 points of the core.
 
-17.3  Metal-Only Changes
+17.3  Scan Chains and Pins
+--------------------------
+
+The spare flip-flops lead the chain of their column, from the north edge
+down, so that each of their links joins two spare flip-flops behind like
+gates. Once the clock tree is built, each chain is regrouped by clock leaf
+(``flow/scan_order.tcl``). A chain keeps its flip-flops, so the lengths stay
+balanced, and the flip-flops of one leaf follow each other in their location
+order, the leaves in the order of their mean place along the location chain.
+Ordered by location only, over half of the links joined two leaves of the
+tree, and scan links took half of the hold buffers, since two leaves differ
+by up to the tree's skew in shift mode. On the base, regrouping takes the
+links that join two leaves from 14,325 to 1,765 of 24,716, and the hold
+buffers of the tree stage fell from 2,293, in a pass with spares and
+chains in location order, to 1,134.
+
+The pin placer moved 287 of the 405 pins with the new netlist, so the
+derivative's floorplan places every pin where release 1.3's final DEF has
+it, from ``l4/pins.tcl``, which ``l4/pins.py`` writes from that DEF.
+
+17.4  Metal-Only Changes
 ------------------------
 
 A metal-only change on this base keeps every cell of the base layers in its

@@ -31,7 +31,7 @@ set pin_file          l4/pins.tcl
 
 # The location order of the chains crossed leaves of the tree on 14,189 of
 # 24,630 links in run R12, and scan links took 1,490 of its 2,996 hold
-# buffers. Regrouped by leaf, a chain crosses about 2,000 times in all.
+# buffers. Regrouped by leaf, the chains of the spare base cross 1,765 times.
 set scan_leaf_order   1
 
 # Setup repair after the tree found no setup miss on the first pass, and its
