@@ -65,3 +65,42 @@ l4-unit-bad: l4-source $(UNIT_DIR)/recip_vectors.hex
 	$(call l4_unit_bad,egress_grant,egress); \
 	$(call l4_unit_bad,dealer,ingress); \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Lane choice on copies with a changed dealer
+# ----------------------------------------------------------------------------
+
+# The config run of the top-level bench holds the lane choice checks. Each
+# copy of the derivative's RTL changes one line of the dealer, and its config
+# run must end in BENCH FAIL with a lane choice error: a dealer that ignores
+# the ranks, one that prefers the lane with the most work, and one that takes
+# only lanes with both banks free. The target passes only when every copy
+# fails so, and a change that no longer matches the RTL fails it too.
+L4_DEAL_DIR := $(L4_DIR)/deal_bad
+
+l4_deal_ranks_ignored := s/^( *ahead_q\[pair_index\(first, second\)\] <= )\(rank_q\[first\] <= rank_q\[second\]\);/\11'b1;/
+l4_deal_most_work     := s/^( *ahead_q\[pair_index\(first, second\)\] <= \(rank_q\[first\] )<=( rank_q\[second\]\);)/\1>=\2/
+l4_deal_both_free     := s/^( *eligible\[lane\] = \(free_banks_q\[lane\] )!= 2'd0(\) && enable_effective\[lane\];)/\1== 2'd2\2/
+
+# $(call l4_deal_bad,NAME) runs the config run on a copy changed by l4_deal_NAME
+l4_deal_bad = dir=$(L4_DEAL_DIR)/$(1); rm -rf $$dir && mkdir -p $$dir && cp -r $(L4_SRC)/rtl $$dir/; \
+	sed -E -i "$(l4_deal_$(1))" $$dir/rtl/lu_ingress.sv; \
+	if cmp -s $(L4_SRC)/rtl/lu_ingress.sv $$dir/rtl/lu_ingress.sv; then shown="NOT CHANGED"; code=none; status=1; \
+	else \
+		{ printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+		  printf '%s\n' $(L4_RTL) | sed "s|^$(L4_SRC)/rtl/|$$dir/rtl/|"; \
+		  printf '%s\n' $(L4_SRC)/tb/fakeram_256x128.v $(L4_SRC)/tb/duiker_lu_tb.sv; } > $$dir/files.f; \
+		$(call sim_run,$$dir/files.f,duiker_lu_tb,1) +test=config +seed=1 > $$dir/config.log 2>&1; code=$$?; \
+		if [ $$code -ne 0 ] && grep -q '^BENCH FAIL' $$dir/config.log && grep -q '^ERROR .*: lane choice' $$dir/config.log; \
+		then shown=caught; else shown="NOT CAUGHT"; status=1; fi; \
+	fi; \
+	printf '%-16s %s, exit %s\n' $(1) "$$shown" $$code; \
+	grep -m 1 '^ERROR .*: lane choice' $$dir/config.log 2>/dev/null | cut -c 1-160 | sed 's/^/    /'
+
+.PHONY: l4-deal-bad
+l4-deal-bad: l4-source
+	@status=0; \
+	$(call l4_deal_bad,ranks_ignored); \
+	$(call l4_deal_bad,most_work); \
+	$(call l4_deal_bad,both_free); \
+	exit $$status
