@@ -202,11 +202,8 @@ determine the timing.
   is S(n) of the Duiker-LU Specification, Section 5, or min(S(n), slot_limit)
   when CONTROL.slot_limit is nonzero. The element values, the flags and the
   number of filled slots do not change it.
-* A matrix that finds no open bank opens one in the enabled lane with a free
-  bank whose remaining factoring work is smallest, with ties to the lowest
-  lane. The remaining work is the block's own estimate, so the lane choice is
-  free as seen at the ports within these conditions, and the lane is reported
-  in the status beat.
+* A matrix that finds no open bank opens one in the lane that Section 4.1
+  gives, and the lane is reported in the status beat.
 * A matrix joins the open bank when it has the bank's order and the bank has a
   free slot. A bank closes at the conditions of the Duiker-LU Specification,
   Section 6.1, and at the idle timeout of Section 5 below.
@@ -224,6 +221,46 @@ determine the timing.
 The sustained throughput bounds are those of the Duiker-LU Specification,
 Section 6.5. The measured latency by order is part of the hand-off and is
 listed in the Duiker-LU Integration Notes, Section 6.
+
+4.1  Lane Choice
+----------------
+
+A matrix that arrives with no bank open opens a bank in one of the enabled
+lanes that have a free bank. A bank is free from the end of its drain until a
+bank opens in it, so a lane can have a free bank while its other bank is
+factoring or draining. A bank opens at the edge at which the ingress takes the
+matrix's first beat from its skid buffer, the event that MATRICES_IN counts.
+
+A lane holds work while a bank in it is closed and waiting to be factored or
+is being factored. Banks that are done or draining are not work, so a lane
+whose only results wait for the egress, or for ``out_tready``, holds none and
+is treated as idle although its STATUS busy bit is set. The lane that takes
+the bank is given below for each mix of the lanes that can take it.
+
+===================================  ===============================================
+Enabled lanes with a free bank       Lane that takes the bank
+===================================  ===============================================
+None holds work                      the lowest-numbered of them
+Some hold work, some hold none       the lowest-numbered of those that hold none,
+                                     whatever the numbers of the working lanes
+All hold work                        free, one of them
+===================================  ===============================================
+
+A lane holds work from the close of a bank in it, because no bank opens until
+every lane's rank includes the close (Section 3.1). When that bank's
+factoring ends and the lane has no other work, the lane still counts as
+working for a bank that opens at or before the fifth clk edge after the edge
+at which it marks the bank done (Section 5), and as idle for a bank that
+opens at the sixth edge or later.
+
+The block ranks each lane by its own estimate of the factoring cycles left,
+which counts F(n, S(n)) and a few cycles more for each bank whatever its slot
+capacity, and takes the lowest rank with ties to the lowest lane. The
+estimate does not follow the exact factor time, so the choice among working
+lanes is free as seen at the ports. The estimate also runs out early when a
+lane waits at the shared reciprocal. For a bank whose lane waited w cycles
+there, the choice between that lane and the lanes that hold no work is free
+in the last 4w cycles before the bank is done.
 
 5  Registers
 ============
@@ -521,7 +558,11 @@ order is free as stated.
 +--------------------------------+----------------------------------------------------------+
 | A first beat as a bank closes  | no bank opens until every lane's rank includes the       |
 |                                | closed bank, and the matrix then goes to the lane chosen |
-|                                | by the rule of Section 4                                 |
+|                                | by the rule of Section 4.1                               |
++--------------------------------+----------------------------------------------------------+
+| A first beat with several      | the lane given by Section 4.1, which is free only among  |
+| enabled lanes that have a free | lanes that all hold work, or against a lane that has     |
+| bank                           | waited at the reciprocal, near the end of its bank       |
 +--------------------------------+----------------------------------------------------------+
 | The reciprocal requested by    | served one a cycle in round-robin order, each lane       |
 | several lanes at once          | receiving its responses in its own request order, so the |
