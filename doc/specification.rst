@@ -1443,7 +1443,36 @@ lane in turn, steered by lane_enable, with two NaNs in column 0 of which the
 later has the larger payload, so the earlier row must stay the pivot. The
 reciprocal, egress and dealer unit benches run at four lanes on the
 derivative's copy (``make l4-unit``), and ``make l4-unit-bad`` holds four
-copies that leave lane 3 out to failing runs. The three figures of the bench and their bounds are given below.
+copies that leave lane 3 out to failing runs.
+
+The config run also checks the lane choice of the Duiker-LU Interface,
+Section 4.1. A 4x4 is sent while one lane factors an 8x8 in a bank of one
+slot and an idle lane is enabled beside it. With lane 0 working and every
+lane enabled it must go to lane 1, with lane 3 working and lane 2 enabled to
+lane 2, and with lane 1 working and lane 3 enabled to lane 3. It is sent once
+more while lane 0 only holds an 8x8 result behind a low ``out_tready`` and
+lane 2 is enabled and idle, and must then go to lane 0. The STATUS busy bits
+show the lane that took it, and its status beat names it. ``make
+l4-deal-bad`` runs the config run on three copies of the dealer, one that
+ignores the ranks, one that prefers the lane with the most work and one that
+takes only lanes with both banks free, and passes only when each copy fails a
+lane choice check. The reset run checks the counters across ``lite_rst_n``
+while a 12x12 factors, where the bench of release 1.2 takes a 32x32.
+
+The stimulus changes at the falling edge of clk, where the clock gates'
+latches already take a time step of the simulator, so a cycle takes two time
+steps instead of the three of a quarter-period skew. With the shorter
+``lite_rst_n`` check, the 12 runs execute 21% fewer instructions than the
+bench of release 1.3 (104.5 against 132.4 billion), and every run gives the
+same results and figures apart from the added lane choice checks. In three
+sign-off bench checks on a loaded machine, each run beside one of the bench
+of release 1.3, the processor time of the 12 runs fell from between 55 and
+58 s to between 44 and 49 s, so it still exceeds the bench's budget of 40 s
+there. Most of the
+remaining cycles are lone banks factoring for the exact checks of latency
+and FACTOR_CYCLES, which cannot overlap without changing those checks.
+
+The three figures of the bench and their bounds are given below.
 
 ======================  ==========  ===========
 Figure                  Bound       Derivative
