@@ -352,7 +352,7 @@ eco-ci-signoff: eco-source
 # groups with mutants, and the flow to scan stitching with the checks that
 # read it. The derivative adds its lock, design and bench groups, port
 # checks, four-state check and unit benches.
-ci: ci-signoff early lec check-floorplan ci-flow eco-ci-signoff l4-ci-signoff unit eco-unit l4-unit l4-unit-bad \
+ci: ci-signoff early lec check-floorplan ci-flow eco-ci-signoff l4-ci-signoff unit eco-unit l4-unit l4-unit-bad l4-deal-bad \
     mutant-checks xcheck l4-xcheck port-checks l4-port-checks
 
 clean:
