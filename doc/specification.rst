@@ -1619,10 +1619,13 @@ modules hold 1,175 cells and 140.5 um², 0.28 points of the core.
 17.3  Scan Chains and Pins
 --------------------------
 
-The spare flip-flops lead the chain of their column, from the north edge
-down, so that each of their links joins two spare flip-flops behind like
-gates. Once the clock tree is built, each chain is regrouped by clock leaf
-(``flow/scan_order.tcl``). A chain keeps its flip-flops, so the lengths stay
+The spare flip-flops of a column are stitched one after another, so that
+each of their links joins two spare flip-flops behind like gates. Once the
+clock tree is built, each chain is regrouped by clock leaf
+(``flow/scan_order.tcl``), and its spare flip-flops close it, so that none
+drives the scan input of a functional register. With the spares at the
+head of the chains, the equivalence proof of the final netlist left the
+eight spares that drove a functional register's scan input undecided. A chain keeps its flip-flops, so the lengths stay
 balanced, and the flip-flops of one leaf follow each other in their location
 order, the leaves in the order of their mean place along the location chain.
 Ordered by location only, over half of the links joined two leaves of the

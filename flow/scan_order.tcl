@@ -13,23 +13,21 @@
 
 set block [ord::get_db_block]
 
-# scan_forward NET: the scan_out port on NET, or the input of the buffer or
-# inverter on NET that leads to one, as {bterm PORT} or {iterm PIN}
-proc scan_forward {net} {
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-            return [list bterm $bterm]
-        }
-    }
+# port_pin PORT: the pin that takes a chain's last output to a scan_out
+# port, the input of the port's own buffer or else the port itself. Buffers
+# further up may also drive the last flip-flop's functional loads, so they
+# stay where they are.
+proc port_pin {port} {
+    set net [$port getNet]
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
-            set output [[[$iterm getInst] findITerm Y] getNet]
-            if {$output ne "NULL" && [llength [scan_forward $output]]} {
-                return [list iterm $iterm]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[regexp {^BUF} [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
+                return [$driver findITerm A]
             }
         }
     }
-    return {}
+    return $port
 }
 
 # Chains as the stitch wrote them
@@ -76,29 +74,43 @@ foreach chain $chains {
         lappend order {*}[lindex $group 1]
     }
 
-    # The chain's input net and the pin that leads from its last QN towards
-    # scan_out stay; every SI is taken to its new predecessor's QN net.
-    set head  [[[lindex $members 0] findITerm SI] getNet]
-    set tail  [scan_forward [[[lindex $members end] findITerm QN] getNet]]
-    if {![llength $tail]} {
-        error "scan order: chain $index has no path from its last flip-flop to scan_out"
+    # Spare flip-flops close the chain, so that none drives the scan input
+    # of a functional register. The equivalence proof of the final netlist
+    # left the eight spares that did so undecided.
+    set spares {}
+    set functional {}
+    foreach inst $order {
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares $inst
+        } else {
+            lappend functional $inst
+        }
     }
+    set order [concat $functional $spares]
+
+    # The chain's input net stays. Every SI is taken to its new
+    # predecessor's QN net, and the port's pin to the last QN net.
+    set head [[[lindex $members 0] findITerm SI] getNet]
+    set tail [port_pin [$block findBTerm "scan_out\[$index\]"]]
     set net $head
     set previous ""
     foreach inst $order {
         set si [$inst findITerm SI]
         if {[$si getNet] ne $net} {
             lappend orphans [[$si getNet] getName]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
             $si disconnect
             $si connect $net
+            $inst setDoNotTouch $kept
             incr moved
         }
         set net [[$inst findITerm QN] getNet]
     }
-    lassign $tail kind pin
-    if {[$pin getNet] ne $net} {
-        $pin disconnect
-        $pin connect $net
+    if {[$tail getNet] ne $net} {
+        lappend orphans [[$tail getNet] getName]
+        $tail disconnect
+        $tail connect $net
     }
 
     puts $record "chain $index $clock [llength $order]"

@@ -168,8 +168,31 @@ puts $handle "clock gates: $gate_count, [llength $gate_cells] cells with their c
 # report_checks at the enable pins, in every scene of both modes. An enable
 # without a check in some scene fails.
 set enables [get_pins -of_objects $gate_cells -filter "lib_pin_name == ENA"]
+
+# A spare clock gate's enable is held by its module's tie and has no check
+# until a metal-only change wires it to a load enable. Any other tied enable
+# is a fault.
+set timed {}
+set tied 0
+foreach pin $enables {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        lappend timed $pin
+        continue
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match TIE* [get_property [get_property $cell liberty_cell] name]]} {
+        lappend timed $pin
+    } elseif {[string match spare_* [get_full_name $pin]]} {
+        incr tied
+    } else {
+        lappend faults "gate enable [get_full_name $pin] is tied to [get_full_name $cell]"
+    }
+}
+set enables $timed
 set enable_names [lmap pin $enables { get_full_name $pin }]
 puts $handle ""
+puts $handle "Spare clock gates with the enable on their tie, not timed: $tied"
 puts $handle [format "%-10s %-6s %-6s %6s %9s  %s" mode corner check gates worst pin]
 foreach scene [get_scenes] {
     set scene_name [get_name $scene]
