@@ -32,15 +32,15 @@ duiker_lu_eco,wire_length_um,664240
 duiker_lu_l4,bench_lane_cycles_32,12117
 duiker_lu_l4,bench_lane_cycles_8x8,1689
 duiker_lu_l4,bench_mixed_group_cycles,6322
-duiker_lu_l4,cell_area_um2,16770.3
+duiker_lu_l4,cell_area_um2,16842.1
 duiker_lu_l4,core_area_um2,50598.3
 duiker_lu_l4,die_area_um2,52678.4
 duiker_lu_l4,excepted_endpoints,0
 duiker_lu_l4,exceptions,1
-duiker_lu_l4,hold_slack_ns,0.005208
+duiker_lu_l4,hold_slack_ns,0.005438
 duiker_lu_l4,period_ns,1.111
-duiker_lu_l4,power_mw,56.7468
-duiker_lu_l4,setup_slack_ns,0.038771
-duiker_lu_l4,synth_cells,83606
-duiker_lu_l4,timed_endpoints,128763
-duiker_lu_l4,wire_length_um,878476
+duiker_lu_l4,power_mw,57.5585
+duiker_lu_l4,setup_slack_ns,0.036504
+duiker_lu_l4,synth_cells,84064
+duiker_lu_l4,timed_endpoints,128845
+duiker_lu_l4,wire_length_um,948241
