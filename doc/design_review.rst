@@ -499,7 +499,77 @@ run R11 its closure and run R12 the release run of release 1.3.
 |       |          |                              |                              |                            | ends.                      |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 
-8  Finding Not Taken
+8  Review of Release 1.4
+========================
+
+Release 1.4 lays out the four-lane derivative again as a base for
+metal-only changes, with spare modules and a revision field of tie pairs
+(Duiker-LU Specification, Section 17). The plan had one review pass before
+work, which read the plan, the sign-off command's notes on ECOs and spares
+and the derivative's run records. Its findings and the plan's fixes are
+listed below with the test or run that covers each. Run R13 is the base's
+first passes; the release run has not been made, since the base's sign-off
+is open on the constraint check of the ``scan_out`` ports.
+
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| ID    | Severity | Failing case                 | Fix                          | Covered by                 | Result                     |
++=======+==========+==============================+==============================+============================+============================+
+| R14-1 | serious  | A spare flip-flop started by | A spare flip-flop is started | Trial metal-only change on | Not yet done on the base   |
+|       |          | tying its clock gate's       | by wiring its gate's enable  | a scratch copy of the base | of R13. The metal-only     |
+|       |          | enable high is untimed in    | to the fix's load enable, or | (not released): frozen     | stage and its trial change |
+|       |          | the flow, since such a gate  | by moving its clock pin to   | with base_layers, slack in | are written, and their     |
+|       |          | passes no rising edge there, | the gate's input net, never  | both modes at SS and FF,   | state is in run record     |
+|       |          | and a hold miss found at     | by a tie. The trial starts   | routing and DRC            | R13.                       |
+|       |          | sign-off cannot be repaired  | one on each clock that way.  |                            |                            |
+|       |          | in metal.                    |                              |                            |                            |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R14-2 | minor    | A spare report that wants    | Unused is defined by type:   | ``make l4-spares`` on the  | On the base of R13 every   |
+|       |          | every input tied and every   | gate, flip-flop and clock    | base and ``make            | one of the 1,175 spares is |
+|       |          | output open fails on about   | gate each have their own     | l4-spares-bad`` (six       | unused by the rule of its  |
+|       |          | 120 spare flip-flops and     | rule.                        | copies)                    | type and the revision      |
+|       |          | clock gates of the base,     |                              |                            | reads 1. The six copies of |
+|       |          | whose scan and clock pins    |                              |                            | make l4-spares-bad (a      |
+|       |          | are connected by design.     |                              |                            | spare removed, a gate      |
+|       |          |                              |                              |                            | input, a gate output, a    |
+|       |          |                              |                              |                            | flip-flop D, a gate enable |
+|       |          |                              |                              |                            | and a revision tie moved)  |
+|       |          |                              |                              |                            | each fail with their own   |
+|       |          |                              |                              |                            | line.                      |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R14-3 | minor    | The tree builder reconnects  | Spare clock gates and        | Clock tree stage of the    | The tree stage of R13      |
+|       |          | the clock pin of every spare | flip-flops stay free until   | base, spare report         | builds the trees with      |
+|       |          | clock gate and stops on a    | the tree is built, then go   | (masters), the trial       | every spare clock gate and |
+|       |          | kept one, as the metal-only  | back to their cells and are  | metal-only change          | flip-flop free, then takes |
+|       |          | stage does on any kept spare | kept. The metal-only stage   |                            | 16 of them back to their   |
+|       |          | that it connects.            | clears dont_touch on each    |                            | x1 RVT cells and keeps     |
+|       |          |                              | spare before it connects it. |                            | them. The spare report     |
+|       |          |                              |                              |                            | finds all 1,175 spares on  |
+|       |          |                              |                              |                            | their recorded cells.      |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R14-4 | minor    | The planned mix names a      | AO22 with an inverter stands | Spare report by type on    | The report lists 14 types  |
+|       |          | multiplexer, which the kit   | in for the multiplexer, and  | the base                   | and the tie, each of its   |
+|       |          | lacks, and the flow bars the | every spare is an x1 (BUFx2, |                            | recorded cell, 1,175 cells |
+|       |          | smallest sizes.              | OA211x2, AND2x2 and OR2x2 as |                            | and 140.5 um2, and every   |
+|       |          |                              | the smallest of their kind)  |                            | type within 33 um of every |
+|       |          |                              | RVT cell.                    |                            | site (28.97 to 31.97 um).  |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+| R14-5 | minor    | About 140 um2 of spares      | The split is given early,    | Floorplan check of the     | The first pass with spares |
+|       |          | leave about 0.1 point of     | and a pass over the bound is | base with the split of     | routed at 56.2%: spares    |
+|       |          | routed utilization under the | met at its cause.            | utilization in the run     | 0.28 points, with repair   |
+|       |          | 56% bound, and hold buffers  |                              | record                     | and hold buffers above     |
+|       |          | alone have moved it by 0.3   |                              |                            | R12's. Scan links took     |
+|       |          | points between runs.         |                              |                            | 1,895 of its 3,217 hold    |
+|       |          |                              |                              |                            | buffers, so each chain is  |
+|       |          |                              |                              |                            | regrouped by clock leaf    |
+|       |          |                              |                              |                            | once the tree is built.    |
+|       |          |                              |                              |                            | The base of R13 routes at  |
+|       |          |                              |                              |                            | 55.80%, with 1,401 hold    |
+|       |          |                              |                              |                            | buffers against R12's      |
+|       |          |                              |                              |                            | 3,002 (run record R13).    |
++-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
+
+
+9  Finding Not Taken
 ====================
 
 One finding was not taken. It held that choosing LANES to come nearest 52,000

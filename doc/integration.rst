@@ -549,8 +549,9 @@ against the port budgets in the views are 103.2 ps of setup at SS
 carries 13 ``VDD`` and 13 ``VSS`` straps on M9, and the grid and bump feed
 points follow Section 5 over the new outline.
 
-The spare-cell base of the derivative carries 47 spare modules for
-metal-only changes, 27 over the north strip and five in each lane column,
+The spare-cell base of release 1.4, which is not released yet (run R13),
+keeps this die, core and pins, and carries 47 spare modules
+for metal-only changes, 27 over the north strip and five in each lane column,
 each of 24 cells and a tie (1,175 cells, 140.5 um²). Two modules near the
 AXI4-Lite registers take ``lite_clk`` and the rest ``clk``, and their
 flip-flops sit on the scan chains of their clock. PARAMS[31:24] comes from

@@ -13,7 +13,7 @@ Duiker-LU run log
 Each row is one run of the flow that decided something. Slack is in ps at
 the slow corner (setup) and the fast corner (hold), in func mode, with ideal
 clocks before the clock tree and propagated clocks after it. Area is the
-standard-cell area without taps and fill. The slack of R04 to R06 and R08 to R12 is the
+standard-cell area without taps and fill. The slack of R04 to R06 and R08 to R13 is the
 sign-off command's, after extraction, and the earlier rows are the flow's. A
 dash means the stage did not produce that figure. Each run has a record of its own beside this file.
 
@@ -163,3 +163,14 @@ dash means the stage did not produce that figure. Each run has a record of its o
      - 0
      - 16,770
      - r12_release_1_3.rst
+   * - R13
+     - 4
+     - spare-cell base of the derivative, routed; sign-off of the recorded figures, constraint check failed
+     - 84,064
+     - +36.5
+     - 0
+     - +5.4
+     - 0
+     - not run
+     - 16,842
+     - r13_spare_base.rst

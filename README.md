@@ -43,6 +43,20 @@ integration notes for the top level are
 [doc/integration.rst](doc/integration.rst). The section
 [Four-lane derivative](#four-lane-derivative) below gives its figures.
 
+Release 1.4, a spare-cell base of the derivative for metal-only changes,
+is in progress and not released (specification, Section 17). `make
+l4-final` builds it: 47 spare modules of 24 cells and a tie over the north
+strip and the lane columns, a revision field of tie pairs, scan chains
+regrouped by clock leaf once the tree is built, and the die, core and pins
+of release 1.3, which `make l4-base` rebuilds from release 1.3's commit as
+the frozen start. Its first passes are run R13
+([runs/r13_spare_base.rst](runs/r13_spare_base.rst)): routed utilization
+55.80%, setup +36.5 ps and hold +5.4 ps at sign-off, the frozen pins and
+outline passed, and `make l4-spares` passed. Its sign-off is open on one
+item: the eight `scan_out` ports are unconstrained because each chain ends
+on a spare flip-flop, whose clock gate the timer leaves closed in both
+modes. No release run has been made for it.
+
 Release 1.2 (commit 0b87194, run R09) added two read-only counters,
 FACTOR_CYCLES and RECIP_WAITS, which tell how busy the lanes are and what
 the shared reciprocal costs when they meet at it, and a revision field in
@@ -133,9 +147,10 @@ cases in `tests/cases_l4/`), and its layout runs the block's flow in
 |---|---|
 | ![Placement of duiker_lu_l4](doc/l4_placement.png) | ![Routed layout of duiker_lu_l4](doc/l4_layout.png) |
 
-Both pictures are drawn from the closure database (run R11) by `make
-l4-picture`. The release run R12 rebuilt that database from the same
-layout inputs, with equal figures.
+Both pictures are drawn from the spare base of run R13 by `make
+l4-picture`, and [doc/l4_spares.png](doc/l4_spares.png) marks its spare
+modules and revision ties (`make l4-spare-picture`). The table below gives
+release 1.3's figures (run R12), and run R13 those of the spare base.
 
 Release 1.3 signs the derivative off in its release run R12
 ([runs/r12_release_1_3.rst](runs/r12_release_1_3.rst)): the sign-off of
@@ -151,9 +166,15 @@ was frozen, and its closure run R11
 ([runs/r11_l4_closure.rst](runs/r11_l4_closure.rst)). The figures below are
 R12's, and each equals R11's.
 
-The derivative's bench takes about 51 s for its 12 runs against the 40 s of
-its budget, and its lanes 1 and 2 get fewer exact lone-matrix checks than in
-release 1.2. Its mutant draw left survivors 9, 19, 23, 28, 99 and 110 in the
+The derivative's bench took about 51 s for its 12 runs in release 1.3
+against the 40 s of its budget. The bench of the spare base takes a fifth
+fewer simulator instructions and measured 44 to 49 s on a loaded machine,
+still over the budget, and 46 s in the sign-off command's bench check of
+`make l4-ci-signoff`. It
+checks which lane takes a bank when working and idle lanes are both
+enabled (interface, Section 4.1), and `make l4-deal-bad` shows that check
+failing on three copies of the dealer. Its lanes 1 and 2 get fewer exact
+lone-matrix checks than in release 1.2. Its mutant draw left survivors 9, 19, 23, 28, 99 and 110 in the
 release run. A check added after the release commit (commit d9f8918, NaN
 ties in the pivot search of every lane) catches survivor 28 and raises the
 share of all mutants to 90.0% in a mutant-only run. No output change was
@@ -199,14 +220,20 @@ equivalence proof of that netlist against the RTL, the early sign-off of the
 placed design and the floorplan check. For the derivative it adds the
 lock, design and bench checks of its configuration (`make l4-ci-signoff`),
 its port checks, four-state check and unit benches at four lanes (`make
-l4-unit`), and the copies that leave lane 3 out, which the unit benches
-must fail (`make l4-unit-bad`).
+l4-unit`), the copies that leave lane 3 out, which the unit benches
+must fail (`make l4-unit-bad`), and the dealer copies that its bench must
+fail (`make l4-deal-bad`).
 
 `make l4-final` and `make l4-views` build the derivative's routed database
 and views, `make l4-signoff` runs the sign-off command on
 `signoff/duiker_lu_l4.toml` and then the project's own checks of the
 derivative (`make l4-checks`), and `make l4-recip-paths` reports the
-reciprocal's request and return paths by lane.
+reciprocal's request and return paths by lane. `make l4-spares` reports
+the spare modules of the derivative's base and checks that each spare is
+unused, `make l4-spares-bad` shows that report failing on six edited
+copies, and `make l4-base` rebuilds release 1.3's final DEF of the
+derivative from its commit, the frozen start of the base's outline and
+pins (`make l4-pins` writes `l4/pins.tcl` from it).
 
 `make signoff` builds release 1.1 from a clean checkout to its routed
 database, GDS and views, synthesizes the patched copy, runs the ECO on that
