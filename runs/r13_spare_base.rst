@@ -133,8 +133,16 @@ flip-flop, whose clock gate has its enable on a tie, so in functional mode
 its clock is off and the path to the port has no launching clock. In shift
 mode the gate's test enable is held at 1 and should pass the clock, but the
 check finds the same eight endpoints, so the spare flip-flops are not timed
-in shift mode either. Whether that is the timer's handling of a clock gate
-with a tied enable has not been established. With the spares at the head
+in shift mode either. A probe with the sign-off timer on the base's
+database and the shift mode's constraints as the sign-off run wrote them
+read the spare gate's output (``spare_20_icg_0/GCLK``) as a constant 0 and
+found no clock at its flip-flops' clock pins, with the enable at 0 from the
+tie and the test enable held at 1, where the cell passes the clock. The
+functional gates, whose enables are not constant, pass the clock in the
+same probe. The kit's model of the gate gives its state by a table of
+clock, enable and test enable, and the timer's constant propagation does
+not follow it here. This was read from the probe and the Liberty file, not
+from the timer's source. With the spares at the head
 of each chain, the scan input of the functional register behind the last
 spare would by the same reasoning have no launching clock; that layout was
 not put to the constraint check, and its equivalence proof failed as
