@@ -104,12 +104,21 @@ Vt shares, SLVT cells              RVT 87.8, LVT 8.4,          RVT 89.9, LVT 7.1
                                    SLVT 3.8%; 3,560 (bar       SLVT 3.0%; 2,809
                                    4,257)
 Scan chains                        7 x 3,516, 112              7 x 3,498 to 3,504, 108
+Hold buffers, report by class      1,375 (77 on scan links)    2,996 (1,490 on scan links)
+Leakage at TT, routed              57.55 uW                    50.27 uW
 Die, pins                          as release 1.3, frozen      322.488 x 163.350 um
                                    check passed
 =================================  ==========================  ===========================
 
 The wire grew by 7.9%. The regrouped scan links are the likely cause, but
 the wire was not measured by net class.
+
+Every check of the derivative's own (``make l4-checks``) passed on the
+base: the clock report, leakage, hold buffers by class, the scan shift of
+all eight chains, the four-state check, the views read back (0 findings),
+the port checks, the reciprocal's paths, the unit benches at four lanes,
+the Vt census, the floorplan check, the spare report and its failing
+copies. Leakage rose by 14% with 751 more SLVT cells, which repair chose.
 
 Spares
 ======
