@@ -87,7 +87,7 @@ l4_deal_bad = dir=$(L4_DEAL_DIR)/$(1); rm -rf $$dir && mkdir -p $$dir && cp -r $
 	sed -E -i "$(l4_deal_$(1))" $$dir/rtl/lu_ingress.sv; \
 	if cmp -s $(L4_SRC)/rtl/lu_ingress.sv $$dir/rtl/lu_ingress.sv; then shown="NOT CHANGED"; code=none; status=1; \
 	else \
-		{ printf '%s\n' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+		{ printf '%s\n' $(RTL_CELL_MODELS); \
 		  printf '%s\n' $(L4_RTL) | sed "s|^$(L4_SRC)/rtl/|$$dir/rtl/|"; \
 		  printf '%s\n' $(L4_SRC)/tb/fakeram_256x128.v $(L4_SRC)/tb/duiker_lu_tb.sv; } > $$dir/files.f; \
 		$(call sim_run,$$dir/files.f,duiker_lu_tb,1) +test=config +seed=1 > $$dir/config.log 2>&1; code=$$?; \
