@@ -561,3 +561,119 @@ Specification, Section 14) lists the modules with their cells and places,
 checks that every spare is still unused and that the ties give the expected
 revision, and gives the largest distance from any site to a spare of each
 type. A metal-only change runs it with ``L4_REVISION`` set to its new value.
+
+14  Metal-Only Changes
+======================
+
+The layout of ``duiker_lu_l4`` from release 1.4 on carries 47 spare modules,
+27 in the north strip and five in each lane column, and a revision field of
+eight tie pairs, so that a fix found after tape-out can be made in the metal
+layers alone. Each module ``spare_NN`` holds a tie cell ``spare_NN_tie`` on
+net ``spare_NN_low``, logic gates ``spare_NN_KIND_K``, two scan flip-flops
+``spare_NN_flop_0`` and ``spare_NN_flop_1`` and one clock gate
+``spare_NN_icg_0``. Every spare input is on the module's tie, the gate's test
+enable is ``scan_en``, and both flip-flops are clocked by the module's gate
+and stay on their scan chains. Two modules beside the AXI4-Lite registers
+are clocked by ``lite_clk`` and the others by ``clk``. The record
+``build/l4/layout/spares.txt`` lists every module with its region, clock,
+place and cells.
+
+A metal-only change is made by the stage ``flow/metal_eco.tcl`` on the final
+database of the base, with the edits in a change file of its own. The stage
+changes connections and wires only. The objects of the base are held as
+listed below.
+
+=============================  ===============================================
+Object                         In a metal-only change
+=============================  ===============================================
+Cells, fill, decap and taps    kept: same master, place and orientation
+Pins and outline               kept
+Pin connections                moved between nets, new nets made as needed
+Wires and vias, M2 to M7       touched nets routed again by the router
+``dont_touch`` flags           cleared on each cell and net that an edit
+                               touches, and set back after the edits
+=============================  ===============================================
+
+14.1  Steps
+-----------
+
+The stage runs the steps below in this order, and stops at the first that
+fails.
+
+1. The base's final database is read with its extracted parasitics, and the
+   worst setup and hold slack of each mode and corner are recorded.
+2. Incremental global routing is opened, and the change file makes its
+   edits. Each edit clears ``dont_touch`` on the cell whose pin it moves and
+   on the nets that the pin leaves and joins, because the database refuses
+   to reconnect a kept object (Duiker-LU Design Review, R14-3).
+3. The flags are set back, and every touched net must have one driver where
+   it has loads, with no input of a touched cell left open.
+4. Every touched net loses its wires, incremental global routing is closed,
+   and the router routes M2 to M7.
+5. The router's report, the wiring check and the antenna check must be
+   clean, and every instance must stand as in the base. A metal-only change
+   can add no antenna diode, so an antenna fault must be met by another
+   route or another spare.
+6. The database, DEF, netlist and SDC are written as the final stage writes
+   them and the parasitics are extracted. Setup at SS must be met and hold
+   at FF must keep 8 ps, in both modes.
+
+The change file calls the edit steps below, with the base's instance and pin
+names.
+
+================================  =======================================================
+Step                              Effect
+================================  =======================================================
+``attach_pin INSTANCE PIN NET``   moves the pin onto the net, which is made if it does
+                                  not exist
+``detach_pin INSTANCE PIN``       takes the pin off its net
+``move_loads FROM PIN TO PIN``    moves every load of the first pin's net to the net of
+                                  the second pin
+``net_of INSTANCE PIN``           gives the name of the net on the pin
+================================  =======================================================
+
+A revision bit is changed by ``move_loads`` from the tie that gives its
+value to the other tie of its pair, for example from
+``u_csr.u_revision.g_bit[0].u_high`` pin ``H`` to ``.u_low`` pin ``L``. A
+spare gate goes into a net by moving its inputs off the tie, giving its
+output a new net and moving the cut loads onto that net.
+
+14.2  Starting a Spare Flip-Flop
+--------------------------------
+
+A spare flip-flop is started in one of two ways. Its module's clock gate
+takes the fix's load enable on ``ENA``, or the flip-flop's clock pin moves
+to the net on the gate's ``CLK`` input, so that it is clocked in every
+cycle. Its ``D`` takes the fix's data, and its scan input and output stay
+on the chain.
+
+The enable is never tied high. A clock gate whose enable is held at 1
+passes no rising edge in the flow's timing, so the new register would stay
+untimed until sign-off, when no hold buffer can be added any more
+(Duiker-LU Design Review, R14-1). A started flip-flop must meet hold at FF
+in the stage's own report before sign-off is run. The spare gates hang on
+the ungated tree, so a spare flip-flop is clocked later than a register on
+the same ungated leaf, by the delay of its gate, and hold of data from such
+a register is the case to watch. Where hold falls short, the other way of
+starting it, or a spare buffer or inverter pair of the module as delay,
+must be used.
+
+14.3  Make Targets
+------------------
+
+The targets below run the stage on the derivative's final layout, in a
+build folder of their own. ``METAL_CHANGES`` names the change file
+(``l4/metal_trial.tcl`` by default) and ``METAL_DIR`` the folder
+(``build/l4_metal``). A base built elsewhere is named by ``METAL_BASE`` and
+read as it stands.
+
+===========================  =======================================================
+Target                       Result
+===========================  =======================================================
+``make l4-metal``            final database, DEF, netlist, SDC and SPEF of the change,
+                             with ``reports/metal_changes.rpt`` and
+                             ``reports/metal_paths.rpt``
+``make l4-metal-views``      GDS, LEF, Liberty views and SDC files in ``views/``
+``make l4-metal-signoff``    sign-off of the checks that a metal-only change can
+                             move, with ``signoff/duiker_lu_l4_metal.toml``
+===========================  =======================================================
