@@ -1092,3 +1092,4 @@ l4-ci-signoff: l4-source
 # Unit benches of the derivative at four lanes, and its spare report
 include l4/checks.mk
 include l4/spares.mk
+include l4/metal.mk
