@@ -514,14 +514,22 @@ is open on the constraint check of the ``scan_out`` ports.
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 | ID    | Severity | Failing case                 | Fix                          | Covered by                 | Result                     |
 +=======+==========+==============================+==============================+============================+============================+
-| R14-1 | serious  | A spare flip-flop started by | A spare flip-flop is started | Trial metal-only change on | Not yet done on the base   |
-|       |          | tying its clock gate's       | by wiring its gate's enable  | a scratch copy of the base | of R13. The metal-only     |
-|       |          | enable high is untimed in    | to the fix's load enable, or | (not released): frozen     | stage and its trial change |
-|       |          | the flow, since such a gate  | by moving its clock pin to   | with base_layers, slack in | are written, and their     |
-|       |          | passes no rising edge there, | the gate's input net, never  | both modes at SS and FF,   | state is in run record     |
-|       |          | and a hold miss found at     | by a tie. The trial starts   | routing and DRC            | R13.                       |
-|       |          | sign-off cannot be repaired  | one on each clock that way.  |                            |                            |
-|       |          | in metal.                    |                              |                            |                            |
+| R14-1 | serious  | A spare flip-flop started by | A spare flip-flop is started | Trial metal-only change on | Run R13, on a copy of the  |
+|       |          | tying its clock gate's       | by wiring its gate's enable  | a scratch copy of the base | base: revision 2 by its    |
+|       |          | enable high is untimed in    | to the fix's load enable, or | (not released): frozen     | ties, two spare inverters  |
+|       |          | the flow, since such a gate  | by moving its clock pin to   | with base_layers, slack in | in series on a lane 0 net, |
+|       |          | passes no rising edge there, | the gate's input net, never  | both modes at SS and FF,   | one spare flip-flop        |
+|       |          | and a hold miss found at     | by a tie. The trial starts   | routing and DRC            | started on each clock by a |
+|       |          | sign-off cannot be repaired  | one on each clock that way.  |                            | functional gate's enable,  |
+|       |          | in metal.                    |                              |                            | 9 cells and 12 nets        |
+|       |          |                              |                              |                            | touched, the flow's worst  |
+|       |          |                              |                              |                            | setup and hold unchanged   |
+|       |          |                              |                              |                            | within 0.1 ps. The frozen  |
+|       |          |                              |                              |                            | check with base_layers     |
+|       |          |                              |                              |                            | passed. The trial's        |
+|       |          |                              |                              |                            | sign-off slack, routing    |
+|       |          |                              |                              |                            | and DRC were still running |
+|       |          |                              |                              |                            | at this record.            |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 | R14-2 | minor    | A spare report that wants    | Unused is defined by type:   | ``make l4-spares`` on the  | On the base of R13 every   |
 |       |          | every input tied and every   | gate, flip-flop and clock    | base and ``make            | one of the 1,175 spares is |

@@ -1606,7 +1606,7 @@ The two modules nearest the AXI4-Lite registers take lite_clk and the others
 clk.
 
 The modules are placed after global placement on a regular grid, so that
-every placement site lies within 30 um of a module, measured as |dx| + |dy|
+every placement site lies within 30 um of a module, measured in x plus y
 like a route. The north strip, 318.168 by 72.9 um above the SRAM keep-outs,
 takes nine columns by three rows at a pitch of 35.35 by 24.3 um, which puts
 a site at most 17.7 + 12.2 = 29.8 um from a module. Each lane column, 41.782

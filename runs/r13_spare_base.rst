@@ -133,6 +133,43 @@ whose enable is on a tie, and failed as it should on a copy with a
 functional gate's enable moved to a spare tie ("gate enable
 u_egress.g_counter[1].u_count_low_gate.u_icg/ENA is tied to spare_20_tie").
 
+Trial metal-only change
+=======================
+
+The metal-only stage (``flow/metal_eco.tcl``, ``make l4-metal``) ran the
+trial change ``l4/metal_trial.tcl`` on a copy of the base (the final DEF
+of commit 9526507, e236c8c3721348…) in a scratch build folder. It set the revision to 2 by moving the loads of bits 0 and 1
+to the other tie of their pairs, put spare_31's two inverters in series on
+a net of lane 0 (``_045472_``, from an OA332 to an INVx2 within 3.5 um of
+the module), and started one spare flip-flop on each clock by wiring its
+module's clock gate enable to the enable of a nearby functional gate and
+its D to a nearby register's output: spare_28 on clk beside lane 0's
+``l_reg`` group, and spare_21 on lite_clk beside ``u_csr.r_data_q[4]``. No
+enable was tied high. The stage cleared ``dont_touch`` on each spare and
+net it connected and set it back afterwards. It touched 9 cells with 24
+pin edits and rerouted 12 nets. The flow's worst slack before and after
+the change is listed below in ps.
+
+===========  ===========  ==========  ==========  =========
+Scene        Setup base   Setup now   Hold base   Hold now
+===========  ===========  ==========  ==========  =========
+SS           24.1         24.1        25.8        25.7
+FF           310.7        310.7       9.2         9.2
+shift SS     3,262.5      3,262.5     25.8        25.7
+shift FF     3,507.0      3,506.9     9.2         9.2
+===========  ===========  ==========  ==========  =========
+
+On the inverted net the setup slack at SS went from 579.0 to 560.6 ps and
+the hold slack at FF from 63.9 to 72.3 ps. The net of the clk spare's D
+kept 23.1 ps of hold at FF (29.3 ps before), and that of the lite_clk
+spare 32.9 ps. The sign-off command's run on the trial
+(``signoff/duiker_lu_l4_metal.toml``, checks frozen, corners, parasitics,
+slack, routing and DRC) passed the frozen check, 3 of 3, with
+``keep = ["base_layers", "pins", "outline"]`` against the base. Its other
+checks were still running when this record was written, so the trial's
+sign-off slack, routing and DRC are not recorded here. The trial is not
+released, and nothing it built is committed.
+
 Open sign-off item
 ==================
 
