@@ -524,10 +524,11 @@ is open on the constraint check of the ``scan_out`` ports.
 |       |          | in metal.                    |                              |                            | 9 cells and 12 nets        |
 |       |          |                              |                              |                            | touched, the flow's worst  |
 |       |          |                              |                              |                            | setup and hold unchanged   |
-|       |          |                              |                              |                            | within 0.1 ps. The frozen  |
-|       |          |                              |                              |                            | check with base_layers     |
-|       |          |                              |                              |                            | passed. The trial's        |
-|       |          |                              |                              |                            | sign-off slack, routing    |
+|       |          |                              |                              |                            | within 0.1 ps. Sign-off of |
+|       |          |                              |                              |                            | the trial: frozen with     |
+|       |          |                              |                              |                            | base_layers 3 of 3 and     |
+|       |          |                              |                              |                            | slack 36 of 36 in both     |
+|       |          |                              |                              |                            | modes passed; its routing  |
 |       |          |                              |                              |                            | and DRC were still running |
 |       |          |                              |                              |                            | at this record.            |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+

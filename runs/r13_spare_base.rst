@@ -165,9 +165,10 @@ kept 23.1 ps of hold at FF (29.3 ps before), and that of the lite_clk
 spare 32.9 ps. The sign-off command's run on the trial
 (``signoff/duiker_lu_l4_metal.toml``, checks frozen, corners, parasitics,
 slack, routing and DRC) passed the frozen check, 3 of 3, with
-``keep = ["base_layers", "pins", "outline"]`` against the base. Its other
-checks were still running when this record was written, so the trial's
-sign-off slack, routing and DRC are not recorded here. The trial is not
+``keep = ["base_layers", "pins", "outline"]`` against the base, and the
+corners, parasitics and slack checks (slack 36 of 36 items, setup and hold
+in both modes at SS, TT and FF). Its routing and DRC checks were still
+running when this record was written, so they are not recorded here. The trial is not
 released, and nothing it built is committed.
 
 Open sign-off item
