@@ -167,8 +167,9 @@ spare 32.9 ps. The sign-off command's run on the trial
 slack, routing and DRC) passed the frozen check, 3 of 3, with
 ``keep = ["base_layers", "pins", "outline"]`` against the base, and the
 corners, parasitics and slack checks (slack 36 of 36 items, setup and hold
-in both modes at SS, TT and FF). Its routing and DRC checks were still
-running when this record was written, so they are not recorded here. The trial is not
+in both modes at SS, TT and FF) and routing (6 of 6) passed. Its DRC check
+was still running when this record was written, so it is not recorded
+here. The trial is not
 released, and nothing it built is committed.
 
 Open sign-off item
