@@ -526,11 +526,12 @@ is open on the constraint check of the ``scan_out`` ports.
 |       |          |                              |                              |                            | setup and hold unchanged   |
 |       |          |                              |                              |                            | within 0.1 ps. Sign-off of |
 |       |          |                              |                              |                            | the trial: frozen with     |
-|       |          |                              |                              |                            | base_layers 3 of 3, slack  |
-|       |          |                              |                              |                            | 36 of 36 in both modes and |
-|       |          |                              |                              |                            | routing 6 of 6 passed; its |
-|       |          |                              |                              |                            | DRC was still running at   |
-|       |          |                              |                              |                            | this record.               |
+|       |          |                              |                              |                            | base_layers, slack in both |
+|       |          |                              |                              |                            | modes at SS and FF,        |
+|       |          |                              |                              |                            | routing and DRC passed;    |
+|       |          |                              |                              |                            | the started flip-flops     |
+|       |          |                              |                              |                            | hold by 22.5 and 31.8 ps   |
+|       |          |                              |                              |                            | at FF.                     |
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 | R14-2 | minor    | A spare report that wants    | Unused is defined by type:   | ``make l4-spares`` on the  | On the base of R13 every   |
 |       |          | every input tied and every   | gate, flip-flop and clock    | base and ``make            | one of the 1,175 spares is |

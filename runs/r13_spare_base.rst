@@ -167,9 +167,15 @@ spare 32.9 ps. The sign-off command's run on the trial
 slack, routing and DRC) passed the frozen check, 3 of 3, with
 ``keep = ["base_layers", "pins", "outline"]`` against the base, and the
 corners, parasitics and slack checks (slack 36 of 36 items, setup and hold
-in both modes at SS, TT and FF) and routing (6 of 6) passed. Its DRC check
-was still running when this record was written, so it is not recorded
-here. The trial is not
+in both modes at SS, TT and FF), routing (6 of 6) and DRC passed, with no
+cell added, removed, resized or moved and 14 nets rerouted by the sign-off
+command's count (the 12 above and the two revision tie nets that lost their
+only load). The verdict is SIGNOFF PARTIAL, since only those checks ran.
+Against the base, sign-off setup stayed +36.5 ps at SS in func mode and
+went from 314.4 to 312.8 ps at FF, and hold stayed +5.4 ps at FF in both
+modes. The started spare flip-flops hold by 22.5 ps (clk) and 31.8 ps
+(lite_clk) at FF. The trial's sign-off took 6,605 s with two cores. No
+simulation of the trial's netlist was run. The trial is not
 released, and nothing it built is committed.
 
 Open sign-off item

@@ -59,8 +59,7 @@ modes. No release run has been made for it. The metal-only stage (`make
 l4-metal`, integration notes Section 14) ran a trial change on a scratch
 copy of the base: revision 2 by its ties, two spare inverters on a lane 0
 net and one spare flip-flop started on each clock, with the frozen check of
-the base layers, the slack check and the routing check passing at
-sign-off (its DRC check had not ended at this commit).
+the base layers, slack, routing and DRC passing at sign-off.
 
 Release 1.2 (commit 0b87194, run R09) added two read-only counters,
 FACTOR_CYCLES and RECIP_WAITS, which tell how busy the lanes are and what
