@@ -377,6 +377,13 @@ Order n  Slots S(n)  Latency (cycles)
 32       1           12,391
 =======  ==========  ================
 
+Every figure equals F(n, S(n)) + n ceil(n/4) + ceil(n/16) + 17: the factor
+time of the Duiker-LU Interface, Section 5.1, the result beats and 16 cycles.
+At slot capacity S and LANES lanes the latency is
+F(n, S) + n ceil(n/4) + ceil(n/16) + 17 + (LANES − 3) cycles, so every figure
+of ``duiker_lu_l4`` is one cycle more (bench run ``+test=orders`` of
+``make l4-port-checks`` at commit d34bc49).
+
 A bank runs the full schedule of its capacity however many matrices it holds,
 so a lone matrix of an order with several slots takes as long as a full bank.
 The sustained limits are 13,000 cycles a lane for one 32x32 and 2,000 for
@@ -403,10 +410,11 @@ open bank, and a bank always runs the schedule of its full slot capacity, so a
 lone 16x16 takes 6,266 cycles from its last beat to its status beat (bench run
 ``+test=orders``), where four of them in a full bank take the same time
 together. Where the order changes often, CONTROL.slot_limit = 1 gives each
-matrix a schedule of one slot, about 1,780 cycles for a 16x16 and 350 for an
-8x8. These two figures are estimates made as in the Duiker-LU Specification,
-Section 6.5. A stream that repeats orders 32, 16, 8 and 4 takes 7,359 cycles a
-group (bench run ``+test=mixed``).
+matrix a schedule of one slot: a factor time F(16, 1) of 1,812 cycles for a
+16x16 and F(8, 1) of 367 for an 8x8 (``make factor-table`` at commit
+9331fbc), and by the rule of Section 9 a latency of 1,894 and 401 cycles at
+three lanes. A stream that repeats orders 32, 16, 8 and 4 takes 7,359 cycles
+a group (bench run ``+test=mixed``).
 
 
 11  Known Limits
@@ -525,8 +533,9 @@ Leakage at TT, 25 C, routed       50.27 uW                   40.30 uW
 Setup at SS, hold at FF           +38.8 ps, +5.2 ps          +39.0 ps, +4.1 ps
 ================================  =========================  =========================
 
-Throughput grows with the lane count while the time of one matrix stays the
-same, as the bench figures below show.
+Throughput grows with the lane count while the factor time of a matrix, in
+lane cycles, stays the same, as the bench figures below show. Its latency is
+one cycle longer (Section 9).
 
 ========================  ==========  ==========  ==========
 Figure                    Bound       Derivative  Block

@@ -103,8 +103,9 @@ n ceil(n/4) beats for the order as taken.
 | ``in_tlast`` before the    | the rest of the matrix is filled with zeros, with    |
 | expected last beat         | ``in_tready`` low while the zeros are written        |
 +----------------------------+------------------------------------------------------+
-| No ``in_tlast`` on the     | later beats are accepted and dropped up to and       |
-| expected last beat         | including the beat with ``in_tlast``                 |
+| No ``in_tlast`` on the     | the matrix ends at its expected last beat, and later |
+| expected last beat         | beats are accepted and dropped up to and including   |
+|                            | the beat with ``in_tlast``                           |
 +----------------------------+------------------------------------------------------+
 
 Matrices are numbered in the order of their first beats, from 0 after
@@ -133,8 +134,11 @@ is taken.
 +----------------------------------+----------------------------------------------------------+
 | A matrix whose first beat finds  | the first beat and at most two more are taken, not       |
 | the open bank of another order,  | always in consecutive cycles, and then ``in_tready`` is  |
-| or arrives as the open bank      | low while the ingress waits for a free bank or for the   |
-| closes on the idle timeout       | ranks to settle, four cycles when a bank is free         |
+| arrives as the open bank closes  | low while the ingress waits for a free bank or for the   |
+| on the idle timeout, or whose    | ranks to settle, four cycles when a bank is free         |
+| bank opens after a lane_enable   |                                                          |
+| write that leaves no enabled     |                                                          |
+| lane with a free bank            |                                                          |
 +----------------------------------+----------------------------------------------------------+
 
 The consequences between matrices are these. ``in_tready`` is low for at least
@@ -144,7 +148,10 @@ the bank is full or ``in_tuser[6]`` is set, it is low for at least eight
 cycles, while the close goes out and the ranks settle. When the idle timeout
 closes the open bank, it is low for the next five cycles. While no enabled
 lane has a free bank, it stays low until a bank is freed. Beats after a
-missing ``in_tlast`` are taken and dropped at one a cycle.
+missing ``in_tlast`` are taken and dropped at one a cycle. The matrix ends at
+its expected last beat: its bank's close and the waits above count from
+there, and its result can leave before the dropped beats end, while the idle
+count waits for the drop to end (Section 5).
 
 
 3.2  Egress
@@ -212,15 +219,16 @@ determine the timing.
   ``out_tready``. A bank loses up to 4 cycles for each cycle that its lane
   waits at the shared reciprocal (Section 5.1).
 * For a lone matrix with ``in_tuser[6]`` set, sent to an idle block, the
-  latency from its last ingress beat to its status beat depends on n and the
-  slot capacity, and the lane changes it by a few cycles at most, because a
-  lane's distance along the ingress bus and along the egress bus add up to
+  latency from its last ingress beat to its status beat depends on n, the
+  slot capacity and LANES, as the Duiker-LU Integration Notes, Section 9
+  give. The lane changes it by a few cycles at most, because a lane's
+  distance along the ingress bus and along the egress bus add up to
   LANES + 1 register stages. Without ``in_tuser[6]`` the bank first waits for
   the idle timeout.
 
 The sustained throughput bounds are those of the Duiker-LU Specification,
 Section 6.5. The measured latency by order is part of the hand-off and is
-listed in the Duiker-LU Integration Notes, Section 6.
+listed in the Duiker-LU Integration Notes, Section 9.
 
 4.1  Lane Choice
 ----------------
@@ -228,7 +236,12 @@ listed in the Duiker-LU Integration Notes, Section 6.
 A matrix that arrives with no bank open opens a bank in one of the enabled
 lanes that have a free bank. A bank is free from the end of its drain until a
 bank opens in it, so a lane can have a free bank while its other bank is
-factoring or draining. A bank opens at the edge at which the ingress takes the
+factoring or draining. The drain ends when the bank's last result beat enters
+the lane's drain queue. With ``out_tready`` low, the beats of lane l fill that
+queue (four beats), the egress taps of lane l and of each lane after it (two
+each) and the egress (three), 2 (LANES − l) + 7 beats in all and 9 on the
+last lane, so a bank whose results have no more beats is freed without
+waiting for the sink. A bank opens at the edge at which the ingress takes the
 matrix's first beat from its skid buffer, the event that MATRICES_IN counts.
 
 A lane holds work while a bank in it is closed and waiting to be factored or
@@ -300,16 +313,24 @@ The fields act as follows.
   and only new banks avoid it. slot_limit and lane_enable are sampled when a
   bank opens.
 * IDLE_TIMEOUT is compared with an idle count of clk cycles that runs while
-  a bank is open and no matrix is in progress. The count restarts at each
-  matrix start, and the bank closes once the count is at or above the
-  register. The register is read in every cycle, so a new value acts on the
-  open bank at once.
+  a bank is open and no matrix is in progress. The count does not run while
+  beats after a missing ``in_tlast`` are dropped. It restarts at each matrix
+  start, and starts at the clk edge after a matrix's load ends (the edge at
+  which the ingress takes its last or expected last beat from the skid
+  buffer) or after its zero fill ends, and after dropped beats at the edge at
+  which the beat with ``in_tlast`` is dropped. The bank closes once the count
+  is at or above the register: with IDLE_TIMEOUT = T, at the (T + 2)th clk
+  edge after the count starts, which is the (T + 4)th after the handshake of
+  a matrix's last beat when no earlier beat waits in the skid buffer. The
+  register is read in every cycle, so a new value acts on the open bank at
+  once.
 * Each busy bit is high while its unit holds work. A lane is busy while any of
-  its banks is not empty. The ingress is busy while a matrix is arriving, a
-  bank is open or an operation is on its way to a lane. The egress is busy
-  while a bank waits in its drain order or a beat is in its output path. The
-  bits are registered one clk cycle behind their units, and all read 0 when
-  the block is idle.
+  its banks is not empty. A bank being loaded counts as empty until it
+  closes, and the ingress bit covers it. The ingress is busy while a matrix
+  is arriving, a bank is open or an operation is on its way to a lane. The
+  egress is busy while a bank waits in its drain order or a beat is in its
+  output path. The bits are registered one clk cycle behind their units, and
+  all read 0 when the block is idle.
 * The counters are 32 bits and wrap. They count in the core and are cleared
   by ``rst_n`` only. Each is held as two 16-bit halves, and the upper half
   steps at the same edge as the lower half wraps, so a read never sees a torn
@@ -319,15 +340,21 @@ The fields act as follows.
   listed below, and the counters are exact whenever the block has been idle
   for two cycles.
 
-The counter events are the following.
+The counter events are the following, with their edge E.
 
 ==================  ==============================================================
 Counter             Event
 ==================  ==============================================================
 MATRICES_IN         the ingress takes a matrix's first beat from its skid buffer,
-                    one cycle or more after the beat's handshake at the pins
+                    which joins or opens its bank: E is the clk edge after the
+                    beat's handshake at the pins, or later where the ingress
+                    waits for a bank (Section 3.1)
 RESULTS_OUT         the handshake of a status beat at the east pins
-MALFORMED           the ingress finishes loading a matrix with the malformed flag
+MALFORMED           the ingress finishes loading a matrix with the malformed
+                    flag: E is the clk edge after its load or zero fill ends
+                    (IDLE_TIMEOUT above), the second after the handshake of its
+                    last or expected last beat when no earlier beat waits in
+                    the skid buffer, whatever beats are dropped after it
 FLAGGED             the handshake of a status beat with bit 24, 25 or 26 set
 TIMEOUT_CLOSES      the idle timeout closes a bank
 FACTOR_CYCLES       a clk cycle, which adds the number of lanes that have a bank in
@@ -394,7 +421,9 @@ register at the ingress. A bank that opens from the second clk edge after the
 commit edge takes the new slot_limit, and one that opens from the third takes
 the new lane_enable, because the lane choice passes one more register. The
 idle count is compared with a new IDLE_TIMEOUT from the second clk edge after
-the commit edge, and a close that this causes happens at the third.
+the commit edge, and a close that this causes happens at the third, or at the
+edge that the IDLE_TIMEOUT rule above gives for the new value if that is
+later.
 
 FACTOR_CYCLES and RECIP_WAITS are read as the other counters are. Two reads in
 a row return counts taken at their own data load edges, so while lanes factor

@@ -300,11 +300,12 @@ buffer, so results leave in arrival order.
 A bank closes when it holds its slot capacity, when the next matrix has a
 different order, when ``in_tuser[6]`` marks the matrix just loaded as the last
 of a batch, or when the idle count reaches IDLE_TIMEOUT. The idle count runs
-only while a bank is open and no matrix is in progress, and it restarts at each
-matrix start, so a gap inside a matrix cannot close a bank. The ingress reads
-IDLE_TIMEOUT in every cycle and closes the bank once the count is at or above
-it, which makes a value written while a bank is open act on that bank. The
-value 0 disables the timeout. The slot limit and the lane enable are sampled
+only while a bank is open and no matrix is in progress, and not while beats
+after a missing ``in_tlast`` are dropped. It restarts at each matrix start, so
+a gap inside a matrix cannot close a bank. The ingress reads IDLE_TIMEOUT in
+every cycle and closes the bank once the count is at or above it, which makes
+a value written while a bank is open act on that bank. The value 0 disables
+the timeout. The slot limit and the lane enable are sampled
 when a bank opens.
 
 The ingress holds incoming beats in a skid buffer of three entries. A free
@@ -518,7 +519,7 @@ while the lanes fill and the dealing settles, and prints the mean of the
 next twelve as ``FIGURE mixed_group_cycles N``. Bench run ``+test=orders``
 sends each order 4 to 32 alone, twice, and measures the latency from the last
 ingress beat to the status beat. Its table is part of the hand-off
-(Duiker-LU Integration Notes, Section 6).
+(Duiker-LU Integration Notes, Section 9).
 
 The measured figures are listed below. They were measured at commit 6e2244c,
 where all twelve bench runs pass. The one RTL change since then (commit
