@@ -314,14 +314,15 @@ The fields act as follows.
   bank opens.
 * IDLE_TIMEOUT is compared with an idle count of clk cycles that runs while
   a bank is open and no matrix is in progress. The count does not run while
-  beats after a missing ``in_tlast`` are dropped. It restarts at each matrix
-  start, and starts at the clk edge after a matrix's load ends (the edge at
-  which the ingress takes its last or expected last beat from the skid
-  buffer) or after its zero fill ends, and after dropped beats at the edge at
-  which the beat with ``in_tlast`` is dropped. The bank closes once the count
-  is at or above the register: with IDLE_TIMEOUT = T, at the (T + 2)th clk
-  edge after the count starts, which is the (T + 4)th after the handshake of
-  a matrix's last beat when no earlier beat waits in the skid buffer. The
+  beats after a missing ``in_tlast`` are dropped. It is cleared at each
+  matrix start, and it runs from the clk edge after a matrix's load ends (the
+  edge at which the ingress takes its last or expected last beat from the
+  skid buffer) or after its zero fill ends, or, after dropped beats, from the
+  edge at which the beat with ``in_tlast`` is dropped. The bank closes once
+  the count is at or above the register: with IDLE_TIMEOUT = T, at the
+  (T + 2)th clk edge after the count starts to run, which is the (T + 4)th
+  after the handshake of a matrix's last beat when no earlier beat waits in
+  the skid buffer. The
   register is read in every cycle, so a new value acts on the open bank at
   once.
 * Each busy bit is high while its unit holds work. A lane is busy while any of
@@ -352,9 +353,10 @@ MATRICES_IN         the ingress takes a matrix's first beat from its skid buffer
 RESULTS_OUT         the handshake of a status beat at the east pins
 MALFORMED           the ingress finishes loading a matrix with the malformed
                     flag: E is the clk edge after its load or zero fill ends
-                    (IDLE_TIMEOUT above), the second after the handshake of its
-                    last or expected last beat when no earlier beat waits in
-                    the skid buffer, whatever beats are dropped after it
+                    (IDLE_TIMEOUT above), whatever beats are dropped after it.
+                    After a load, that is the second edge after the handshake
+                    of its last or expected last beat when no earlier beat
+                    waits in the skid buffer
 FLAGGED             the handshake of a status beat with bit 24, 25 or 26 set
 TIMEOUT_CLOSES      the idle timeout closes a bank
 FACTOR_CYCLES       a clk cycle, which adds the number of lanes that have a bank in
