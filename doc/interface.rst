@@ -148,9 +148,12 @@ the bank is full or ``in_tuser[6]`` is set, it is low for at least eight
 cycles, while the close goes out and the ranks settle. When the idle timeout
 closes the open bank, it is low for the next five cycles. While no enabled
 lane has a free bank, it stays low until a bank is freed. Beats after a
-missing ``in_tlast`` are taken and dropped at one a cycle. The matrix ends at
-its expected last beat: its bank's close and the waits above count from
-there, and its result can leave before the dropped beats end, while the idle
+missing ``in_tlast`` are taken and dropped at one a cycle. For ``in_tready``,
+the period between matrices then starts after the beat with ``in_tlast``, and
+``in_tready`` is low for at least the cycle after it. The matrix itself ends
+at its expected last beat. Its bank's close, and the eight cycles after a
+matrix that closes its bank, count from there, with the dropped beats taken
+within them. Its result can leave before the dropped beats end, while the idle
 count waits for the drop to end (Section 5).
 
 
