@@ -32,7 +32,7 @@ export DESIGN PLATFORM_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_SHIFT FLOW_SETTINGS
 
 .PHONY: all synth floorplan place cts global-route route eco final views read-views picture signoff ci ci-flow eco-ci-signoff \
         ci-signoff lec early check-floorplan vt-census clock-report leakage hold-buffers bump-sources scan-shift xcheck \
-        tables unit mutant-checks port-checks mutant-proofs mutant-proofs-bad mutant-proof recip-paths clean FORCE
+        tables unit mutant-checks port-checks mutant-proofs mutant-proofs-bad mutant-proof recip-paths scan-out-timing scan-out-timing-bad clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views eco-final eco-views picture
@@ -251,6 +251,70 @@ recip-paths: $(REPORT_DB) scripts/recip_paths.tcl
 	REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_FILE=$(LAYOUT_DIR)/reports/recip_paths_$(REPORT_STAGE).rpt \
 		$(call pnr_run,scripts/recip_paths.tcl,$(LAYOUT_DIR)/logs/recip_paths_$(REPORT_STAGE).log)
 	@sed -n '1,/^$$/p;/^lane/,/^$$/p' $(LAYOUT_DIR)/reports/recip_paths_$(REPORT_STAGE).rpt
+
+# Setup and hold slack of the scan_out ports in both modes, and the count of
+# unconstrained endpoints of each mode, in one session at each corner of the
+# views. The check is the project's own timing of these ports, made with the
+# layout's timer on its extracted wires.
+SCAN_OUT_REPORT = $(LAYOUT_DIR)/reports/scan_out_$(REPORT_STAGE)
+
+# $(call scan_out_run,CORNER,REPORT,LOG) runs the report at CORNER and sets
+# code
+scan_out_run = ( REPORT_DB=$(REPORT_DB) REPORT_SPEF=$(REPORT_SPEF) REPORT_CORNER=$(1) REPORT_FILE=$(2) \
+	$(call pnr_run,scripts/scan_out_timing.tcl,$(3)) ) > /dev/null 2>&1; code=$$?
+
+scan-out-timing: $(REPORT_DB) scripts/scan_out_timing.tcl
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+		rm -f $(SCAN_OUT_REPORT)_$$corner.rpt; \
+		$(call scan_out_run,$$corner,$(SCAN_OUT_REPORT)_$$corner.rpt,$(LAYOUT_DIR)/logs/scan_out_$(REPORT_STAGE)_$$corner.log); \
+		if [ $$code -ne 0 ] || ! grep -q '^PASS ' $(SCAN_OUT_REPORT)_$$corner.rpt; then status=1; fi; \
+		cat $(SCAN_OUT_REPORT)_$$corner.rpt 2>/dev/null || echo "FAIL  $$corner: no report, see $(LAYOUT_DIR)/logs/scan_out_$(REPORT_STAGE)_$$corner.log"; \
+		echo; \
+	done; \
+	exit $$status
+
+# Two bad inputs, on which the report must fail at SS. Copies of both
+# modes' constraints without the output delays of the scan_out ports must
+# show all eight ports unconstrained in both modes. With the test enable of
+# the clock gate above chain 0's last flip-flop moved to its module's tie,
+# for the session only, scan_out[0] must show unconstrained in both modes,
+# since that gate is then off. An edit that changes nothing fails the
+# target too.
+SCAN_OUT_BAD_DIR := $(LAYOUT_DIR)/scan_out_bad
+
+# $(call scan_out_caught,NAME,PORTS): sets shown from the report of NAME
+scan_out_caught = shown=caught; [ $$code -ne 0 ] || shown="NOT CAUGHT"; \
+	for mode in func shift; do for port in $(2); do \
+		grep -Fqx "FAIL  $$mode: scan_out[$$port] is unconstrained" $(SCAN_OUT_BAD_DIR)/$(1).rpt 2>/dev/null || shown="NOT CAUGHT"; \
+	done; done; \
+	[ "$$shown" = caught ] || status=1; \
+	printf '%-22s %s, exit %s\n' $(1) "$$shown" $$code; \
+	grep -m 2 '^FAIL ' $(SCAN_OUT_BAD_DIR)/$(1).rpt 2>/dev/null | sed 's/^/    /'
+
+scan-out-timing-bad: $(REPORT_DB) scripts/scan_out_timing.tcl
+	@rm -rf $(SCAN_OUT_BAD_DIR) && mkdir -p $(SCAN_OUT_BAD_DIR)
+	@status=0; \
+	for mode in func shift; do \
+		sed -E '/^set_output_delay .*\$$scan_(core|lite)_out$$/d' constraints/$$mode.sdc > $(SCAN_OUT_BAD_DIR)/$$mode.sdc; \
+		if cmp -s constraints/$$mode.sdc $(SCAN_OUT_BAD_DIR)/$$mode.sdc; then echo "$$mode.sdc: NOT CHANGED"; status=1; fi; \
+	done; \
+	( export SDC_FUNC=$(SCAN_OUT_BAD_DIR)/func.sdc SDC_SHIFT=$(SCAN_OUT_BAD_DIR)/shift.sdc; \
+	  $(call scan_out_run,SS,$(SCAN_OUT_BAD_DIR)/output_delays.rpt,$(SCAN_OUT_BAD_DIR)/output_delays.log); exit $$code ); \
+	code=$$?; \
+	$(call scan_out_caught,output_delays,0 1 2 3 4 5 6 7); \
+	last=$$(awk '/^chain 0 /{c=1; next} /^chain /{c=0} c && !/^#/{last=$$0} END{print last}' $(SCAN_CHAINS)); \
+	gate=$$(echo "$$last" | sed -nE 's/^(spare_[0-9]+)_flop_[0-9]+$$/\1_icg_0/p'); \
+	if [ -z "$$gate" ]; then echo "chain 0 ends on $$last, not on a spare flip-flop: NOT CHANGED"; status=1; \
+	else \
+		( export SCAN_OUT_TIE_TEST_ENABLE=$$gate; \
+		  $(call scan_out_run,SS,$(SCAN_OUT_BAD_DIR)/gate_test_enable.rpt,$(SCAN_OUT_BAD_DIR)/gate_test_enable.log); exit $$code ); \
+		code=$$?; \
+		grep -q "test enable of $$gate moved" $(SCAN_OUT_BAD_DIR)/gate_test_enable.log || { echo "$$gate: NOT CHANGED"; status=1; }; \
+		$(call scan_out_caught,gate_test_enable,0); \
+	fi; \
+	exit $$status
 
 # Hold buffers of the final database or of REPORT_STAGE, by path class and
 # region
@@ -975,7 +1039,8 @@ L4_CHAINS    := $(L4_LAYOUT)/scan_chains_leaf.txt
 
 .PHONY: l4-source l4-synth l4-floorplan l4-place l4-cts l4-global-route l4-route l4-final l4-views l4-all \
         l4-bump-sources l4-signoff l4-checks l4-picture l4-clock-report l4-hold-buffers l4-scan-shift l4-xcheck \
-        l4-port-checks l4-read-views l4-check-floorplan l4-vt-census l4-early l4-lec l4-ci-signoff l4-recip-paths
+        l4-port-checks l4-read-views l4-check-floorplan l4-vt-census l4-early l4-lec l4-ci-signoff l4-recip-paths \
+        l4-scan-out l4-scan-out-bad
 
 l4-source: $(L4_SRC)/design.json
 
@@ -1012,6 +1077,8 @@ l4-port-checks:   l4-source ; $(l4_make) port-checks
 l4-read-views:    l4-source ; $(l4_make) read-views
 l4-bump-sources:  l4-source ; $(l4_make) bump-sources
 l4-recip-paths:   l4-source ; $(l4_make) recip-paths
+l4-scan-out:      l4-source ; $(l4_make) scan-out-timing
+l4-scan-out-bad:  l4-source ; $(l4_make) scan-out-timing-bad
 
 l4-check-floorplan: l4-final
 	python3 scripts/check_floorplan $(L4_LAYOUT)/finish.def --chains $(L4_CHAINS) \
@@ -1056,6 +1123,8 @@ l4-checks: l4-final l4-views
 	$(l4_make) read-views || status=1; \
 	$(l4_make) port-checks || status=1; \
 	$(MAKE) --no-print-directory l4-recip-paths || status=1; \
+	$(MAKE) --no-print-directory l4-scan-out || status=1; \
+	$(MAKE) --no-print-directory l4-scan-out-bad || status=1; \
 	$(MAKE) --no-print-directory l4-unit || status=1; \
 	$(MAKE) --no-print-directory l4-vt-census || status=1; \
 	$(MAKE) --no-print-directory l4-check-floorplan || status=1; \
