@@ -508,8 +508,12 @@ metal-only changes, with spare modules and a revision field of tie pairs
 work, which read the plan, the sign-off command's notes on ECOs and spares
 and the derivative's run records. Its findings and the plan's fixes are
 listed below with the test or run that covers each. Run R13 is the base's
-first passes; the release run has not been made, since the base's sign-off
-is open on the constraint check of the ``scan_out`` ports.
+first passes; the release run has not been made. The base's constraint
+check lists the eight ``scan_out`` ports as unconstrained in both modes,
+which run R14 records as a fault of the sign-off command's timer: the two
+items stand open with reasons that start with 'tool:', and ``make
+l4-scan-out`` times the ports in their stead. The release bars allow no
+open item.
 
 +-------+----------+------------------------------+------------------------------+----------------------------+----------------------------+
 | ID    | Severity | Failing case                 | Fix                          | Covered by                 | Result                     |

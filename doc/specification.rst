@@ -1251,6 +1251,14 @@ Four-lane derivative (run R11)  clock report within bounds (crossing
                                 findings, four-state check, port checks,
                                 unit benches at four lanes and their
                                 failing copies, all pass
+Spare base scan_out (run R14)   every ``scan_out`` port timed from its
+                                chain's last spare flip-flop in both modes
+                                at SS, TT and FF, with no unconstrained
+                                endpoint (``make l4-scan-out``): worst setup
+                                +239.2 ps in func and +4,128.2 ps in shift
+                                at SS, worst hold +66.8 ps at FF; the report
+                                fails on both its bad inputs (``make
+                                l4-scan-out-bad``)
 ==============================  ============================================
 
 The spare report (``scripts/spare_report``, run by ``make l4-spares``) reads
@@ -1635,6 +1643,15 @@ by up to the tree's skew in shift mode. On the base, regrouping takes the
 links that join two leaves from 14,325 to 1,765 of 24,716, and the hold
 buffers of the tree stage fell from 2,293, in a pass with spares and
 chains in location order, to 1,134.
+
+The last spare flip-flop of each chain drives its ``scan_out`` port, and
+its clock gate passes the clock whenever ``scan_en`` is high, so the port
+is timed from it in both modes: shift mode holds ``scan_en`` high, and the
+functional mode's constraints leave it free. The sign-off command's timer
+reads that gate's output as a constant 0 from its tied enable and leaves
+its test enable out, so its constraint check lists the eight ports as
+unconstrained in both modes. Those two items stand open as a fault of the
+tool, and ``make l4-scan-out`` times the ports in their stead (Section 14).
 
 The pin placer moved 287 of the 405 pins with the new netlist, so the
 derivative's floorplan places every pin where release 1.3's final DEF has

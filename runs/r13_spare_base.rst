@@ -201,6 +201,9 @@ of each chain, the scan input of the functional register behind the last
 spare would by the same reasoning have no launching clock; that layout was
 not put to the constraint check, and its equivalence proof failed as
 described above. The item is open, and the release run waits for it.
+Run R14 (``r14_scan_out_items.rst``) lists the two items as a fault of the
+sign-off command's timer, with the project's timing of the ports standing
+in.
 
 Not run
 =======

@@ -13,7 +13,7 @@ Duiker-LU run log
 Each row is one run of the flow that decided something. Slack is in ps at
 the slow corner (setup) and the fast corner (hold), in func mode, with ideal
 clocks before the clock tree and propagated clocks after it. Area is the
-standard-cell area without taps and fill. The slack of R04 to R06 and R08 to R13 is the
+standard-cell area without taps and fill. The slack of R04 to R06 and R08 to R14 is the
 sign-off command's, after extraction, and the earlier rows are the flow's. A
 dash means the stage did not produce that figure. Each run has a record of its own beside this file.
 
@@ -174,3 +174,14 @@ dash means the stage did not produce that figure. Each run has a record of its o
      - not run
      - 16,842
      - r13_spare_base.rst
+   * - R14
+     - 4
+     - make signoff of block, ECO and spare base; base open on its two scan_out constraint items, listed as a tool fault
+     - 84,064
+     - +36.5
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 16,842
+     - r14_scan_out_items.rst

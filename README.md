@@ -52,14 +52,30 @@ of release 1.3, which `make l4-base` rebuilds from release 1.3's commit as
 the frozen start. Its first passes are run R13
 ([runs/r13_spare_base.rst](runs/r13_spare_base.rst)): routed utilization
 55.80%, setup +36.5 ps and hold +5.4 ps at sign-off, the frozen pins and
-outline passed, and `make l4-spares` passed. Its sign-off is open on one
-item: the eight `scan_out` ports are unconstrained because each chain ends
-on a spare flip-flop, whose clock gate the timer leaves closed in both
-modes. No release run has been made for it. The metal-only stage (`make
-l4-metal`, integration notes Section 14) ran a trial change on a scratch
-copy of the base: revision 2 by its ties, two spare inverters on a lane 0
-net and one spare flip-flop started on each clock, with the frozen check of
-the base layers, slack, routing and DRC passing at sign-off.
+outline passed, and `make l4-spares` passed. Its sign-off lists two
+items as a fault of the sign-off command, and so ends in SIGNOFF OPEN:
+the constraint check finds the eight `scan_out` ports unconstrained in
+both modes. Each chain ends on a spare flip-flop below a spare clock gate
+whose enable is on a tie and whose test enable is on `scan_en`, and the
+sign-off timer reads that gate's output as a constant 0 from the enable
+alone, although the cell passes the clock whenever `scan_en` is high. The
+two rows in `tb/pending` start with 'tool:', and `make l4-scan-out`
+stands in for them: the layout's timer, on the same database and
+constraints, times every `scan_out` port from its chain's last spare
+flip-flop in both modes at SS, TT and FF and finds no unconstrained
+endpoint (worst setup +239.2 ps in func and +4,128.2 ps in shift at SS,
+worst hold +66.8 ps at FF), and `make l4-scan-out-bad` shows it failing
+on two bad inputs. Run R14
+([runs/r14_scan_out_items.rst](runs/r14_scan_out_items.rst)) is `make
+signoff` from a clean clone with these rows: SIGNOFF PASS for the block
+and the ECO, SIGNOFF OPEN for the base with only these two items open, and
+every check of the project's own passing. No release run has been made
+for the base, since the release bars allow no open item. The metal-only
+stage (`make l4-metal`, integration notes Section 14) ran a trial change
+on a scratch copy of the base: revision 2 by its ties, two spare inverters
+on a lane 0 net and one spare flip-flop started on each clock, with the
+frozen check of the base layers, slack, routing and DRC passing at
+sign-off.
 
 Release 1.2 (commit 0b87194, run R09) added two read-only counters,
 FACTOR_CYCLES and RECIP_WAITS, which tell how busy the lanes are and what
@@ -232,7 +248,12 @@ fail (`make l4-deal-bad`).
 and views, `make l4-signoff` runs the sign-off command on
 `signoff/duiker_lu_l4.toml` and then the project's own checks of the
 derivative (`make l4-checks`), and `make l4-recip-paths` reports the
-reciprocal's request and return paths by lane. `make l4-spares` reports
+reciprocal's request and return paths by lane. `make l4-scan-out` times
+the eight `scan_out` ports in both modes, one session at each corner, with
+the layout's timer, and stands in for the sign-off command's constraint
+check on them; `make l4-scan-out-bad` shows it failing on copies of the
+SDC without the ports' output delays and with one spare clock gate's test
+enable on its tie. Both run in `make l4-checks`. `make l4-spares` reports
 the spare modules of the derivative's base and checks that each spare is
 unused, `make l4-spares-bad` shows that report failing on six edited
 copies, and `make l4-base` rebuilds release 1.3's final DEF of the
